@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, and a second
+set of cases was worked through the plan later. Each row gives the failing case, how serious it is, what the
+design does about it and which test or run shows it. Bench runs are named by their plusargs (bench run
+``test=commit`` and so on), model tests by their function in the model's test file.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Linear light in 16-bit fixed point maps narrow-range codes 64 to 112 to zero, so a dark grey ramp
+       re-encodes with gaps of tens of I codes.
+     - serious
+     - Linearization entries are block floating point (5-bit exponent, 11-bit mantissa), mantissas are
+       aligned to the pixel's largest exponent, and the exponent joins the re-encode index.
+     - bench run ``test=ramp`` (every code on grey and each primary against the model); model test of
+       precision against a double-precision reference, and of a strictly rising linear value over codes
+       64 to 940
+   * - DR-2
+     - With one boundary value per segment, a saturated gradient crossing a breakpoint steps its chroma
+       ratio, a visible contour.
+     - serious
+     - The vertex word holds the boundary at the lower breakpoint and its slope over I, and the boundary is
+       interpolated. The second review moved the interpolation from 1/B to B (case R-4).
+     - bench run ``test=gradient``; model test of boundary continuity across every breakpoint
+   * - DR-3
+     - A commit that reaches the pipeline after the start-of-frame pixel has passed the matrix but not the
+       spline splits a frame between two parameter sets.
+     - minor
+     - The commit is decided once at the input register and travels as a switch bit with the start-of-frame
+       pixel. Each stage loads its bank when the bit reaches it, and the acknowledge waits until the bit
+       leaves the knee.
+     - bench run ``test=commit`` (commit at every offset from -10 to +45 cycles around a start of frame)
+   * - DR-4
+     - A reset of one side of a toggle handshake makes the other side see a request that was never made, or
+       repeat the last access.
+     - serious
+     - Both ends of each handshake return to idle on either reset. The own domain's reset acts
+       asynchronously, the other's through a synchronizer and synchronously (see R-2).
+     - bench runs ``test=reset_pix`` and ``test=reset_apb`` (reset at every cycle of a table access and of a
+       commit)
+   * - DR-5
+     - An APB reset between the matrix's and the spline's bank copy gives the later stages reset values.
+     - serious
+     - Shadow banks have no reset, the switch bit is cleared only by the pixel reset, and the pixel reset
+       sets all active banks together.
+     - bench run ``test=reset_apb`` (reset at each cycle of the commit window)
+   * - DR-6
+     - A reset of the frame-store stages loses words and credits that the sender has already spent.
+     - serious
+     - The bus and credit stages have no reset. The chip holds the bus idle for two clk_fs cycles after
+       power-up.
+     - bench run ``test=framestore`` (random words and credits through resets of the other domains and from a
+       random start)
+   * - DR-7
+     - Legal knots overshoot below zero, so I_out wraps to a large value or turns the hue through a negative
+       ratio.
+     - serious
+     - The spline output is clamped to 0..4095 before the divider and the search.
+     - bench run ``test=overshoot``; model test that the overshoot knots pass both ends and are clamped
+   * - DR-8
+     - With pready held high, a transfer completes while the APB registers are held in reset, and is lost.
+     - serious
+     - pready comes from a flip-flop cleared by the synchronized reset and rises one cycle after release.
+       Read data is registered in every cycle of a transfer.
+     - bench runs ``test=apb``, ``test=reset_apb`` (access pending through reset, access in the first cycle
+       after release)
+   * - DR-9
+     - The central band cannot reach 46% at the floorplan and still route, because the channels hold little
+       of the logic.
+     - serious
+     - Channels of about 88 um with the columns flush north, and region constraints that put the
+       macro-facing logic into the channels.
+     - trial placement and global route (run record of the trial placement); the floorplan check's density
+       per region
+   * - DR-10
+     - The channel mouths W1 and E1 are nearly full of east-west tracks before any logic is placed.
+     - serious
+     - Video pins sit at the outer ends of W1 and E1 beside their registers, and the logic that talks to the
+       macros sits in the channels, so only narrow buses cross a mouth.
+     - global-route congestion map of the trial placement, read at the four mouths
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - A short APB reset two cycles after a start-of-frame pixel took a commit clears both handshake ends
+       while the switch bit still travels. APB then writes shadow registers that later stages are still
+       copying, and the old bit's acknowledge arrives on the cleared handshake, so the next commit looks
+       finished before it is taken.
+     - serious
+     - Each reset must be held for at least 1.0 us, which covers the 42-cycle pipeline and both domains'
+       synchronizers. The pixel end is held clear through the reset, so no switch bit is issued and no
+       acknowledge is sent until the bit in flight has left.
+     - bench run ``test=reset_apb`` (minimum-length reset two cycles after a start of frame with a commit)
+   * - R-2
+     - The APB reset clears pixel-domain handshake registers asynchronously. Reset skew can leave the
+       request synchronizer and the seen copy apart for an instant, which reads as a request, and the table
+       port may apply an access that was never made, or write one replica and not the other.
+     - serious
+     - The other domain's reset reaches each end through a two-stage synchronizer and clears it
+       synchronously. Toggles cross through three stages, so the clear always comes first, and an end never
+       acts while the other domain's reset is asserted.
+     - bench run ``test=reset_apb`` (reset at every cycle of a table access after an odd number of accesses,
+       both replicas read back); crossings check of sign-off
+   * - R-3
+     - While the pixel domain is in reset, or while an access is busy, an APB write that starts a commit or a
+       table access completes without error and is lost, or changes held data that the pixel domain may be
+       sampling.
+     - serious
+     - Such writes end with pslverr and no effect. The APB end keeps held copies that change only when an
+       access is accepted.
+     - bench runs ``test=apb`` and ``test=reset_pix``
+   * - R-4
+     - A linearly interpolated 1/B cannot follow a boundary that closes to zero at black and at white: half
+       way along the last segment before white the boundary is taken as 2 codes of chroma where it is 50, so
+       legal colours turn grey.
+     - serious
+     - B itself is interpolated and the soft knee divides by it in a second pipelined divider. Latency rose
+       from 39 to 42 cycles, within the limit of 48. The boundary error inside a hue sector is a limit of the
+       specification.
+     - model test of the tabulated boundary against the exact one, end segments included; bench run
+       ``test=gradient``
+   * - R-5
+     - A 10% derate on the typical macro view does not stand for the ss 1.60 V corner: the cells of the kit
+       slow by about 1.8 times there, so a read that shows slack can fail.
+     - serious
+     - The flow writes slow and fast views of the macro with its delay and constraint tables scaled by the
+       kit's own ss-to-tt and ff-to-tt ratio on comparable cells, and times the macro with them and the 10%
+       derate on top. Those figures remain estimates.
+     - technology set-up (ratios in its report); timing at the slow corner in the trial placement run

@@ -1,0 +1,483 @@
+ictcp_tmo interface
+===================
+
+This page gives everything that can be seen at the ports of ictcp_tmo: the signals, the register map, the
+table formats and what happens when two requests meet. The arithmetic that turns an input pixel into an
+output pixel is in the specification (Data path). Times in clk_pix cycles refer to the rising edges of clk_pix.
+
+Ports
+-----
+
+All outputs are driven straight from flip-flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 10 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - clk_pix
+     - in
+     - 1
+     -
+     - pixel clock, 78.75 MHz, west edge
+   * - rst_pix_n
+     - in
+     - 1
+     - async
+     - pixel-domain reset, active low, west edge
+   * - clk_apb
+     - in
+     - 1
+     -
+     - register clock, 50 MHz, south edge
+   * - rst_apb_n
+     - in
+     - 1
+     - async
+     - register-domain reset, active low, south edge
+   * - clk_fs
+     - in
+     - 1
+     -
+     - frame-store bus clock, 100 MHz, north edge
+   * - vid_in_tdata
+     - in
+     - 30
+     - clk_pix
+     - R' [29:20], G' [19:10], B' [9:0], 10-bit PQ codes
+   * - vid_in_tvalid
+     - in
+     - 1
+     - clk_pix
+     - pixel valid; there is no tready
+   * - vid_in_tuser
+     - in
+     - 1
+     - clk_pix
+     - start of frame, on the first pixel of a frame
+   * - vid_in_tlast
+     - in
+     - 1
+     - clk_pix
+     - end of line, on the last pixel of a line
+   * - vid_out_tdata
+     - out
+     - 36
+     - clk_pix
+     - Cp [35:24] and Ct [23:12] in two's complement, I [11:0] unsigned; zero while vid_out_tvalid is low
+   * - vid_out_tvalid, vid_out_tuser, vid_out_tlast
+     - out
+     - 1 each
+     - clk_pix
+     - the input sideband delayed by exactly the latency
+   * - fs_wr_in
+     - in
+     - 144
+     - clk_fs
+     - frame-store write bus from the north
+   * - fs_wr_out
+     - out
+     - 144
+     - clk_fs
+     - fs_wr_in two clk_fs cycles later, to the south
+   * - fs_credit_in
+     - in
+     - 8
+     - clk_fs
+     - credit return from the south
+   * - fs_credit_out
+     - out
+     - 8
+     - clk_fs
+     - fs_credit_in two clk_fs cycles later, to the north
+   * - apb_psel, apb_penable, apb_pwrite
+     - in
+     - 1 each
+     - clk_apb
+     - APB3 controls
+   * - apb_paddr
+     - in
+     - 12
+     - clk_apb
+     - byte address
+   * - apb_pwdata
+     - in
+     - 32
+     - clk_apb
+     - write data
+   * - apb_prdata
+     - out
+     - 32
+     - clk_apb
+     - read data
+   * - apb_pready
+     - out
+     - 1
+     - clk_apb
+     - transfer ready
+   * - apb_pslverr
+     - out
+     - 1
+     - clk_apb
+     - transfer refused or address unmapped
+   * - scan_en
+     - in
+     - 1
+     - static
+     - scan shift enable; 0 in functional mode
+   * - scan_mode
+     - in
+     - 1
+     - static
+     - test mode: bypasses the reset synchronizers; 0 in functional mode
+   * - scan_in
+     - in
+     - 8
+     - per chain
+     - scan chain inputs: bits 0 to 5 on clk_pix, 6 on clk_apb, 7 on clk_fs
+   * - scan_out
+     - out
+     - 8
+     - per chain
+     - scan chain outputs, same order; 0 in the RTL until the chains are stitched
+
+Video
+-----
+
+One pixel is accepted in every clk_pix cycle in which vid_in_tvalid is high. The block has no back-pressure
+and never drops a pixel. Each accepted pixel leaves on vid_out after exactly LATENCY clk_pix cycles, with
+its tuser and tlast. LATENCY is 42 and is readable in the CONFIG register. While vid_out_tvalid is low,
+vid_out_tdata, vid_out_tuser and vid_out_tlast are zero.
+
+The value of vid_in_tdata, vid_in_tuser and vid_in_tlast in a cycle where vid_in_tvalid is low is ignored.
+The block does not check frame or line structure. Only tuser matters to it, because a commit is taken at
+a start-of-frame pixel.
+
+Frame-store bus
+---------------
+
+fs_wr_out is fs_wr_in delayed by exactly two clk_fs cycles, and fs_credit_out is fs_credit_in delayed by
+exactly two clk_fs cycles. These four registers have no reset and take no part in any other function. The
+chip must hold fs_wr_in and fs_credit_in idle (zero) for at least two clk_fs cycles with the clock running
+after power-up, so that the outputs are defined from then on. No reset of the block disturbs them.
+
+APB
+---
+
+The APB port is APB3 with zero wait states. apb_pready is low while rst_apb_n is asserted and in the first
+clk_apb cycle after its synchronized release. From then on it is high, so every transfer completes in its
+first access cycle. apb_prdata and apb_pslverr are registered at the end of the setup phase and hold until
+the next setup phase. A write takes effect at the end of its access phase, and only if apb_pslverr is low.
+
+apb_paddr[1:0] must be zero and apb_paddr[11:2] selects a 32-bit register. An address that is not in the
+map, or has apb_paddr[1:0] nonzero, ends with apb_pslverr high: a write then has no effect and a read returns
+zero. A read of a write-only register returns zero with apb_pslverr low.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 8 60
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x544D_4F01
+   * - 0x004
+     - CONFIG
+     - RO
+     - [5:0] KNOTS, [15:8] LATENCY
+   * - 0x008
+     - STATUS
+     - RO, W1C
+     - [0] COMMIT_PENDING, [1] TABLE_BUSY, [2] TABLE_ERROR (W1C), [3] PIX_RESET (W1C), [4] PIX_IN_RESET
+   * - 0x00C
+     - COMMIT
+     - WO
+     - [0] write 1 to request a frame commit
+   * - 0x010
+     - TABLE_ADDR
+     - RW
+     - [8:0] word address, [18:16] table select
+   * - 0x014
+     - TABLE_WDATA
+     - WO
+     - a write posts a table write of apb_pwdata to TABLE_ADDR
+   * - 0x018
+     - TABLE_READ
+     - WO
+     - a write of any value posts a table read of TABLE_ADDR
+   * - 0x01C
+     - TABLE_RDATA
+     - RO
+     - data of the last table read that completed
+   * - 0x100 + 4n
+     - COEF[n], n = 0..8
+     - RW, shadow
+     - [15:0] RGB-to-LMS coefficient, signed, 14 fraction bits
+   * - 0x180
+     - KNEE_START
+     - RW, shadow
+     - [11:0] knee threshold on r, 10 fraction bits
+   * - 0x184
+     - KNEE_SHIFT
+     - RW, shadow
+     - [2:0] gain table resolution
+   * - 0x1C0 + 4j
+     - KNEE_GAIN[j], j = 0..16
+     - RW, shadow
+     - [15:0] chroma gain, unsigned, 15 fraction bits
+   * - 0x400 + 32k
+     - KNOT_X[k], k < KNOTS
+     - RW, shadow
+     - [11:0] knot position in I codes
+   * - 0x404 + 32k
+     - KNOT_R[k]
+     - RW, shadow
+     - [15:0] reciprocal segment width
+   * - 0x408 + 32k
+     - KNOT_A[k]
+     - RW, shadow
+     - [19:0] cubic coefficient, signed
+   * - 0x40C + 32k
+     - KNOT_B[k]
+     - RW, shadow
+     - [19:0] cubic coefficient, signed
+   * - 0x410 + 32k
+     - KNOT_C[k]
+     - RW, shadow
+     - [19:0] cubic coefficient, signed
+   * - 0x414 + 32k
+     - KNOT_D[k]
+     - RW, shadow
+     - [19:0] cubic coefficient, signed
+
+Unused bits read as zero and are ignored on write. Signed fields read back sign-extended to 32 bits.
+Knot addresses for k of KNOTS or more are not in the map.
+
+STATUS fields:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Field
+     - Meaning
+   * - COMMIT_PENDING
+     - a commit was accepted and its acknowledge has not returned
+   * - TABLE_BUSY
+     - a table access was posted and has not completed
+   * - TABLE_ERROR
+     - the last table access was abandoned by a pixel-domain reset; the word may or may not have been
+       written, and TABLE_RDATA is not valid. Cleared by writing 1, and by rst_apb_n
+   * - PIX_RESET
+     - the pixel domain has been in reset since this bit was last cleared. Set on the first cycle that
+       PIX_IN_RESET is seen high. Cleared by writing 1 while PIX_IN_RESET is low
+   * - PIX_IN_RESET
+     - the synchronized rst_pix_n is asserted
+
+Shadow and active banks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The COEF, KNEE and KNOT registers are shadow registers in the APB domain. They have no reset, so they hold
+unknown values until written. The data path uses active copies in the pixel domain, which rst_pix_n sets
+to the identity mapping given in the specification (Parameters). A commit copies every shadow register into
+its active copy at the start of the next frame. A frame never mixes two parameter sets.
+
+A write to a shadow register while COMMIT_PENDING is 1 ends with apb_pslverr high and changes nothing.
+Reads of shadow registers are always allowed.
+
+Commit
+~~~~~~
+
+A write of 1 to COMMIT[0] is accepted when COMMIT_PENDING is 0 and PIX_IN_RESET is 0, and sets
+COMMIT_PENDING. Otherwise it ends with apb_pslverr high and has no effect. A write of 0 does nothing.
+
+The request crosses to the pixel domain. The first start-of-frame pixel (vid_in_tvalid and vid_in_tuser
+high) that enters the input register after the request has arrived takes the commit: that pixel and every
+later one are processed with the new set. The stages load their active banks as that pixel reaches them,
+and COMMIT_PENDING falls once the last stage has loaded, about 45 clk_pix cycles plus three clk_apb cycles
+after the start-of-frame pixel. While no start of frame arrives, COMMIT_PENDING stays 1.
+
+Table access
+~~~~~~~~~~~~
+
+The tables are loaded and read back through an indirect, posted access. Software writes TABLE_ADDR, then
+writes TABLE_WDATA (a write access) or TABLE_READ (a read access). The access is accepted when TABLE_BUSY is
+0 and PIX_IN_RESET is 0. On acceptance the block copies the select, address and data into held registers,
+sets TABLE_BUSY and increments TABLE_ADDR[8:0] by one (wrapping from 511 to 0), so a table can be loaded by
+consecutive TABLE_WDATA writes. A write to TABLE_WDATA or TABLE_READ that is not accepted ends with
+apb_pslverr high and changes nothing. TABLE_ADDR can be written at any time, because the access in flight
+uses the held copy. A TABLE_ADDR write with select 7 ends with apb_pslverr high and changes nothing.
+
+The access is applied in the pixel domain in the first cycle in which no valid pixel is reading the
+selected memory. Horizontal blanking gives such cycles on every line. While valid pixels arrive in every
+cycle the access waits, and TABLE_BUSY stays 1. TABLE_BUSY falls within five clk_apb cycles after the
+access has been applied, and for a read TABLE_RDATA then holds the word.
+
+.. list-table:: Table select
+   :header-rows: 1
+   :widths: 10 20 35 35
+
+   * - Select
+     - Table
+     - Write
+     - Read
+   * - 0
+     - PQ linearization
+     - eotf_a and eotf_b, same cycle
+     - eotf_a
+   * - 1
+     - PQ linearization
+     - eotf_a and eotf_b, same cycle
+     - eotf_b
+   * - 2
+     - PQ re-encode
+     - oetf_a and oetf_b, same cycle
+     - oetf_a
+   * - 3
+     - PQ re-encode
+     - oetf_a and oetf_b, same cycle
+     - oetf_b
+   * - 4
+     - boundary search levels 3 and 4
+     - gamut_node
+     - gamut_node
+   * - 5
+     - boundary vertices
+     - gamut_vertex
+     - gamut_vertex
+   * - 6
+     - boundary search levels 1 and 2
+     - registers, address [6:0]
+     - registers
+   * - 7
+     - none
+     - refused
+     - refused
+
+Table words
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Table
+     - Address
+     - Word
+   * - linearization
+     - code >> 1
+     - [15:0] entry of the even code, [31:16] entry of the odd code. Entry: [15:11] exponent e,
+       [10:0] mantissa m; linear light m x 2^(e-42) of 10,000 cd/m2
+   * - re-encode
+     - segment index i
+     - [15:0] value V of the segment start, PQ value x 65536; [31:16] slope S, the rise in V across the
+       segment, unsigned
+   * - levels 3 and 4
+     - 4h + j, j = 0..3
+     - [11:0] breakpoint P(h, 4j+2)
+   * -
+     - 256 + 8h + j, j = 0..7
+     - [11:0] breakpoint P(h, 2j+1)
+   * - vertices
+     - 16h + s
+     - [15:0] boundary chroma B0 at the lower breakpoint of segment s, unsigned, 4 fraction bits;
+       [31:16] slope of B over I, signed, 8 fraction bits
+   * - levels 1 and 2
+     - 4h + j, j = 0..2
+     - [11:0] P(h, 8), P(h, 4) and P(h, 12) for j = 0, 1 and 2. j = 3 reads as zero and ignores writes
+
+h is the hue sector (0 to 31) and P(h, n) is breakpoint n of that hue in I codes. Unused word bits are
+ignored on write, and on read they return what was last written for the memories and zero for the
+registers. The unused addresses of the gamut_node memory can be written and read back but are never read by
+the data path.
+
+When requests meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - table write against video reads of the same memory
+     - the write waits for a cycle without a read of that memory. A pixel whose read comes after the write
+       sees the new word and an earlier one the old word. Which pixel is the first to see it depends on the
+       stream and is free. Tables have no second bank, so software loads them in blanking or between streams
+       where a frame must not mix two tables
+   * - table read against video reads
+     - the read waits in the same way and never disturbs a pixel
+   * - both replicas
+     - a write to the linearization or re-encode table writes both replicas in the same cycle, so a pixel
+       never reads different words from the two replicas
+   * - commit against start of frame
+     - a start-of-frame pixel that enters the input register up to two clk_pix cycles after the COMMIT write
+       completes never takes it. One that enters more than six clk_pix cycles after the write always takes
+       it, if no earlier one has. In between the order is free, and either outcome applies the new set to a
+       whole frame
+   * - shadow write against commit
+     - refused with apb_pslverr while COMMIT_PENDING is 1
+   * - second commit against a pending one
+     - refused with apb_pslverr
+   * - table access against a busy one
+     - refused with apb_pslverr; the access in flight keeps its held select, address and data
+   * - commit or table access while the pixel domain is in reset
+     - refused with apb_pslverr
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer on its own clock. Each
+must be held low for at least 1.0 us with clk_pix and clk_apb running. That covers the 42-cycle pipeline,
+the synchronizers of both domains and the handshakes, so that a reset of either domain alone always ends
+with both handshakes idle and no commit in flight. Both resets may be asserted together or overlap in any
+order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Pixel domain
+     - APB domain
+   * - rst_pix_n alone
+     - valid, tuser and tlast of every stage clear, so vid_out_tvalid is low until new pixels pass through.
+       Active banks take the identity mapping. A commit in flight is dropped. A table access not yet applied
+       is dropped, one already applied stays applied. Tables in the memories keep their contents.
+     - PIX_IN_RESET rises and PIX_RESET is set. COMMIT_PENDING falls and the commit is lost. If a table
+       access was busy, TABLE_BUSY falls and TABLE_ERROR is set. Commit and table writes are refused until
+       PIX_IN_RESET falls. Shadow registers keep their values. APB transfers go on normally
+   * - rst_apb_n alone
+     - The pipeline runs on with its active banks. A commit whose start-of-frame pixel has entered finishes
+       loading every stage, and no acknowledge is sent. A commit not yet taken, and a table access not yet
+       applied, are dropped. Video is not disturbed
+     - apb_pready is low until one cycle after the synchronized release. STATUS, TABLE_ADDR and TABLE_RDATA
+       clear. Shadow registers keep their values
+   * - both
+     - as for rst_pix_n
+     - as for rst_apb_n
+
+No transfer completes while the APB domain is in reset, and no commit or table access is accepted while
+the pixel domain is in reset. No reset ever invents, splits or repeats a table access, and no acknowledge
+is ever taken for a commit that was not taken. A commit or table access started in the first cycle after a
+reset ends is handled normally.
+
+Scan
+----
+
+In shift mode scan_mode and scan_en are 1 and all three clocks run at 25 MHz. The eight chains never mix
+clock domains: chains 0 to 5 hold clk_pix flip-flops, chain 6 clk_apb and chain 7 clk_fs. Every flip-flop
+except the first stage of a synchronizer is on a chain. scan_mode bypasses the reset synchronizers, clock
+gates are transparent while scan_en is 1, and the memories' read and write enables are forced off while
+scan_mode is 1. scan_en and scan_mode are 0 in functional mode.

@@ -1,0 +1,421 @@
+ictcp_tmo specification
+=======================
+
+ictcp_tmo maps BT.2100 PQ video to SDR in the ICtCp colour space. It takes one 10-bit R'G'B' pixel per
+clk_pix cycle, linearizes it, converts it to LMS and re-encodes it to PQ, forms ICtCp, maps the intensity
+through a programmable cubic spline, rescales the chroma by the intensity ratio, and compresses the chroma
+of colours that lie outside the BT.709 gamut with a soft knee. A 12-bit ICtCp pixel leaves after exactly 42
+cycles. The block also carries the chip's 144-bit frame-store write bus through two register stages, and has
+an APB3 register port on its own clock. It is one flat hardened block in the sky130 hd library with six
+512 x 32 dual-port SRAMs, clocked at 78.75 MHz.
+
+The ports, registers, table formats and reset outcomes are specified in the interface description
+(ictcp_tmo interface). This page specifies the arithmetic, the pipeline, the memories, the clocking and the
+floorplan.
+
+Data path
+---------
+
+A pixel moves through these units. Cycle n means the pixel's value is in a register after the n-th rising
+edge of clk_pix counted from the edge that captures it in the input register (cycle 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 8 8 42
+
+   * - Unit
+     - Module
+     - Cycles
+     - Done at
+     - Work
+   * - Input register
+     - tmo_video_in
+     - 1
+     - 1
+     - tdata and sideband; commit decision
+   * - PQ linearization
+     - tmo_pq_eotf
+     - 3
+     - 4
+     - three table reads, alignment to the largest exponent
+   * - RGB to LMS
+     - tmo_lms_matrix
+     - 3
+     - 7
+     - nine 16 x 12 products, three sums, clamp at zero
+   * - PQ re-encode
+     - tmo_pq_oetf
+     - 5
+     - 12
+     - normalization, three reads of value and slope, interpolation
+   * - ICtCp matrix
+     - tmo_ictcp_matrix
+     - 2
+     - 14
+     - fixed BT.2100 coefficients
+   * - Hue and chroma
+     - tmo_cordic
+     - 6
+     - 20
+     - vectoring CORDIC on Ct and Cp, in parallel with the spline
+   * - Intensity spline
+     - tmo_spline
+     - 8
+     - 22
+     - segment search, cubic by Horner's rule, clamp to 0..4095
+   * - Intensity ratio
+     - tmo_divider
+     - 8
+     - 30
+     - I_out / I_in, two quotient bits per cycle
+   * - Chroma rescale
+     - tmo_chroma_scale
+     - 1
+     - 31
+     - Ct, Cp and chroma times the ratio
+   * - Boundary search
+     - tmo_gamut_search
+     - 9
+     - 31
+     - four-level search of the hue's breakpoints at I_out, vertex read, B interpolated over I
+   * - Chroma over boundary
+     - tmo_divider
+     - 6
+     - 37
+     - r = C / B, two quotient bits per cycle
+   * - Soft knee
+     - tmo_soft_knee
+     - 4
+     - 41
+     - gain g(r) from the knee table, Ct and Cp times g
+   * - Output
+     - tmo_video_out
+     - 1
+     - 42
+     - tdata and sideband
+
+The latency is 42 cycles against the limit of 48, which leaves 6 cycles spare.
+The spline and the CORDIC both start from the ICtCp result at cycle 14. The boundary search starts at cycle
+22 with I_out and the hue sector. Plain register delays carry each value from the cycle where it is made
+to the cycle where it is used.
+
+The sideband (tvalid, tuser, tlast) and the commit switch bit travel in a delay line beside the data.
+Memories are read only for valid pixels, and data registers carry no reset. The output register forces
+tdata, tuser and tlast to zero when tvalid is low.
+
+Arithmetic
+~~~~~~~~~~
+
+All operations below are on integers. ``>>`` on a signed value is an arithmetic shift, which rounds towards
+minus infinity. sat_s(n, x) clamps x to the n-bit two's complement range and sat_u(n, x) to 0..2^n - 1.
+The reference model (model/tmo_model.py) implements exactly these steps, and the RTL matches it bit for bit.
+
+**Linearization.** Each code c of R', G' and B' reads a 16-bit entry (e, m) from the linearization table.
+The largest of the three exponents is emax. Each mantissa is aligned to it with one guard bit::
+
+    a_c = (2 * m_c) >> (emax - e_c)            12 bits
+
+The linear value of component c is then a_c x 2^(emax - 43) of full scale. A 16-bit fixed-point value would
+map the darkest 49 narrow-range codes to zero, which is why the entry carries an exponent.
+
+**RGB to LMS.** With the nine coefficients k (signed 16 bits, 14 fraction bits, row-major)::
+
+    S_L = k0 a_R + k1 a_G + k2 a_B             signed, up to 30 bits
+    W_L = max(0, S_L)                          29 bits, and likewise W_M, W_S
+
+The linear value of W is W x 2^(emax - 57).
+
+**Re-encode index.** The re-encode table has 16 segments per octave over 32 octaves. Octave o, for o of 1 to
+31, covers linear values from 2^(o-32) to 2^(o-31). Octave 0 covers 0 to 2^-31 with segments as wide as
+those of octave 1, like a denormal range. For each W with the pixel's emax, with t the position of the
+leading one of W::
+
+    o = t + emax - 25
+    o >= 32:      i = 511, f = 255             (value at or above full scale)
+    1 <= o <= 31: y = W << (12 - t)  (or >> (t - 12) when t > 12)
+                  i = 16 o + y[11:8], f = y[7:0]
+    o <= 0:       y = W << (emax - 14)  (or >> (14 - emax))
+                  i = y[11:8], f = y[7:0]
+    W = 0 takes the last line, with i = 0 and f = 0
+
+**Re-encode.** With V and S the value and slope of entry i::
+
+    P = sat_u(16, V + ((S * f) >> 8))
+
+P is the PQ-encoded value times 65536, for each of L', M' and S'.
+
+**ICtCp.** From P_L, P_M and P_S, with the BT.2100 coefficients in units of 1/4096::
+
+    I_in = sat_u(12, (P_L + P_M + 16) >> 5)
+    Ct   = sat_s(12, ( 6610 P_L - 13613 P_M +  7003 P_S + 32768) >> 16)
+    Cp   = sat_s(12, (17933 P_L - 17390 P_M -   543 P_S + 32768) >> 16)
+
+I is in units of 1/4096 and so are Ct and Cp, whose range of -0.5 to 0.5 fills 12 signed bits.
+
+**Spline.** Knot k has the position X_k, the reciprocal width R_k and the coefficients A_k to D_k (signed, 20
+bits, in I codes with 4 fraction bits). The segment is the number of knots above the first whose position
+is at or below I_in::
+
+    k  = count of j in 1..KNOTS-1 with X_j <= I_in
+    dt = I_in - X_k if I_in >= X_k, else 0
+    u  = sat_u(16, (dt * R_k) >> 4)            u / 65536 runs 0 to 1 over the segment
+    p  = D_k
+    p  = C_k + ((p * u) >> 16)
+    p  = B_k + ((p * u) >> 16)
+    p  = A_k + ((p * u) >> 16)
+    I_out = min(4095, max(0, (p + 8) >> 4))
+
+R_k is 2^20 over the segment width, so a segment must be at least 16 codes wide. The intermediate values
+stay within 22 signed bits for any 20-bit coefficients. The clamp keeps I_out within 0..4095 where legal
+knots overshoot, because a negative I_out would turn the hue by 180 degrees through the ratio.
+
+**Hue and chroma.** The CORDIC starts from x = 4 Ct and y = 4 Cp in 16 signed bits, with two fraction bits.
+If x is negative, x and y are negated and the angle z starts at 0x8000, else at 0. Then for i = 0 to 11::
+
+    y >= 0:  x' = x + (y >> i),  y' = y - (x >> i),  z' = z + A_i
+    y <  0:  x' = x - (y >> i),  y' = y + (x >> i),  z' = z - A_i
+
+with z a 16-bit binary angle that wraps, and A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5,
+which is atan(2^-i) in units of 2 pi / 65536, rounded. The results are::
+
+    h = z[15:11]                               hue sector, 32 sectors of 11.25 degrees
+    C = min(4095, (x * 19898 + 65536) >> 17)   chroma, with the CORDIC gain removed
+
+Sector 0 starts on the positive Ct axis and the sectors advance towards positive Cp.
+
+**Intensity ratio.** ::
+
+    ratio = 8192                               if I_in < 16
+    ratio = min(65535, floor(I_out * 8192 / I_in))   otherwise
+
+The ratio has 13 fraction bits and saturates just under 8. Below 16 codes the divider does not resolve the
+ratio well enough, so the chroma is left as it is.
+
+**Chroma rescale.** With Ct, Cp and C of the same pixel::
+
+    Ct_s = sat_s(14, (Ct * ratio + 4096) >> 13)
+    Cp_s = sat_s(14, (Cp * ratio + 4096) >> 13)
+    C_s  = sat_u(14, (C * ratio + 4096) >> 13)
+
+Scaling Ct and Cp by the same positive ratio keeps the hue, so the hue from the unscaled values is used.
+
+**Boundary search.** Each hue sector h has breakpoints P(h, 1) to P(h, 15) in I codes, ascending, with
+P(h, 0) = 0. They split I into 16 segments. The search compares I_out with one breakpoint per level, and
+keeps the largest breakpoint passed as the lower end L of the segment::
+
+    b3 = I_out >= P(h, 8)                      level 1, registers
+    b2 = I_out >= P(h, 4 + 8 b3)               level 2, registers
+    b1 = I_out >= P(h, 2 + 4 {b3,b2})          level 3, gamut_node port 0
+    b0 = I_out >= P(h, 1 + 2 {b3,b2,b1})       level 4, gamut_node port 1
+    s  = {b3, b2, b1, b0},  L = P(h, s), or 0 when s = 0
+
+The vertex word of (h, s) gives the boundary chroma B0 at L and its slope G over I::
+
+    B = min(65535, max(1, B0 + ((G * (I_out - L)) >> 4)))
+
+B has 4 fraction bits. Interpolating B keeps the boundary continuous in I inside a hue sector, and also
+where it closes to zero at black and white, which an interpolated reciprocal of B cannot follow.
+
+**Chroma over boundary.** ::
+
+    r = min(4095, floor(C_s * 16384 / B))      10 fraction bits, so r saturates just under 4
+
+**Soft knee.** With the knee registers of the active bank::
+
+    r <= START:  g = 32768
+    otherwise:   q = (r - START) << SHIFT,  j = q >> 8
+                 j >= 16:  g = G_16
+                 j <  16:  g = G_j + (((G_(j+1) - G_j) * q[7:0]) >> 8)
+    Ct_o = sat_s(12, (Ct_s * g + 16384) >> 15)
+    Cp_o = sat_s(12, (Cp_s * g + 16384) >> 15)
+
+g has 15 fraction bits. START is in units of r, and each of the 16 gain segments is 256 >> SHIFT units of r
+wide. G_0 should be 32768 for a continuous gain.
+
+**Output.** vid_out_tdata = {Cp_o, Ct_o, I_out}.
+
+Parameters
+~~~~~~~~~~
+
+The parameter sets are double-buffered: shadow registers in the APB domain and active banks in the pixel
+domain. rst_pix_n sets every active bank to the identity mapping, under which the block outputs the plain
+BT.2100 ICtCp of its input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bank
+     - Reset value
+   * - coefficients
+     - 6752, 8584, 1048, 2732, 11804, 1848, 396, 1236, 14752 (the BT.2100 RGB-to-LMS matrix)
+   * - knots
+     - X_k = floor(4096 k / KNOTS), w_k = X_(k+1) - X_k with X_KNOTS = 4096, R_k = min(65535,
+       floor(2^20 / w_k)), A_k = 16 X_k, B_k = 16 w_k, C_k = D_k = 0
+   * - knee
+     - START = 4095, SHIFT = 0, every G_j = 32768
+
+With KNOTS a power of two the reset spline gives I_out = I_in exactly, and otherwise within one code.
+
+A commit is decided once, at the input register. If a commit is pending when a start-of-frame pixel enters,
+a switch bit travels with that pixel. The matrix, the spline and the knee each copy their shadow registers
+into their active bank when the bit reaches them, and the acknowledge is sent when the bit leaves the knee.
+The shadow registers are refused to software until then, so every stage copies the same values.
+
+KNOTS is the RTL parameter of the spline, 16 as planned and 8 to 32 accepted. Each knot has a shadow and an
+active bank of 100 bits and a comparator of the segment search, so it moves the size of the block most.
+
+Precision
+~~~~~~~~~
+
+The arithmetic above is compared with a double-precision reference of the same mapping (BT.2100 PQ
+linearization, RGB-to-LMS, PQ re-encoding and ICtCp, identity spline and knee) by the model's own test, on
+every input code 0 to 1023 on grey and on each primary, with the tables that the generators write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Limit
+   * - I, every code on grey and on each primary
+     - 2 codes of 12 bits
+   * - Ct and Cp, the same inputs
+     - 3 codes of 12 bits
+   * - boundary B within a hue sector, across each breakpoint
+     - continuous: equal within 1/16 code on both sides
+   * - tabulated boundary against the exact BT.709 boundary, inside each sector
+     - never outside it; at most 15% of the exact chroma inside it
+
+The hue sectors are 11.25 degrees wide, and the boundary is one per sector, so it steps from one sector to
+the next. The generator takes each sector's boundary as the smallest exact boundary over the sector's hues,
+so the mapped colour never lies outside BT.709, and the last limit bounds how far inside it can fall.
+
+Memories
+--------
+
+The six macros are sky130_sram_2kbyte_1rw1r_32x512_8, each behind the wrapper tmo_sram_512x32 and clocked by
+clk_pix on both ports. Every read is registered at once: the address and chip select are set up before a
+rising edge, the data appears after the following falling edge, and a flip-flop captures it at the next
+rising edge with no logic in between. The macro views are for typical silicon only, so every timing figure
+that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Instance
+     - Contents
+     - Read ports
+     - Read at cycle
+   * - eotf_a
+     - linearization, R'
+     - port 0
+     - 2
+   * - eotf_b
+     - linearization, G' and B'
+     - ports 0 and 1
+     - 2
+   * - oetf_a
+     - re-encode, L' and M'
+     - ports 0 and 1
+     - 9
+   * - oetf_b
+     - re-encode, S'
+     - port 0
+     - 9
+   * - gamut_node
+     - search levels 3 and 4
+     - ports 0 and 1
+     - 25 and 27
+   * - gamut_vertex
+     - vertices
+     - port 0
+     - 29
+
+A table access is applied through port 0, with web0 low for a write, in a cycle in which no read port of the
+memory is enabled. Both replicas of a replicated table are written in the same cycle. Read ports are
+disabled (csb high) in cycles that carry no valid pixel, and while scan_mode is 1.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 14 46
+
+   * - Clock
+     - Frequency
+     - Edge
+     - Domain
+   * - clk_pix
+     - 78.75 MHz, 12.698 ns
+     - west
+     - pipeline, memories, active banks, table port
+   * - clk_fs
+     - 100 MHz, 10.0 ns
+     - north
+     - frame-store bus and credit stages
+   * - clk_apb
+     - 50 MHz, 20.0 ns
+     - south
+     - APB registers and shadow banks
+
+The three clocks are mutually asynchronous. The frame-store domain shares no signal with the others.
+Between the APB and pixel domains there are two handshakes, the frame commit and the table access. Each is
+a request toggle with held data, and an acknowledge toggle back.
+
+Each handshake end is reset asynchronously by its own domain's synchronized reset. The other domain's reset
+reaches it through a two-stage synchronizer, on assertion as well as release, and clears the end's
+request, acknowledge, synchronizer and seen-copy registers synchronously. The toggles cross through
+three-stage synchronizers, one stage more than the reset, so a reset always clears an end before the
+toggle change that the reset itself causes can reach it, even when each synchronizer's first stage takes
+an extra cycle to resolve. An end never acts on a request while the other domain's synchronized reset is
+asserted. No register of a handshake is cleared asynchronously by the other domain's reset, so reset skew
+can never make an idle end read as requesting.
+
+The minimum reset length of 1.0 us covers the 42-cycle pipeline (533 ns) with the synchronizers of both
+domains. A commit bit that was in flight when rst_apb_n fell has therefore left the pipeline before the APB
+domain leaves reset, and its acknowledge is suppressed because the pixel end is held clear until then.
+
+There are two modes. In func every clock runs at its own rate. In shift, scan_en and scan_mode are 1, all
+three clock ports run at 25 MHz (40 ns), the reset synchronizers are bypassed by scan_mode, and clock gates
+are transparent. Scan chains never mix clock domains, so shift needs no lockup latch.
+
+Rarely changing register banks (shadow and active parameter banks, the search levels 1 and 2, the table
+request registers) are clock-gated by sky130_fd_sc_hd__sdlclkp cells behind the wrapper tmo_clock_gate, with
+scan_en on the test enable.
+
+Floorplan
+---------
+
+The die is a rectangle 1.3 times as wide as it is tall, sized from the first synthesis at 46% utilization,
+where utilization is the standard-cell area (scan flip-flops in) over the core area outside the macros.
+The six macros take 1.707 mm2.
+
+.. code-block:: text
+
+                      north: fs_wr_in, fs_credit_out, clk_fs
+     +-----------+-----------------------------+------------+
+     |  eotf_a   |                             |gamut_vertex|
+     +-----------+        central band         +------------+
+   vid_in   W1   |                             |    E1    vid_out
+     +-----------+                             +------------+
+     |  eotf_b   |    frame-store corridor     | gamut_node |
+     +-----------+    on the centre line       +------------+
+     |    W2     |                             |    E2      |
+     +-----------+                             +------------+
+     |  oetf_a   |                             |  oetf_b    |
+     +-----------+-----------------------------+------------+
+     |   south channel                                      |
+     +------------------------------------------------------+
+            south: APB, scan, fs_wr_out, fs_credit_in, clk_apb
+
+Each macro column stands flush with the north core edge and 10 um off the west or east core edge, with a
+hard placement blockage in that gap. The inner channels W1, W2, E1 and E2 and the south channel share the
+height that the three macros (3 x 416.54 um) leave. Region constraints put the logic that talks to the
+macros into the channels: the input register, linearization and matrix into W1 and W2, the search levels,
+knee and output register into E1 and E2, so that only narrow buses cross a channel mouth. The video pins sit
+at the outer ends of W1 and E1, beside their registers.
+
+The sizes that the flow derived from the first synthesis are in the run record of the trial placement.
