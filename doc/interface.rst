@@ -397,7 +397,10 @@ Table words
      - 4h + j, j = 0..2
      - [11:0] P(h, 8), P(h, 4) and P(h, 12) for j = 0, 1 and 2. j = 3 reads as zero and ignores writes
 
-h is the hue sector (0 to 31) and P(h, n) is breakpoint n of that hue in I codes. Unused word bits are
+h is the hue sector (0 to 31) and P(h, n) is breakpoint n of that hue in I codes. The linearization
+generator stores each entry with its mantissa normalized to 1024..2047 where the exponent allows, and the
+vertex generator makes B0 of each segment equal the end value of the segment below, so that the boundary is
+continuous within a hue sector. Unused word bits are
 ignored on write, and on read they return what was last written for the memories and zero for the
 registers. The unused addresses of the gamut_node memory can be written and read back but are never read by
 the data path.

@@ -214,7 +214,10 @@ The vertex word of (h, s) gives the boundary chroma B0 at L and its slope G over
     B = min(65535, max(1, B0 + ((G * (I_out - L)) >> 4)))
 
 B has 4 fraction bits. Interpolating B keeps the boundary continuous in I inside a hue sector, and also
-where it closes to zero at black and white, which an interpolated reciprocal of B cannot follow.
+where it closes to zero at black and white, which an interpolated reciprocal of B cannot follow. For that,
+B0 of each segment must equal the end value of the segment below it, and the generator rounds each slope
+down so that a segment stays under its chord. Above SDR white (I about 2081) the boundary is zero and B
+takes its floor of 1/16 code, so r saturates and any chroma there gets the last knee gain G_16.
 
 **Chroma over boundary.** ::
 
@@ -255,7 +258,7 @@ BT.2100 ICtCp of its input:
    * - knee
      - START = 4095, SHIFT = 0, every G_j = 32768
 
-With KNOTS a power of two the reset spline gives I_out = I_in exactly, and otherwise within one code.
+The reset spline gives I_out = I_in exactly for every KNOTS from 8 to 32, which the model's test checks.
 
 A commit is decided once, at the input register. If a commit is pending when a start-of-frame pixel enters,
 a switch bit travels with that pixel. The matrix, the spline and the knee each copy their shadow registers

@@ -1,0 +1,340 @@
+"""Generators of the ictcp_tmo table contents and parameter sets."""
+
+import math
+
+import numpy as np
+
+from tmo_model import BT2100_LMS, KNEE_POINTS, Knot, Params, identity_knots
+
+# BT.2100 PQ constants
+M1 = 2610 / 16384
+M2 = 2523 / 4096 * 128
+C1 = 3424 / 4096
+C2 = 2413 / 4096 * 32
+C3 = 2392 / 4096 * 32
+
+SDR_WHITE = 0.01
+SECTOR_DEGREES = 360 / 32
+
+
+def pq_eotf(encoded):
+    encoded = np.clip(np.asarray(encoded, dtype=float), 0.0, 1.0)
+    power = encoded ** (1 / M2)
+    return (np.maximum(power - C1, 0.0) / (C2 - C3 * power)) ** (1 / M1)
+
+
+def pq_inverse_eotf(linear):
+    linear = np.clip(np.asarray(linear, dtype=float), 0.0, 1.0)
+    power = linear ** M1
+    return ((C1 + C2 * power) / (1 + C3 * power)) ** M2
+
+
+def narrow_range(code):
+    return np.clip((np.asarray(code, dtype=float) - 64) / 876, 0.0, 1.0)
+
+
+# Linearization table
+
+def eotf_entry(linear):
+    if linear <= 0:
+        return 0
+    fraction, power = math.frexp(linear)
+    exponent = power + 31
+    mantissa = round(linear * 2.0 ** (42 - exponent))
+    if mantissa == 2048:
+        exponent += 1
+        mantissa = 1024
+    if exponent > 31:
+        exponent = 31
+        mantissa = min(2047, round(linear * 2.0 ** 11))
+    if exponent < 0:
+        exponent = 0
+        mantissa = round(linear * 2.0 ** 42)
+    return (exponent << 11) | mantissa
+
+
+def eotf_entries():
+    linear = pq_eotf(narrow_range(np.arange(1024)))
+    return [eotf_entry(float(value)) for value in linear]
+
+
+def eotf_words():
+    entries = eotf_entries()
+    return [entries[2 * n] | (entries[2 * n + 1] << 16) for n in range(512)]
+
+
+# Re-encode table
+
+def segment_start(index):
+    if index < 16:
+        return index / 16 * 2.0 ** -31
+    octave = index >> 4
+    return 2.0 ** (octave - 32) * (1 + (index & 15) / 16)
+
+
+def oetf_words():
+    starts = [segment_start(i) for i in range(512)] + [1.0]
+    values = [round(float(pq_inverse_eotf(start)) * 65536) for start in starts]
+    return [values[i] | ((values[i + 1] - values[i]) << 16) for i in range(512)]
+
+
+# Spline knots
+
+def knot_positions(knots):
+    return [4096 * k // knots for k in range(knots)] + [4096]
+
+
+def hermite_knots(positions, values, slopes):
+    result = []
+    for k in range(len(positions) - 1):
+        width = positions[k + 1] - positions[k]
+        rise = values[k + 1] - values[k]
+        start_slope = slopes[k] * width
+        end_slope = slopes[k + 1] * width
+        coefficients = [round(16 * values[k]),
+                        round(16 * start_slope),
+                        round(16 * (3 * rise - 2 * start_slope - end_slope)),
+                        round(16 * (start_slope + end_slope - 2 * rise))]
+        for value in coefficients:
+            assert -(1 << 19) <= value < (1 << 19), "spline coefficient exceeds 20 bits"
+        result.append(Knot(positions[k], min(65535, (1 << 20) // width), *coefficients))
+    return result
+
+
+def tone_curve(intensity):
+    """PQ roll-off from 1000 cd/m2 content to 100 cd/m2, after the BT.2390 EETF, in I codes."""
+    source_peak = float(pq_inverse_eotf(0.1)) * 4096
+    target_peak = float(pq_inverse_eotf(SDR_WHITE)) * 4096
+    peak_ratio = target_peak / source_peak
+    knee = 1.5 * peak_ratio - 0.5
+    e = intensity / source_peak
+    if e < knee:
+        return intensity, 1.0
+    if e > 1:
+        return target_peak, 0.0
+    t = (e - knee) / (1 - knee)
+    value = ((2 * t ** 3 - 3 * t ** 2 + 1) * knee + (t ** 3 - 2 * t ** 2 + t) * (1 - knee)
+             + (-2 * t ** 3 + 3 * t ** 2) * peak_ratio)
+    slope = ((6 * t ** 2 - 6 * t) * knee + (3 * t ** 2 - 4 * t + 1) * (1 - knee)
+             + (-6 * t ** 2 + 6 * t) * peak_ratio) / (1 - knee)
+    return value * source_peak, slope
+
+
+def tone_knots(knots):
+    positions = knot_positions(knots)
+    points = [tone_curve(x) for x in positions]
+    return hermite_knots(positions, [p[0] for p in points], [p[1] for p in points])
+
+
+def overshoot_knots(knots):
+    positions = knot_positions(knots)
+    values = [0.0] * (knots + 1)
+    low = positions[2]
+    high = positions[knots - 2]
+    for k in range(2, knots - 1):
+        values[k] = 1024 + 2048 * (positions[k] - low) / (high - low)
+    values[knots - 1] = 4096.0
+    values[knots] = 4096.0
+    slopes = [0.0] * (knots + 1)
+    for k in range(1, knots):
+        slopes[k] = (values[k + 1] - values[k - 1]) / (positions[k + 1] - positions[k - 1])
+    return hermite_knots(positions, values, slopes)
+
+
+# Soft knee and matrix
+
+def tone_knee():
+    start = 819
+    shift = 0
+    limit = start / 1024
+    gains = []
+    for j in range(KNEE_POINTS):
+        r = (start + (256 >> shift) * j) / 1024
+        compressed = limit + (1 - limit) * math.tanh((r - limit) / (1 - limit))
+        gains.append(round(32768 * compressed / r))
+    return start, shift, gains
+
+
+def crosstalk_coef():
+    # BT.2100 matrix followed by a 4% desaturating crosstalk inverse, so some entries go negative
+    amount = 0.04
+    crosstalk = np.full((3, 3), -amount) + np.eye(3) * (1 + 3 * amount)
+    matrix = np.array(BT2100_LMS, dtype=float).reshape(3, 3) / 16384 @ crosstalk
+    coef = []
+    for row in matrix:
+        codes = [round(16384 * value) for value in row]
+        codes[int(np.argmax(row))] += 16384 - sum(codes)
+        coef.extend(codes)
+    return coef
+
+
+def parameter_sets(knots):
+    identity_knee = (4095, 0, [32768] * KNEE_POINTS)
+    start, shift, gains = tone_knee()
+    return {
+        "identity": Params(list(BT2100_LMS), *identity_knee, identity_knots(knots)),
+        "tone": Params(list(BT2100_LMS), start, shift, gains, tone_knots(knots)),
+        "overshoot": Params(list(BT2100_LMS), *identity_knee, overshoot_knots(knots)),
+        "crosstalk": Params(crosstalk_coef(), start, shift, list(gains), tone_knots(knots)),
+    }
+
+
+# BT.709 gamut in ICtCp
+
+def primaries_to_xyz(primaries, white=(0.3127, 0.3290)):
+    columns = np.array([[x / y, 1.0, (1 - x - y) / y] for x, y in primaries]).T
+    white_xyz = np.array([white[0] / white[1], 1.0, (1 - white[0] - white[1]) / white[1]])
+    return columns * np.linalg.solve(columns, white_xyz)
+
+
+BT709_XYZ = primaries_to_xyz([(0.640, 0.330), (0.300, 0.600), (0.150, 0.060)])
+BT2020_XYZ = primaries_to_xyz([(0.708, 0.292), (0.170, 0.797), (0.131, 0.046)])
+RGB_TO_LMS = np.array(BT2100_LMS, dtype=float).reshape(3, 3) / 16384
+LMS_TO_BT709 = np.linalg.inv(BT709_XYZ) @ BT2020_XYZ @ np.linalg.inv(RGB_TO_LMS)
+ICTCP = np.array([[2048, 2048, 0], [6610, -13613, 7003], [17933, -17390, -543]], dtype=float) / 4096
+ICTCP_INVERSE = np.linalg.inv(ICTCP)
+
+
+def inside_bt709(intensity, ct, cp):
+    encoded = np.tensordot(ICTCP_INVERSE, np.stack([intensity, ct, cp]), 1)
+    valid = (encoded >= 0).all(axis=0) & (encoded <= 1).all(axis=0)
+    rgb = np.tensordot(LMS_TO_BT709, pq_eotf(encoded), 1)
+    return valid & (rgb >= -1e-12).all(axis=0) & (rgb <= SDR_WHITE * (1 + 1e-12)).all(axis=0)
+
+
+def exact_boundary(intensity_codes, hue_degrees, steps=32):
+    """Largest chroma in codes that stays inside BT.709 at 0..100 cd/m2, by bisection."""
+    intensity = np.asarray(intensity_codes, dtype=float) / 4096
+    hue = np.radians(np.asarray(hue_degrees, dtype=float))
+    intensity, hue = np.broadcast_arrays(intensity, hue)
+    low = np.zeros(intensity.shape)
+    high = np.full(intensity.shape, 0.6)
+    cos_hue = np.cos(hue)
+    sin_hue = np.sin(hue)
+    for _ in range(steps):
+        middle = (low + high) / 2
+        inside = inside_bt709(intensity, middle * cos_hue, middle * sin_hue)
+        low = np.where(inside, middle, low)
+        high = np.where(inside, high, middle)
+    return low * 4096
+
+
+def white_intensity():
+    return float(pq_inverse_eotf(SDR_WHITE)) * 4096
+
+
+# Boundary breakpoints and vertices
+
+# The sector's hues are widened a little beyond its edges because the CORDIC hue of a pixel near an edge can
+# fall into the neighbouring sector.
+HUE_MARGIN = 0.1
+HUE_SAMPLES = 33
+
+# Chord errors are relative to the chroma but never to less than this many codes, so that the segments where the
+# boundary closes at black and white are held to an error in codes.
+ERROR_FLOOR = 16.0
+
+
+def sector_boundary(sector, top):
+    hues = sector * SECTOR_DEGREES + np.linspace(-HUE_MARGIN, SECTOR_DEGREES + HUE_MARGIN, HUE_SAMPLES)
+    grid = np.arange(top + 1)
+    chroma = exact_boundary(grid[None, :], hues[:, None])
+    return chroma.min(axis=0)
+
+
+def cover(bound, tolerance, limit):
+    """Greedy chain of chords under bound, each within tolerance, from I = 0 to the end of bound."""
+    lower = bound - tolerance * np.maximum(bound, ERROR_FLOOR)
+    last = len(bound) - 1
+    start = 0
+    value = float(bound[0])
+    chain = []
+    while start < last:
+        if len(chain) == limit:
+            return None
+        span = np.arange(1, last - start + 1)
+        highest = np.minimum.accumulate((bound[start + 1:] - value) / span)
+        lowest = np.maximum.accumulate((lower[start + 1:] - value) / span)
+        feasible = np.nonzero(lowest <= highest)[0]
+        reach = int(feasible[-1]) if len(feasible) else 0
+        if start + reach + 1 < last:
+            # a breakpoint below white must not go negative, or the chain would rise above the chord after it
+            ends = highest[:reach + 1] * span[:reach + 1] + value
+            reach = int(np.nonzero(ends >= 0)[0][-1])
+        end = start + reach + 1
+        end_value = value + highest[reach] * (reach + 1)
+        chain.append((start, end, value, end_value))
+        start = end
+        value = end_value
+    return chain
+
+
+def sector_vertices(bound):
+
+    # smallest tolerance that 15 chords meet
+    low, high = 0.0, 1.0
+    best = cover(bound, high, 15)
+    for _ in range(30):
+        middle = (low + high) / 2
+        chain = cover(bound, middle, 15)
+        if chain is None:
+            low = middle
+        else:
+            high = middle
+            best = chain
+    while len(best) < 15:
+        # split the widest segment when the bound is covered in fewer chords
+        widest = max(range(len(best)), key=lambda n: best[n][1] - best[n][0])
+        start, end, value, end_value = best[widest]
+        middle = (start + end) // 2
+        middle_value = value + (end_value - value) * (middle - start) / (end - start)
+        best[widest:widest + 1] = [(start, middle, value, middle_value), (middle, end, middle_value, end_value)]
+
+    # Each B0 is exactly the end value of the segment below, so B is continuous at every breakpoint. Slopes are
+    # rounded down, so every segment stays under its chord.
+    points = [segment[0] for segment in best] + [len(bound) - 1]
+    starts = []
+    slopes = []
+    current = 0
+    for start, end, _, end_value in best:
+        width = end - start
+        target = math.floor(16 * end_value)
+        slope = (16 * (target - current)) // width
+        assert -32768 <= slope < 32768, "boundary slope exceeds 16 bits"
+        starts.append(current)
+        slopes.append(slope)
+        current = max(0, current + ((slope * width) >> 4))
+    starts.append(current)
+    slopes.append(0)
+    return points, starts, slopes, high
+
+
+def gamut_tables():
+    top = math.ceil(white_intensity())
+    breakpoints = []
+    vertices = []
+    errors = []
+    for sector in range(32):
+        points, starts, slopes, error = sector_vertices(sector_boundary(sector, top))
+        breakpoints.append(points)
+        vertices.append(list(zip(starts, slopes)))
+        errors.append(error)
+    return breakpoints, vertices, errors
+
+
+def gamut_words(breakpoints, vertices):
+    node = [0] * 512
+    vertex = [0] * 512
+    levels = [0] * 128
+    for h in range(32):
+        points = breakpoints[h]
+        for j in range(4):
+            node[4 * h + j] = points[4 * j + 2]
+        for j in range(8):
+            node[256 + 8 * h + j] = points[2 * j + 1]
+        levels[4 * h] = points[8]
+        levels[4 * h + 1] = points[4]
+        levels[4 * h + 2] = points[12]
+        for s, (start, slope) in enumerate(vertices[h]):
+            vertex[16 * h + s] = start | ((slope & 0xFFFF) << 16)
+    return node, vertex, levels

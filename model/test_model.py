@@ -1,0 +1,246 @@
+"""Checks of the reference model and the generated tables."""
+
+import sys
+import traceback
+
+import numpy as np
+
+import tables
+from gen_cases import CASES, read_knots
+from tmo_model import (Tables, boundary, breakpoint, chroma_over_boundary, identity_knots, identity_params,
+                       params_from_writes, process, register_writes, signed, spline, spline_raw)
+
+KNOTS = read_knots()
+I_LIMIT = 2
+CHROMA_LIMIT = 3
+INSIDE_LIMIT = 15.0
+OUTSIDE_TOLERANCE = 1 / 16
+
+
+def build_tables():
+    breakpoints, vertices, _ = tables.gamut_tables()
+    node, vertex, levels = tables.gamut_words(breakpoints, vertices)
+    return Tables(tables.eotf_words(), tables.oetf_words(), node, vertex, levels)
+
+
+TABLES = build_tables()
+
+
+def read_memh(path):
+    return [int(line, 16) for line in path.read_text().split("\n") if line and not line.startswith("//")]
+
+
+def vertex_fields(sector, segment):
+    word = TABLES.vertex[16 * sector + segment]
+    return word & 0xFFFF, signed(16, word >> 16)
+
+
+def test_cases_current():
+    for name in ("eotf", "oetf", "node", "vertex", "levels"):
+        path = CASES / "tables" / f"{name}.memh"
+        assert path.exists(), f"{path} missing, run model/gen_cases.py"
+        assert read_memh(path) == getattr(TABLES, name), f"{path} differs from the generator"
+    for name, params in tables.parameter_sets(KNOTS).items():
+        words = read_memh(CASES / "params" / f"{name}.memh")
+        assert words[-1] == 0xFFF00000000
+        writes = [(word >> 32, word & 0xFFFFFFFF) for word in words[:-1]]
+        assert writes == register_writes(params), f"params/{name}.memh differs from the generator"
+        assert params_from_writes(writes, KNOTS) == params, f"params/{name}.memh does not read back"
+    print(f"tests/cases tables and parameter sets match the generators (KNOTS {KNOTS})")
+
+
+def test_identity_spline():
+    for knots in range(8, 33):
+        worst = max(abs(spline(identity_knots(knots), i) - i) for i in range(4096))
+        print(f"identity spline KNOTS {knots:2d}: worst |I_out - I_in| {worst}")
+        if knots & (knots - 1) == 0:
+            assert worst == 0, f"identity spline not exact for KNOTS {knots}"
+        else:
+            assert worst <= 1, f"identity spline off by {worst} for KNOTS {knots}"
+
+
+def reference_ictcp(rgb_codes):
+    linear = tables.pq_eotf(tables.narrow_range(rgb_codes))
+    lms = linear @ tables.RGB_TO_LMS.T
+    encoded = tables.pq_inverse_eotf(lms)
+    return encoded @ tables.ICTCP.T * 4096
+
+
+def test_precision():
+    params = identity_params(KNOTS)
+    codes = np.arange(1024)
+    zero = np.zeros(1024, dtype=int)
+    ramps = {"grey": np.stack([codes, codes, codes], 1), "red": np.stack([codes, zero, zero], 1),
+             "green": np.stack([zero, codes, zero], 1), "blue": np.stack([zero, zero, codes], 1)}
+    worst_all = np.zeros(3)
+    for name, rgb in ramps.items():
+        model = np.array([[process(TABLES, params, *map(int, pixel))[key] for key in ("i_out", "ct_o", "cp_o")]
+                          for pixel in rgb])
+        error = np.abs(model - reference_ictcp(rgb))
+        worst = error.max(axis=0)
+        worst_all = np.maximum(worst_all, worst)
+        codes_at = [int(codes[error[:, n].argmax()]) for n in range(3)]
+        print(f"precision {name:5s}: worst |dI| {worst[0]:.3f} (code {codes_at[0]}), |dCt| {worst[1]:.3f} "
+              f"(code {codes_at[1]}), |dCp| {worst[2]:.3f} (code {codes_at[2]})")
+    print(f"precision all ramps: |dI| {worst_all[0]:.3f}, |dCt| {worst_all[1]:.3f}, |dCp| {worst_all[2]:.3f} "
+          f"codes of 12 bits, limits {I_LIMIT}, {CHROMA_LIMIT}, {CHROMA_LIMIT}")
+    assert worst_all[0] <= I_LIMIT, "I outside the precision limit"
+    assert worst_all[1] <= CHROMA_LIMIT and worst_all[2] <= CHROMA_LIMIT, "Ct or Cp outside the precision limit"
+
+
+def test_boundary_continuity():
+    worst_jump = 0
+    worst_excess = 0.0
+    checked = 0
+    for h in range(32):
+        points = [breakpoint(TABLES, h, n) for n in range(16)]
+        assert all(points[n] < points[n + 1] for n in range(15)), f"sector {h} breakpoints not ascending"
+        for n in range(1, 16):
+            start, slope = vertex_fields(h, n - 1)
+            end = min(65535, max(1, start + ((slope * (points[n] - points[n - 1])) >> 4)))
+            jump = abs(boundary(TABLES, h, points[n]) - end)
+            worst_jump = max(worst_jump, jump)
+            assert jump <= 1, f"sector {h}: B steps by {jump}/16 code at breakpoint {n}"
+
+            # gradient across the breakpoint at constant chroma, 90% of the boundary
+            if n == 15 or boundary(TABLES, h, points[n]) < 16 * 16 or points[n] - points[n - 1] < 3:
+                continue
+            chroma = (9 * boundary(TABLES, h, points[n])) // (10 * 16)
+            r = [chroma_over_boundary(chroma, boundary(TABLES, h, points[n] + d)) for d in range(-2, 3)]
+            steps = [abs(r[k + 1] - r[k]) for k in range(4)]
+            excess = steps[1] - max(steps[0], steps[2], steps[3])
+            worst_excess = max(worst_excess, excess)
+            checked += 1
+            assert excess <= 2, f"sector {h}: r steps by {steps[1]} at breakpoint {n}, neighbours {steps}"
+    print(f"boundary continuity: worst B step at a breakpoint {worst_jump}/16 code; saturated gradients across "
+          f"{checked} breakpoints: worst r step beyond the neighbouring steps {worst_excess} (r LSB 1/1024)")
+
+
+def test_boundary_accuracy():
+    top = int(np.ceil(tables.white_intensity()))
+    worst = dict(outside=0.0, inside=0.0, interpolation=0.0, end=0.0, end_interpolation=0.0)
+    place = {}
+    samples = 0
+    beyond = 0
+    for h in range(32):
+        hues = (h + (np.arange(64) + 0.5) / 64) * tables.SECTOR_DEGREES
+        points = np.array([breakpoint(TABLES, h, n) for n in range(16)])
+        grid = np.unique(np.concatenate([np.arange(0, top + 40, 3), points, points[1:] - 1]))
+        exact = tables.exact_boundary(grid[None, :], hues[:, None])
+        table = np.array([boundary(TABLES, h, int(i)) for i in grid]) / 16
+        table = np.where(table <= OUTSIDE_TOLERANCE, 0.0, table)
+        smallest = exact.min(axis=0)
+        outside = (table[None, :] - exact).max()
+        worst["outside"] = max(worst["outside"], outside)
+        assert outside <= OUTSIDE_TOLERANCE, f"sector {h}: tabulated boundary {outside:.3f} codes outside BT.709"
+
+        # percent inside where the boundary is wide, chroma codes in the end segments where it closes
+        segment = np.searchsorted(points, grid, side="right") - 1
+        wide = (segment >= 1) & (smallest >= tables.ERROR_FLOOR)
+        inside = 100 * (exact[:, wide] - table[None, wide]) / exact[:, wide]
+        interpolation = 100 * (smallest[wide] - table[wide]) / smallest[wide]
+        samples += inside.size
+        beyond += int((inside > INSIDE_LIMIT).sum())
+        if inside.max() > worst["inside"]:
+            j, i = np.unravel_index(inside.argmax(), inside.shape)
+            worst["inside"] = inside.max()
+            place["inside"] = (h, hues[j], grid[wide][i], exact[j, wide][i], table[wide][i])
+        if interpolation.max() > worst["interpolation"]:
+            i = interpolation.argmax()
+            worst["interpolation"] = interpolation.max()
+            place["interpolation"] = (h, grid[wide][i], smallest[wide][i], table[wide][i])
+        worst["end"] = max(worst["end"], (exact[:, ~wide] - table[None, ~wide]).max())
+        worst["end_interpolation"] = max(worst["end_interpolation"], (smallest[~wide] - table[~wide]).max())
+
+    print(f"boundary outside BT.709: worst {worst['outside']:.4f} codes (tolerance {OUTSIDE_TOLERANCE:.4f})")
+    print("boundary over I against the sector's smallest exact boundary: worst {:.2f}% at sector {}, I {}: "
+          "smallest {:.1f}, table {:.1f} codes".format(worst["interpolation"], *place["interpolation"]))
+    print(f"boundary end segments (segment 0 and chroma under {tables.ERROR_FLOOR:.0f} codes): worst inside "
+          f"{worst['end']:.2f} chroma codes against the exact boundary, {worst['end_interpolation']:.2f} against "
+          "the sector's smallest")
+    print("boundary inside error against the exact boundary: worst {:.2f}% at sector {}, hue {:.2f} deg, I {}: "
+          "exact {:.1f}, table {:.1f} codes (limit {}%)".format(worst["inside"], *place["inside"], INSIDE_LIMIT))
+    print(f"boundary inside error over {INSIDE_LIMIT}%: {beyond} of {samples} samples ({100 * beyond / samples:.1f}%)")
+    assert worst["inside"] <= INSIDE_LIMIT, f"boundary falls {worst['inside']:.2f}% inside BT.709"
+
+
+def test_overshoot_clamp():
+    knots = tables.overshoot_knots(KNOTS)
+    raw = [spline_raw(knots, i) for i in range(4096)]
+    clamped = [spline(knots, i) for i in range(4096)]
+    print(f"overshoot knots: raw spline from {min(raw)} (I_in {raw.index(min(raw))}) to {max(raw)} "
+          f"(I_in {raw.index(max(raw))}), clamped to {min(clamped)}..{max(clamped)}")
+    assert min(raw) < 0 and max(raw) > 4095, "overshoot knots do not overshoot"
+    assert clamped == [min(4095, max(0, value)) for value in raw]
+
+    params = tables.parameter_sets(KNOTS)["overshoot"]
+    flipped = 0
+    for code in range(64, 1024, 3):
+        for rgb in ((code, 64, 64), (64, code, 64), (64, 64, code)):
+            result = process(TABLES, params, *rgb)
+            assert 0 <= result["i_out"] <= 4095
+            flipped += result["ct"] * result["ct_o"] < 0 or result["cp"] * result["cp_o"] < 0
+    assert flipped == 0, f"{flipped} overshoot pixels changed the sign of Ct or Cp"
+
+    # The tone cubics are monotone, but the truncating shifts of Horner's rule can still step back one code.
+    tone = tables.tone_knots(KNOTS)
+    u = np.linspace(0, 1, 1025)
+    for knot in tone:
+        cubic = knot.a + knot.b * u + knot.c * u ** 2 + knot.d * u ** 3
+        assert (np.diff(cubic) >= 0).all(), f"tone cubic at X {knot.x} not monotone"
+    tone_raw = [spline_raw(tone, i) for i in range(4096)]
+    reversals = [i for i in range(4095) if tone_raw[i + 1] < tone_raw[i]]
+    print(f"tone spline: cubics monotone, I_out {tone_raw[0]}..{tone_raw[-1]}, {len(reversals)} one-code "
+          f"reversals from rounding (first at I_in {reversals[0] if reversals else '-'})")
+    assert all(tone_raw[i + 1] >= tone_raw[i] - 1 for i in range(4095)), "tone spline steps back"
+
+
+def test_dark_linearization():
+    linear = tables.pq_eotf(tables.narrow_range(np.arange(1024)))
+    fixed = np.rint(linear * 65535).astype(int)
+    entries = [(entry >> 11, entry & 0x7FF) for entry in tables.eotf_entries()]
+    value = [mantissa * 2.0 ** (exponent - 42) for exponent, mantissa in entries]
+    zero_codes = [code for code in range(64, 941) if fixed[code] == 0]
+    print(f"16-bit fixed point maps codes {zero_codes[0]}..{zero_codes[-1]} ({len(zero_codes)} codes) to 0; "
+          f"the table keeps codes 64..940 strictly increasing")
+    assert zero_codes == list(range(64, 113)), "16-bit fixed point does not lose exactly codes 64..112"
+    assert all(value[c] < value[c + 1] for c in range(64, 940)), "linearization not strictly increasing"
+
+
+TESTS = [test_cases_current, test_identity_spline, test_precision, test_boundary_continuity,
+         test_boundary_accuracy, test_overshoot_clamp, test_dark_linearization]
+
+
+def listed_misses():
+    """Model tests that tb/pending lists as known misses, by the key model.TEST."""
+    path = CASES.parent.parent / "tb" / "pending"
+    rows = path.read_text().splitlines() if path.exists() else []
+    return {row.split()[0][len("model."):] for row in rows if row.startswith("model.")}
+
+
+def main():
+    failed = []
+    for test in TESTS:
+        print(f"== {test.__name__}")
+        try:
+            test()
+        except AssertionError:
+            failed.append(test.__name__)
+            print(f"FAIL {test.__name__}")
+            traceback.print_exc(limit=1, file=sys.stdout)
+    print(f"model: {len(TESTS) - len(failed)} passed, {len(failed)} failed")
+
+    # A failing test stays in; it passes CI only while tb/pending lists it, and a listed test that
+    # passes again must have its row removed.
+    listed = listed_misses()
+    unlisted = [name for name in failed if name not in listed]
+    stale = sorted(listed - set(failed))
+    for name in failed:
+        print(f"MISS {name}" + (" (listed in tb/pending)" if name in listed else " (not listed)"))
+    for name in stale:
+        print(f"STALE tb/pending row model.{name}: the test passes")
+    return 1 if unlisted or stale else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
