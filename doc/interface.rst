@@ -175,7 +175,8 @@ the next setup phase. A write takes effect at the end of its access phase, and o
 
 apb_paddr[1:0] must be zero and apb_paddr[11:2] selects a 32-bit register. An address that is not in the
 map, or has apb_paddr[1:0] nonzero, ends with apb_pslverr high: a write then has no effect and a read returns
-zero. A read of a write-only register returns zero with apb_pslverr low.
+zero. A read of a write-only register returns zero with apb_pslverr low, and a write to a read-only register
+is ignored with apb_pslverr low.
 
 Register map
 ~~~~~~~~~~~~
@@ -320,7 +321,8 @@ apb_pslverr high and changes nothing. TABLE_ADDR can be written at any time, bec
 uses the held copy. A TABLE_ADDR write with select 7 ends with apb_pslverr high and changes nothing.
 
 The access is applied in the pixel domain in the first cycle in which no valid pixel is reading the
-selected memory. Horizontal blanking gives such cycles on every line. While valid pixels arrive in every
+selected memory. The search-level registers (select 6) are never read by a memory port, so an access to
+them is applied as soon as it arrives. Horizontal blanking gives such cycles on every line. While valid pixels arrive in every
 cycle the access waits, and TABLE_BUSY stays 1. TABLE_BUSY falls within five clk_apb cycles after the
 access has been applied, and for a read TABLE_RDATA then holds the word.
 
@@ -472,7 +474,11 @@ order.
      - as for rst_apb_n
 
 No transfer completes while the APB domain is in reset, and no commit or table access is accepted while
-the pixel domain is in reset. No reset ever invents, splits or repeats a table access, and no acknowledge
+the pixel domain is known to be in reset. apb_pslverr is decided at the end of the setup phase, so a commit
+or table access accepted in the two clk_apb cycles in which a falling rst_pix_n is still being synchronized
+is dropped with the pixel reset: a commit then leaves only PIX_RESET set, and a table access sets
+TABLE_ERROR. In the same way, a commit or table access posted up to two clk_pix cycles before rst_apb_n
+falls can still be taken or applied in the pixel domain. That request was real, so nothing is invented. No reset ever invents, splits or repeats a table access, and no acknowledge
 is ever taken for a commit that was not taken. A commit or table access started in the first cycle after a
 reset ends is handled normally.
 

@@ -55,8 +55,8 @@ edge of clk_pix counted from the edge that captures it in the input register (cy
      - fixed BT.2100 coefficients
    * - Hue and chroma
      - tmo_cordic
-     - 6
-     - 20
+     - 8
+     - 22
      - vectoring CORDIC on Ct and Cp, in parallel with the spline
    * - Intensity spline
      - tmo_spline
@@ -265,8 +265,10 @@ a switch bit travels with that pixel. The matrix, the spline and the knee each c
 into their active bank when the bit reaches them, and the acknowledge is sent when the bit leaves the knee.
 The shadow registers are refused to software until then, so every stage copies the same values.
 
-KNOTS is the RTL parameter of the spline, 16 as planned and 8 to 32 accepted. Each knot has a shadow and an
-active bank of 100 bits and a comparator of the segment search, so it moves the size of the block most.
+KNOTS is the RTL parameter of the spline, 16 as planned and 8 to 32 accepted. Each knot has a shadow bank of
+100 bits, an active bank of 112 bits and a comparator of the segment search, so it moves the size of the block
+most. The active bank holds the knot position twice, because the comparators and the segment's own position
+are read two stages apart, and each copy must switch with the start-of-frame pixel.
 
 Precision
 ~~~~~~~~~
