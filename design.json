@@ -26,25 +26,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_pix", "period_ns": 12.698, "target_ns": 12.698},
-    {"port": "clk_fs", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "clk_apb", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_pix",
+      "period_ns": 12.698,
+      "target_ns": 12.698
+    },
+    {
+      "port": "clk_fs",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "clk_apb",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_pix_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_apb_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_pix_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_apb_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ictcp_tmo_tb",
-    "files": ["tb/ictcp_tmo_tb.sv"],
+    "files": [
+      "tb/ictcp_tmo_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=ramp",
+      "+test=gradient",
+      "+test=commit",
+      "+test=tables",
+      "+test=apb",
+      "+test=reset_pix",
+      "+test=reset_apb",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tmo_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_pixels_per_kcycle", "claimed": 1000},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_kcycle",
+    "claimed": 1000
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

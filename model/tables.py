@@ -120,10 +120,29 @@ def tone_curve(intensity):
     return value * source_peak, slope
 
 
+def monotone_slopes(positions, values, slopes):
+    """Fritsch-Carlson limit on Hermite slopes, so that every cubic of a rising curve rises too."""
+    limited = list(slopes)
+    for k in range(len(positions) - 1):
+        secant = (values[k + 1] - values[k]) / (positions[k + 1] - positions[k])
+        if secant <= 0:
+            limited[k] = limited[k + 1] = 0.0
+            continue
+        alpha = limited[k] / secant
+        beta = limited[k + 1] / secant
+        if alpha * alpha + beta * beta > 9:
+            scale = 3 / math.hypot(alpha, beta)
+            limited[k] = scale * alpha * secant
+            limited[k + 1] = scale * beta * secant
+    return limited
+
+
 def tone_knots(knots):
     positions = knot_positions(knots)
     points = [tone_curve(x) for x in positions]
-    return hermite_knots(positions, [p[0] for p in points], [p[1] for p in points])
+    values = [p[0] for p in points]
+    slopes = monotone_slopes(positions, values, [p[1] for p in points])
+    return hermite_knots(positions, values, slopes)
 
 
 def overshoot_knots(knots):
