@@ -95,7 +95,8 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_pix] -
 set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_apb]
 
 # Slew
-# The kit's 0.04 ns limit on the SRAM address and mask pins is removed from the run-time views because no
-# cell meets it. The timer takes slew limits on a design but not on pins, so one limit of 0.5 ns holds every
-# net, and with it every macro input, to the SRAM view's own default for its other pins.
-set_max_transition 0.5 [current_design]
+# Nets keep the cells' own limit of 1.5 ns. The run-time SRAM views write the view's 0.5 ns default on
+# every macro input, in place of the kit's 0.04 ns on the address and mask pins that no cell meets, so the
+# macro inputs are held to 0.5 ns on their pins. The same 0.5 ns on every net cost about 10,000 repair
+# buffers in placement.
+set_max_transition 1.5 [current_design]

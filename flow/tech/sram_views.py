@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run-time SRAM views: Liberty without the pin slew limit, corner estimates, LEF with antenna gate area."""
+"""Run-time SRAM views: Liberty with a reachable pin slew limit, corner estimates, LEF with antenna gate area."""
 
 import argparse
 import math
@@ -52,8 +52,10 @@ def corner_ratio(corner_text, typical_text):
     return math.exp(sum(logs) / len(logs)), per_arc
 
 
-# Pin slew limits below this are dropped from the run-time views
+# Pin slew limits below this are replaced in the run-time views
 MAX_TRANSITION_KEPT = 0.1
+# Limit written on every input pin, the view's own default
+PIN_MAX_TRANSITION = 0.5
 
 SCALED_GROUPS = re.compile(r'^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\s*\(')
 SCALED_TYPES = {'setup_rising', 'setup_falling', 'hold_rising', 'hold_falling',
@@ -70,11 +72,12 @@ def scale_numbers(line, factor):
 
 
 def write_liberty(source_lines, path, library_name, factor, note, limited_pins):
-    """Copy the macro's Liberty, drop the bus slew limits and scale delay and constraint tables."""
+    """Copy the macro's Liberty, raise the bus slew limits and scale delay and constraint tables."""
     output = []
     timing_type = None
     in_table = False
     current_pin = None
+    written_limits = set()
     for line in source_lines:
         stripped = line.strip()
         pin = re.match(r'(?:bus|pin)\s*\(\s*([A-Za-z0-9_]+)', stripped)
@@ -84,10 +87,20 @@ def write_liberty(source_lines, path, library_name, factor, note, limited_pins):
             output.append('/* %s */\n' % note)
             output.append('library (%s){\n' % library_name)
             continue
-        # Only the unreachable pin limit goes; the library default of 0.5 ns then holds there too.
+        # Every input gets the library default written on it, because the timer holds input pins to a
+        # pin limit but not to default_max_transition. The unreachable 0.04 ns limit goes.
+        indent = line[:len(line) - len(line.lstrip())]
         limit = re.match(r'max_transition\s*:\s*([0-9.]+)', stripped)
         if limit and float(limit.group(1)) < MAX_TRANSITION_KEPT:
             limited_pins.add(current_pin)
+            if current_pin not in written_limits:
+                written_limits.add(current_pin)
+                output.append('%smax_transition : %.2f ;\n' % (indent, PIN_MAX_TRANSITION))
+            continue
+        if re.match(r'direction\s*:\s*input\s*;', stripped) and current_pin not in written_limits:
+            written_limits.add(current_pin)
+            output.append(line)
+            output.append('%smax_transition : %.2f ;\n' % (indent, PIN_MAX_TRANSITION))
             continue
         type_match = re.match(r'timing_type\s*:\s*"?([a-z_]+)"?', stripped)
         if type_match:
@@ -135,7 +148,7 @@ def main():
     limited = set()
     views = [
         ('sram_tt.lib', args.macro + '_tt_025C_1v80', 1.0,
-         'Kit view of %s without the 0.04 ns max_transition on its address and mask buses.' % args.macro),
+         'Kit view of %s with a 0.5 ns max_transition on every input, in place of the 0.04 ns on its address and mask buses.' % args.macro),
         ('sram_ss.lib', args.macro + '_ss_100C_1v60', slow,
          'ESTIMATE for ss_100C_1v60: the kit view of %s with delay, setup and hold tables scaled by %.4f, '
          'the slow-to-typical delay ratio of the kit\'s standard cells. Not characterized.' % (args.macro, slow)),
