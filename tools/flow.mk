@@ -19,7 +19,7 @@ rm -rf $(SYNTH_DIR)/stages
 SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) THREADS=$(THREADS) \
 SYNTH_LIBS="$(LIB_SS) $(SRAM_LIB_SS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
 SYNTH_RC=$(LAYER_RC_TCL) SYNTH_DONT_USE=$(DONT_USE_LIST) SYNTH_RTL="$(RTL_FILES)" \
-SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_SDC=$(SDC_FUNC) \
+SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_SDC=$(SDC_FUNC) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 $(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
   || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
@@ -65,4 +65,22 @@ if [ -s $(EQUIV_DIR)/x_findings.txt ]; then echo "golden_x: dont_care, because t
   echo "log_file: 'equiv.log'"; } > $(EQUIV_DIR)/job.yaml
 cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
   tail -n 15 run.log; echo "equivalence exit $$status"; test $$status -eq 0
+endef
+
+# Layout tool for the project's own checks, on their own thread budget
+CHECK_THREADS ?= 2
+PNR_CHECKS = PNR_THREADS=$(CHECK_THREADS) $(LAYPNR) -no_init -no_splash -exit -threads $(CHECK_THREADS)
+
+# Simulation in four states, for the project's own checks: $(1) file list, $(2) top, $(3) log, $(4) plusargs.
+# Gate-level runs take the kit's functional cell models without their specify blocks.
+SIM_THREADS ?= $(CHECK_THREADS)
+SIM_TIMEOUT_S ?= 900
+SIM = $(POPPY) sim --threads $(SIM_THREADS) --seed 1
+
+define run_four_state
+timeout $(SIM_TIMEOUT_S) $(SIM) --top $(2) -f $(1) $(4) > $(3) 2>&1
+endef
+
+define run_gate_sim
+timeout $(SIM_TIMEOUT_S) $(SIM) -nospecify --top $(2) -f $(1) $(4) > $(3) 2>&1
 endef

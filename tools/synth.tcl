@@ -30,7 +30,15 @@ set_keep_registers
 # Module names stay on the cells of a flat netlist, so that the floorplan can place logic by module.
 set_keep_hierarchy -all -across
 
-read_rtl -top $top {*}$env(SYNTH_RTL)
+# A parameter override of the top (SYNTH_PARAMETERS, such as KNOTS=12) serves size studies; by default the
+# RTL's own values hold.
+set parameters {}
+if {[info exists env(SYNTH_PARAMETERS)]} {
+    foreach assignment $env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $assignment
+    }
+}
+read_rtl -top $top {*}$parameters {*}$env(SYNTH_RTL)
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
 # Margins
