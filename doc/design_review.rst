@@ -80,16 +80,20 @@ First review
      - The central band cannot reach 46% at the floorplan and still route, because the channels hold little
        of the logic.
      - serious
-     - Channels of about 88 um with the columns flush north, and region constraints that put the
-       macro-facing logic into the channels.
-     - trial placement and global route (run record of the trial placement); the floorplan check's density
-       per region
+     - Channels of 87.16 um with the columns flush north. The trial placements showed that arithmetic in a
+       channel overflows its mouth, so each channel holds only the logic of its own macro edges and the band
+       starts at 64.6%. Repair buffers were cut by holding nets to the cells' own slew limit, and the met4
+       strap pitch was doubled to give the band back met2 tracks.
+     - trial placements (run records 01 and 02): 48.5% after placement, 36 router cells over in the trial
+       global route, still open; the floorplan report's density per region
    * - DR-10
      - The channel mouths W1 and E1 are nearly full of east-west tracks before any logic is placed.
      - serious
-     - Video pins sit at the outer ends of W1 and E1 beside their registers, and the logic that talks to the
-       macros sits in the channels, so only narrow buses cross a mouth.
-     - global-route congestion map of the trial placement, read at the four mouths
+     - Video pins sit at the outer ends of W1 and E1 beside their registers, and only the logic of a
+       channel's own macro edges sits in it. Port-0 capture registers stand in the band, because the table
+       read-back multiplexer also reads every port-0 output.
+     - global-route congestion map of the trial placement at the four mouths (run record 02; pictures
+       doc/pictures/mouth_*.png): 0, 2, 0 and 0 router cells over at W1, W2, E1 and E2
 
 Second review
 -------------

@@ -417,10 +417,59 @@ The six macros take 1.707 mm2.
             south: APB, scan, fs_wr_out, fs_credit_in, clk_apb
 
 Each macro column stands flush with the north core edge and 10 um off the west or east core edge, with a
-hard placement blockage in that gap. The inner channels W1, W2, E1 and E2 and the south channel share the
-height that the three macros (3 x 416.54 um) leave. Region constraints put the logic that talks to the
-macros into the channels: the input register, linearization and matrix into W1 and W2, the search levels,
-knee and output register into E1 and E2, so that only narrow buses cross a channel mouth. The video pins sit
-at the outer ends of W1 and E1, beside their registers.
+hard placement blockage in that gap, so that the pins on the outer macro edges stay reachable. The macros
+are turned so that the port-0 data and control edges face the channel or band that reads them: the west
+column is mirrored (MY) so that its control edges face the band, gamut_vertex and gamut_node stand as drawn,
+and oetf_b is flipped (MX) so that its port 0 faces E2.
 
-The sizes that the flow derived from the first synthesis are in the run record of the trial placement.
+The sizes follow from the first synthesis at the chosen KNOTS (14):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Quantity
+     - Value
+   * - standard-cell area, scan flip-flops in
+     - 411,994 um2 + 62,291 um2 = 474,285 um2
+   * - core area at 46%
+     - 474,285 / 0.46 + 1,707,231 (macros) = 2,738,285 um2
+   * - core height
+     - 1471.52 um (541 rows), the row count nearest to 1.3:1 that puts every macro top 0.8 to 1.5 um
+       above a 6.9 um router grid line, where SRAM columns are known to route
+   * - channels W1, W2, E1, E2
+     - the macro pitch is 73 router cells (503.70 um), so 503.70 - 416.54 = 87.16 um
+   * - south channel
+     - 1471.52 - 3 x 416.54 - 2 x 87.16 = 47.58 um
+   * - core width
+     - 2,738,285 / 1471.52 = 1860.70 um
+   * - die
+     - 1983.98 x 1525.92 um (1.300:1), with the core centred
+   * - central band
+     - 474.3 um wide, 690,847 um2
+
+If the core came out shorter than about 1410 um, the channels would fall under 60 um, and the flow stops
+there because the floorplan must then be reconsidered.
+
+The plan put the RGB-to-LMS matrix and the search levels into the channels, so that the band would start near
+50%. The trial placements showed that the channel mouths then overflow: arithmetic in a channel talks to the
+band through its mouth on many nets, and the table read-back multiplexer reads every port-0 output of the
+macros, so a capture register in a channel doubles the nets at its mouth. The channels therefore hold only the
+logic that talks to their own macro edges (the input register and the linearization addresses in W1, the
+re-encode lanes in W2, E2 and the south channel west of the corridor, the vertex path and the output register
+in E1), and the band starts at 64.6% at the floorplan and routes. The frame-store corridor, 120 um wide on the
+centre line, holds the bus stages: the first bus stage and the second credit stage fenced at the north edge,
+the second bus stage and the first credit stage at the south edge.
+
+Power
+-----
+
+The supplies are VPWR and VGND, with the macros' vccd1 and vssd1 joined to them. Standard-cell rails run on
+met1. met4 straps 1.6 um wide run north to south over the band and the channels, clear of the macros, with
+VPWR and VGND alternating at a pitch of 108.8 um per net. The pitch is twice the first choice, because the
+straps and their via stacks to the rails take met2 tracks, and the band runs short of vertical tracks. met5
+carries east-west straps 3.2 um wide on the chip's 180 um pitch, which are the block's supply pins. A macro
+grid joins the met4 supply pins of each SRAM to met5.
+
+The static IR-drop limit is 3% per rail with 6 mW for each SRAM, 36 mW for the six beside the logic's own
+power from the workload.

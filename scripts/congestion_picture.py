@@ -36,6 +36,8 @@ def draw(path, area, scale, plan, cells):
         bx0, by0, bx1, by1 = box
         left, right = max(0, int((bx0 - x0) * scale)), min(width, int((bx1 - x0) * scale) + 1)
         top, bottom = max(0, int((y1 - by1) * scale)), min(height, int((y1 - by0) * scale) + 1)
+        if right <= left:
+            return
         for row in range(top, bottom):
             start = (row * width + left) * 3
             pixels[start:start + (right - left) * 3] = bytes(colour) * (right - left)

@@ -1,0 +1,84 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are clk_pix setup at ss_100C_1v60 (placement
+parasitics and ideal clocks up to placement, propagated clocks after the tree), hold is the worst hold slack
+at ff_n40C_1v95, overflow is router cells over capacity in the global route, area is standard-cell area. The
+record of each run gives its causes and what followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 9 9 8 12 7 11 8
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first synthesis, KNOTS 16
+     - synthesis
+     - -2.63
+     - -731
+     - not run
+     - not run
+     - not run
+     - 424,838
+     - 01
+   * - first trial placement, KNOTS 16
+     - placement
+     - -3.30
+     - -50.1
+     - not run
+     - 20,000
+     - not run
+     - 647,721
+     - 01
+   * - one region per channel (b1)
+     - placement
+     - +0.86
+     - 0
+     - not run
+     - 16,259
+     - not run
+     - not kept
+     - 02
+   * - arithmetic out of the channels (b2)
+     - placement
+     - +1.03
+     - 0
+     - not run
+     - 942
+     - not run
+     - not kept
+     - 02
+   * - cells' own slew limit (vi)
+     - placement
+     - +1.03
+     - 0
+     - not run
+     - 281
+     - not run
+     - not kept
+     - 02
+   * - met4 pitch 108.8 um, captures in the band, KNOTS 16
+     - placement
+     - +1.46
+     - 0
+     - not run
+     - 24
+     - not run
+     - 520,711
+     - 02
+   * - KNOTS 14 (trial netlist)
+     - placement
+     - +1.17
+     - 0
+     - not run
+     - 36
+     - not run
+     - 499,999
+     - 02
