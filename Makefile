@@ -17,7 +17,7 @@ space := $(empty) $(empty)
 comma := ,
 
 .DELETE_ON_ERROR:
-.PHONY: all tech synth equiv early ci FORCE
+.PHONY: all tech synth equiv early bench-sim ci FORCE
 all: place
 
 # Kit views
@@ -111,8 +111,12 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	grep -E '^Path from' $(SYNTH_DIR)/estimate.txt >> $(SYNTH_DIR)/timing_summary.txt
 
 # Layout: floorplan, power grid, scan, placement
+# The project's own checks that make signoff runs after the sign-off command
+OWN_CHECKS := check-floorplan scan-flush reset-xcheck rc-correlation stage-margins
+
 include $(LAYOUT_MK)
 include flow/backend.mk
+include flow/checks.mk
 
 # The floorplan stamp hashes the netlist, so synthesis must run first
 $(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST)
@@ -131,11 +135,19 @@ equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
+# The bench's runs in the team's four-state simulator, beside the sign-off's own runs
+BENCH_SIM_DIR := $(BUILD)/bench_sim
+
+bench-sim:
+	sh scripts/sim_models.sh $(BENCH_SIM_DIR)/models
+	SIM="$(SIM)" $(PYTHON) scripts/bench_sim.py --models $(BENCH_SIM_DIR)/models --out $(BENCH_SIM_DIR)
+
 # Continuous integration, the README's test command. The steps run in this order and the first failure
 # ends the run.
 ci:
 	$(PYTHON) model/test_model.py
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage
+	$(MAKE) bench-sim
 	$(MAKE) place
 	$(MAKE) check-floorplan check-floorplan-selftest
 	$(MAKE) equiv

@@ -1,0 +1,152 @@
+# Back-end stages: scan stitching, clock trees, routing, ECO, fill, GDS, hand-off views and sign-off.
+# Included by the Makefile after the layout stages.
+
+BACKEND_COMMON := flow/setup.tcl flow/backend.tcl flow/backend.mk $(TECH_FILES)
+HANDOFF_DIR := $(BUILD)/handoff
+BACKEND_ENV = $(LAYOUT_ENV) FAST_LIB=$(LIB_FF) SRAM_FAST_LIB=$(SRAM_LIB_FF) HANDOFF_DIR=$(HANDOFF_DIR)
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# Checks of the project's own, as make targets, run after the sign-off
+OWN_CHECKS ?=
+
+# Stages and their results
+.PHONY: stitch cts route eco eco2 final gds handoff backend signoff signoff-quick
+
+stitch: $(BUILD)/stitch/$(TOP).odb
+cts: $(BUILD)/cts/$(TOP).odb
+route: $(BUILD)/route/$(TOP).odb
+eco: $(BUILD)/eco/$(TOP).odb
+eco2: $(BUILD)/eco2/$(TOP).odb
+final: $(BUILD)/final/$(TOP).odb
+gds: $(BUILD)/final/$(TOP).gds
+handoff: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP).$(corner).lib) \
+  $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc $(HANDOFF_DIR)/common.tcl
+backend: gds handoff $(BUILD)/final/antenna_pins.txt
+
+define backend_stamp
+	@mkdir -p $(dir $@)
+	@$(STAMP) $@ --text "$(PNR_TOOL_VERSION)" --text "$(PNR) $(BACKEND_ENV)" $(BACKEND_COMMON) $(1)
+endef
+
+# Stage directory, script; the log goes beside the stage's results
+define backend_run
+	$(BACKEND_ENV) $(PNR) -log $(BUILD)/$(1)/$(1).log $(2) > $(BUILD)/$(1)/$(1).out 2>&1 \
+	  || { grep -h 'FLOW ERROR\|ERROR\|Error' $(BUILD)/$(1)/$(1).out | tail -n 20; exit 1; }
+endef
+
+$(BUILD)/stitch/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
+	$(call backend_stamp,flow/stitch.tcl flow/scan.tcl $(BUILD)/place/$(TOP).def)
+
+$(BUILD)/stitch/$(TOP).odb $(BUILD)/stitch/$(TOP).def $(BUILD)/stitch/chains.txt &: $(BUILD)/stitch/inputs.sha
+	$(call backend_run,stitch,flow/stitch.tcl)
+	cat $(BUILD)/stitch/stitch.rpt
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/stitch/$(TOP).odb FORCE
+	$(call backend_stamp,flow/cts.tcl flow/scan.tcl $(BUILD)/stitch/$(TOP).def $(LIB_FF) $(SRAM_LIB_FF))
+
+$(BUILD)/cts/$(TOP).odb $(BUILD)/cts/$(TOP).def &: $(BUILD)/cts/inputs.sha
+	$(call backend_run,cts,flow/cts.tcl)
+	cat $(BUILD)/cts/cts.rpt
+
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).odb FORCE
+	$(call backend_stamp,flow/route.tcl $(BUILD)/cts/$(TOP).def $(LIB_FF) $(SRAM_LIB_FF))
+
+$(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).def &: $(BUILD)/route/inputs.sha
+	$(call backend_run,route,flow/route.tcl)
+	cat $(BUILD)/route/route.rpt
+
+# Sign-off reads the DEF with the flow platform's LEFs, and its antenna check then faults nets that the
+# router's own check passes. The same check lists them for the ECO, and again on the final layout.
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_LEF_DIR ?= $(FLOW_HOME)/platforms/sky130hd/lef
+
+define antenna_check
+	TECH_LEF_FILE=$(SIGNOFF_LEF_DIR)/sky130_fd_sc_hd.tlef CELL_LEF_FILE=$(SIGNOFF_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
+	  MACRO_LEF_FILE=$(SRAM_LEF) ROUTED_DEF=$(1) ANTENNA_REPORT=$(2) ANTENNA_PINS=$(3) \
+	  $(OPENROAD) -no_init -exit scripts/antenna_nets.tcl > $(basename $(2)).log 2>&1 \
+	  || { tail -n 20 $(basename $(2)).log; exit 1; }
+	tail -n 1 $(basename $(2)).log
+endef
+
+$(BUILD)/eco/antenna_pins.txt: $(BUILD)/route/$(TOP).def scripts/antenna_nets.tcl
+	mkdir -p $(dir $@)
+	$(call antenna_check,$<,$(BUILD)/eco/antenna_route.rpt,$@)
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(TOP).odb $(BUILD)/eco/antenna_pins.txt FORCE
+	$(call backend_stamp,flow/eco.tcl $(BUILD)/route/$(TOP).def $(BUILD)/eco/antenna_pins.txt $(LIB_FF) $(SRAM_LIB_FF))
+
+$(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).def &: $(BUILD)/eco/inputs.sha
+	$(call backend_run,eco,flow/eco.tcl)
+	cat $(BUILD)/eco/eco.rpt
+
+# A second ECO pass on the first one's result, for the antenna faults that its new wires brought
+$(BUILD)/eco2/antenna_pins.txt: $(BUILD)/eco/$(TOP).def scripts/antenna_nets.tcl
+	mkdir -p $(dir $@)
+	$(call antenna_check,$<,$(BUILD)/eco2/antenna_route.rpt,$@)
+
+$(BUILD)/eco2/inputs.sha: $(BUILD)/eco/$(TOP).odb $(BUILD)/eco2/antenna_pins.txt FORCE
+	$(call backend_stamp,flow/eco.tcl $(BUILD)/eco/$(TOP).def $(BUILD)/eco2/antenna_pins.txt $(LIB_FF) $(SRAM_LIB_FF))
+
+$(BUILD)/eco2/$(TOP).odb $(BUILD)/eco2/$(TOP).def &: $(BUILD)/eco2/inputs.sha
+	ECO_FROM=eco ECO_STAGE=eco2 $(call backend_run,eco2,flow/eco.tcl)
+	cat $(BUILD)/eco2/eco.rpt
+
+$(BUILD)/final/inputs.sha: $(BUILD)/eco2/$(TOP).odb FORCE
+	$(call backend_stamp,flow/finish.tcl $(BUILD)/eco2/$(TOP).def)
+
+$(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef &: \
+    $(BUILD)/final/inputs.sha
+	mkdir -p $(HANDOFF_DIR)
+	$(call backend_run,final,flow/finish.tcl)
+	cat $(BUILD)/final/final.rpt
+
+$(BUILD)/final/antenna_pins.txt: $(BUILD)/final/$(TOP).def scripts/antenna_nets.tcl
+	$(call antenna_check,$<,$(BUILD)/final/antenna.rpt,$@)
+
+# GDS: the kit's cell and SRAM layouts merged into the streamed DEF
+KIT_CELL_GDS := $(KIT_CELLS)/gds/sky130_fd_sc_hd.gds
+KIT_SRAM_GDS := $(KIT)/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+KIT_LAYER_MAP := $(KIT)/libs.tech/klayout/tech/sky130A.map
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< --lef $(KIT_TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
+	  --map $(KIT_LAYER_MAP) --gds $(KIT_CELL_GDS) $(KIT_SRAM_GDS) --out $@ > $(BUILD)/final/gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/final/gds.log; exit 1; }
+	tail -n 1 $(BUILD)/final/gds.log
+
+# Hand-off views: SPEF, timing and a Liberty model of each corner, each corner in a session of its own
+define view_rule
+$(HANDOFF_DIR)/$(TOP).$(1).lib $(HANDOFF_DIR)/$(TOP).$(1).spef &: $(BUILD)/final/$(TOP).odb flow/views.tcl $(SDC_FILES)
+	mkdir -p $(BUILD)/views_$(1)
+	VIEW_CORNER=$(1) $(BACKEND_ENV) $(PNR) -log $(BUILD)/views_$(1)/views.log flow/views.tcl \
+	  > $(BUILD)/views_$(1)/views.out 2>&1 || { grep -h 'ERROR\|Error' $(BUILD)/views_$(1)/views.out | tail -n 20; exit 1; }
+	cat $(BUILD)/final/timing_$(1).rpt
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
+
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/common.tcl: constraints/common.tcl
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# Sign-off of the whole block, both modes and every corner, then the project's own checks. The checks
+# run even when the sign-off fails, and the target fails if either did. The sign-off's exit status goes
+# through a file, so that its command stays apart from the line that calls make again.
+signoff: backend
+	mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) > $(BUILD)/signoff/run.log 2>&1; echo $$? > $(BUILD)/signoff/run.status; \
+	  tail -n 40 $(BUILD)/signoff/run.log
+	status=0; for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	  test $$status -eq 0 && test "$$(cat $(BUILD)/signoff/run.status)" -eq 0
+
+# Slack and electrical checks alone, between layouts
+signoff-quick: backend
+	mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out $(BUILD)/signoff/quick \
+	  > $(BUILD)/signoff/quick.log 2>&1; status=$$?; tail -n 30 $(BUILD)/signoff/quick.log; exit $$status

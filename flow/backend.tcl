@@ -1,0 +1,174 @@
+# Procedures shared by the stages after placement: corners, timing figures, stage checks
+
+set corner_slow ss_100C_1v60
+set corner_fast ff_n40C_1v95
+set corner_libs [dict create \
+  $corner_slow [list [flow_path SLOW_LIB build/tech/sky130_fd_sc_hd__ss_100C_1v60.lib] [flow_path SRAM_SLOW_LIB build/tech/sram_ss.lib]] \
+  $corner_fast [list [flow_path FAST_LIB build/tech/sky130_fd_sc_hd__ff_n40C_1v95.lib] [flow_path SRAM_FAST_LIB build/tech/sram_ff.lib]]]
+
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set diode_master sky130_fd_sc_hd__diode_2
+set pixel_clock clk_pix
+set cts_setup_margin 0.5
+set route_setup_margin 0.25
+set hold_margin 0.05
+
+# Both corners in one session: setup is repaired at the slow one and hold at the fast one
+proc read_corner_stage {stage} {
+  define_corners {*}[dict keys $::corner_libs]
+  foreach file [list $::tech_lef $::cell_lef $::sram_lef] {
+    require_file $file
+  }
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  read_lef $::sram_lef
+  dict for {corner libs} $::corner_libs {
+    foreach lib $libs {
+      require_file $lib
+      read_liberty -corner $corner $lib
+    }
+  }
+  set db [file join $::build_dir $stage $::design_top.odb]
+  require_file $db
+  read_db $db
+  read_constraints
+  read_layer_rc
+  apply_dont_use
+  set_routing_layers -signal $::signal_layers
+}
+
+# Worst and total negative slack of one clock's endpoints
+proc clock_slack {clock delay corner} {
+  set worst {}
+  set total 0.0
+  set paths [find_timing_paths -path_group $clock -path_delay $delay -corner $corner -sort_by_slack \
+    -group_path_count 200000 -endpoint_path_count 1]
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+    }
+  }
+  return [list $worst $total]
+}
+
+proc timing_table {} {
+  set lines [list [format "%-8s %-6s %-14s %9s %11s" clock check corner "WNS (ns)" "TNS (ns)"]]
+  foreach clock {clk_pix clk_fs clk_apb} {
+    foreach {check delay corner} [list setup max $::corner_slow hold min $::corner_fast] {
+      lassign [clock_slack $clock $delay $corner] wns tns
+      if {$wns eq ""} {
+        lappend lines [format "%-8s %-6s %-14s %9s %11s" $clock $check $corner - -]
+      } else {
+        lappend lines [format "%-8s %-6s %-14s %9.3f %11.3f" $clock $check $corner $wns $tns]
+      }
+    }
+  }
+  return $lines
+}
+
+# Registers that a port reaches through its buffer, or that drive an output port's buffer
+proc port_registers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match clk_* [$bterm getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      foreach pin [$buffer getITerms] {
+        set far [$pin getNet]
+        if {$far eq "NULL" || $far eq $net || [$far isSpecial]} {
+          continue
+        }
+        foreach other [$far getITerms] {
+          set inst [$other getInst]
+          if {$inst ne $buffer && [is_register [[$inst getMaster] getName]] \
+              && ![regexp {dlclkp} [[$inst getMaster] getName]]} {
+            lappend found [$inst getName]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc clock_pin_arrival {name} {
+  set pin [get_pins -quiet "[string map {\\ {}} $name]/CLK"]
+  if {$pin eq ""} {
+    return ""
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  return [expr {[string is double -strict $arrival] ? $arrival : ""}]
+}
+
+# Clock arrival at the port registers against the mean of all registers of their clock, with
+# sign-off's allowance for a block with macros: 3% of the period or 500 ps, whichever is more
+proc port_register_spread {} {
+  set periods {clk_pix 12.698 clk_fs 10.0 clk_apb 20.0}
+  set by_clock [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![is_register $master] || [regexp {dlclkp} $master]} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set clock [clock_root $pin]
+    set arrival [clock_pin_arrival [$inst getName]]
+    if {$clock ne "" && $arrival ne ""} {
+      dict lappend by_clock $clock $arrival
+    }
+  }
+  set ports [dict create]
+  foreach name [port_registers] {
+    set inst [[ord::get_db_block] findInst $name]
+    set clock [clock_root [$inst findITerm CLK]]
+    set arrival [clock_pin_arrival $name]
+    if {$clock ne "" && $arrival ne ""} {
+      dict lappend ports $clock [list $arrival $name]
+    }
+  }
+  set lines {}
+  dict for {clock arrivals} $by_clock {
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    set limit [expr {max(0.03 * [dict get $periods $clock], 0.5)}]
+    set worst 0.0
+    set worst_name -
+    set count 0
+    if {[dict exists $ports $clock]} {
+      foreach item [dict get $ports $clock] {
+        lassign $item arrival name
+        incr count
+        if {abs($arrival - $mean) > abs($worst)} {
+          set worst [expr {$arrival - $mean}]
+          set worst_name $name
+        }
+      }
+    }
+    lappend lines [format "%-8s mean arrival %.3f ns over %d registers; %d port registers, worst %+.3f ns (%s), allowed %.3f" \
+      $clock $mean [llength $arrivals] $count $worst $worst_name $limit]
+  }
+  return $lines
+}
+
+proc report_stage_timing {report_dir name} {
+  set lines [timing_table]
+  write_report [file join $report_dir $name] [join $lines "\n"]
+  report_checks -path_delay max -corner $::corner_slow -group_path_count 3 -format full_clock_expanded -digits 3 \
+    > [file join $report_dir worst_setup.rpt]
+  report_checks -path_delay min -corner $::corner_fast -group_path_count 3 -format full_clock_expanded -digits 3 \
+    > [file join $report_dir worst_hold.rpt]
+  return $lines
+}
+
+proc elapsed {start} {
+  return [expr {[clock seconds] - $start}]
+}

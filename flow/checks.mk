@@ -1,0 +1,186 @@
+# Own sign-off checks and their self-tests, included by the Makefile
+
+# The checks read layout results as they stand and never rebuild them, so a missing input fails the check
+CHECKS_DIR := $(BUILD)/checks
+CHECK_TIMEOUT_S ?= 3600
+CHECK_MODELS := $(CHECKS_DIR)/sim_models
+SRAM_MODEL := $(CHECK_MODELS)/$(SRAM).v
+KIT_VERILOG := $(KIT)/libs.ref/sky130_fd_sc_hd/verilog
+CELL_MODELS := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
+CELL_DEFINES := FUNCTIONAL UNIT_DELAY=
+
+.PHONY: checks checks-selftest check-models scan-flush scan-flush-selftest reset-xcheck reset-xcheck-selftest \
+  rc-correlation rc-correlation-selftest rc-correlation-gcd rc-correlation-gcd-selftest stage-margins \
+  stage-margins-selftest
+
+checks: scan-flush reset-xcheck rc-correlation stage-margins
+checks-selftest: scan-flush-selftest reset-xcheck-selftest rc-correlation-selftest stage-margins-selftest
+
+check-models:
+	sh scripts/sim_models.sh $(CHECK_MODELS) > /dev/null
+
+# Scan flush
+SCAN_NETLIST ?= $(BUILD)/final/$(TOP).v
+SCAN_CHAINS ?= $(BUILD)/stitch/chains.txt
+SCAN_DIR := $(CHECKS_DIR)/scan_flush
+
+scan-flush: check-models
+	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	$(PYTHON) scripts/scan_flush.py prepare --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --define $(CELL_DEFINES) \
+	  --cells $(CELL_MODELS) --models $(SRAM_MODEL) --out $(SCAN_DIR)
+	$(call run_gate_sim,$(SCAN_DIR)/sources.f,scan_flush_tb,$(SCAN_DIR)/sim.log,+cycles=$$(cat $(SCAN_DIR)/cycles.txt) +trace=$(SCAN_DIR)/trace.txt) \
+	  || { tail -n 20 $(SCAN_DIR)/sim.log; echo "SCAN FLUSH FAIL: the simulation stopped"; exit 1; }
+	$(PYTHON) scripts/scan_flush.py check --chains $(SCAN_CHAINS) --trace $(SCAN_DIR)/trace.txt \
+	  --cycles $(SCAN_DIR)/cycles.txt > $(SCAN_DIR)/result.txt; status=$$?; cat $(SCAN_DIR)/result.txt; exit $$status
+
+# Two copies of the netlist: chain 1 with two scan connections swapped, and chain 4 with one cut
+scan-flush-selftest: check-models
+	@for mode in swap:1 cut:4; do \
+	  kind=$${mode%:*}; chain=$${mode#*:}; dir=$(SCAN_DIR)_selftest/$$kind; \
+	  rm -rf $$dir && mkdir -p $$dir || exit 1; \
+	  $(PYTHON) scripts/scan_flush.py break --mode $$kind --chain $$chain --netlist $(SCAN_NETLIST) \
+	    --chains $(SCAN_CHAINS) --out $$dir/broken.v || exit 1; \
+	  $(PYTHON) scripts/scan_flush.py prepare --netlist $$dir/broken.v --chains $(SCAN_CHAINS) \
+	    --define $(CELL_DEFINES) --cells $(CELL_MODELS) --models $(SRAM_MODEL) --out $$dir || exit 1; \
+	  if ! $(call run_gate_sim,$$dir/sources.f,scan_flush_tb,$$dir/sim.log,+cycles=$$(cat $$dir/cycles.txt) +trace=$$dir/trace.txt); then \
+	    tail -n 20 $$dir/sim.log; echo "self-test failed: the simulation of the $$kind copy stopped"; exit 1; \
+	  fi; \
+	  if $(PYTHON) scripts/scan_flush.py check --chains $(SCAN_CHAINS) --trace $$dir/trace.txt \
+	      --cycles $$dir/cycles.txt > $$dir/result.txt 2>&1; then \
+	    cat $$dir/result.txt; echo "self-test failed: the flush passed chain $$chain with a $$kind"; exit 1; \
+	  elif grep -Eq "^ +$$chain .*FAIL" $$dir/result.txt && [ $$(grep -Ec "^ +[0-9]+ .*FAIL" $$dir/result.txt) -eq 1 ]; then \
+	    grep -E "^ +$$chain |SCAN FLUSH FAIL" $$dir/result.txt; echo "self-test passed: the flush refused chain $$chain ($$kind)"; \
+	  else \
+	    cat $$dir/result.txt; echo "self-test failed: the flush did not single out chain $$chain"; exit 1; \
+	  fi; \
+	done
+
+# Four-state reset check, on the RTL unless RESET_NETLIST names a netlist
+RESET_NETLIST ?=
+RESET_DIR := $(CHECKS_DIR)/reset_xcheck
+RESET_SOURCES = $(if $(RESET_NETLIST),--netlist $(RESET_NETLIST) --cells $(CELL_MODELS) --define $(CELL_DEFINES))
+RESET_RUN = $(if $(RESET_NETLIST),run_gate_sim,run_four_state)
+# The register whose reset the self-test removes: the block's tvalid output
+RESET_MUTANT := rtl/tmo_video_out.sv tvalid_q
+
+reset-xcheck: check-models
+	rm -rf $(RESET_DIR)
+	$(PYTHON) scripts/reset_xcheck.py --models $(CHECK_MODELS) $(RESET_SOURCES) --out $(RESET_DIR)
+	$(call $(RESET_RUN),$(RESET_DIR)/sources.f,reset_xcheck_tb,$(RESET_DIR)/sim.log) \
+	  || { grep -v warning $(RESET_DIR)/sim.log | tail -n 25; exit 1; }
+	grep -q "X-CHECK PASSED" $(RESET_DIR)/sim.log
+	grep "X-CHECK PASSED" $(RESET_DIR)/sim.log
+
+reset-xcheck-selftest: check-models
+	rm -rf $(RESET_DIR)_selftest
+	$(PYTHON) scripts/reset_xcheck.py --models $(CHECK_MODELS) --drop-reset $(RESET_MUTANT) --out $(RESET_DIR)_selftest
+	@if $(call run_four_state,$(RESET_DIR)_selftest/sources.f,reset_xcheck_tb,$(RESET_DIR)_selftest/sim.log); then \
+	  grep -v warning $(RESET_DIR)_selftest/sim.log | tail -n 5; echo "self-test failed: the check passed an output register without reset"; exit 1; \
+	elif grep -q "X-CHECK FAIL: vid_out_tvalid = x" $(RESET_DIR)_selftest/sim.log \
+	    && grep -q "X-CHECK FAILED" $(RESET_DIR)_selftest/sim.log; then \
+	  grep -m 2 "X-CHECK FAIL" $(RESET_DIR)_selftest/sim.log; echo "self-test passed: the check refused tvalid_q without reset"; \
+	else \
+	  grep -v warning $(RESET_DIR)_selftest/sim.log | tail -n 20; echo "self-test failed: the check stopped for another reason"; exit 1; \
+	fi
+
+# RC correlation after routing, at the slow corner
+RC_ROUTED_DEF ?= $(BUILD)/route/$(TOP).def
+RC_LAYOUT_LEFS ?= $(KIT_TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+RC_LAYOUT_LIBS ?= $(LIB_SS) $(SRAM_LIB_SS)
+RC_LAYOUT_SDC ?= $(SDC_FUNC)
+RC_TABLE ?= $(LAYER_RC_TCL)
+RC_DIR ?= $(CHECKS_DIR)/rc_correlation
+# Route guides of the layout for a global-route estimate; empty for the placement estimate
+RC_GUIDES ?=
+# 1 keeps ideal clocks, for a trial layout routed without a clock tree
+RC_IDEAL_CLOCKS ?= 0
+
+# $(1) layer RC script, $(2) run folder; the timer's run, then the comparison into result.txt
+define rc_correlation_run
+rm -rf $(2) && mkdir -p $(2)
+RC_OUT=$(2) RC_PATHS=100 RC_DEF=$(RC_ROUTED_DEF) RC_LAYER_RC=$(1) RC_LEFS="$(RC_LAYOUT_LEFS)" \
+  RC_LIBS="$(RC_LAYOUT_LIBS)" RC_SDC=$(RC_LAYOUT_SDC) RC_RULES=$(KIT_RC_RULES) RC_GUIDES=$(RC_GUIDES) RC_IDEAL_CLOCKS=$(RC_IDEAL_CLOCKS) \
+  timeout $(CHECK_TIMEOUT_S) env $(PNR_CHECKS) scripts/rc_correlation.tcl > $(2)/run.log 2>&1 \
+  || { tail -n 20 $(2)/run.log; echo "RC CORRELATION FAIL: the timer run stopped"; exit 1; }
+endef
+
+define rc_correlation_check
+$(call rc_correlation_run,$(RC_TABLE),$(RC_DIR))
+$(PYTHON) scripts/rc_correlation.py compare --dir $(RC_DIR) > $(RC_DIR)/result.txt; \
+  status=$$?; cat $(RC_DIR)/result.txt; exit $$status
+endef
+
+define rc_correlation_selftest
+$(PYTHON) scripts/rc_correlation.py scale --table $(RC_TABLE) --factor 1.2 --out $(RC_DIR)_scaled/layer_rc.tcl
+$(call rc_correlation_run,$(RC_DIR)_scaled/layer_rc.tcl,$(RC_DIR)_selftest)
+@if $(PYTHON) scripts/rc_correlation.py compare --dir $(RC_DIR)_selftest > $(RC_DIR)_selftest/result.txt 2>&1; then \
+  cat $(RC_DIR)_selftest/result.txt; echo "self-test failed: the check passed an RC table scaled by 1.2"; exit 1; \
+elif grep -q "FAIL: total wire capacitance differs" $(RC_DIR)_selftest/result.txt; then \
+  grep -E "^wire capacitance|^largest|FAIL" $(RC_DIR)_selftest/result.txt; echo "self-test passed: the check refused the scaled table"; \
+else \
+  cat $(RC_DIR)_selftest/result.txt; echo "self-test failed: the check stopped for another reason"; exit 1; \
+fi
+endef
+
+rc-correlation:
+	$(rc_correlation_check)
+
+rc-correlation-selftest:
+	$(rc_correlation_selftest)
+
+# The same on the stock gcd of the flow scripts, routed here as a small layout to try the check on
+GCD_DIR := $(CHECKS_DIR)/gcd
+GCD_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+GCD_RESULTS := $(GCD_DIR)/results/sky130hd/gcd/base
+
+rc-correlation-gcd rc-correlation-gcd-selftest: RC_ROUTED_DEF = $(GCD_DIR)/route.def
+rc-correlation-gcd rc-correlation-gcd-selftest: RC_LAYOUT_SDC = $(GCD_RESULTS)/5_route.sdc
+rc-correlation-gcd rc-correlation-gcd-selftest: RC_LAYOUT_LEFS = $(GCD_PLATFORM)/lef/sky130_fd_sc_hd.tlef \
+  $(GCD_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+rc-correlation-gcd rc-correlation-gcd-selftest: RC_LAYOUT_LIBS = $(LIB_SS)
+rc-correlation-gcd rc-correlation-gcd-selftest: RC_DIR = $(GCD_DIR)/rc_correlation
+
+rc-correlation-gcd: $(GCD_DIR)/route.def
+	$(rc_correlation_check)
+
+rc-correlation-gcd-selftest: $(GCD_DIR)/route.def
+	$(rc_correlation_selftest)
+
+$(GCD_DIR)/route.def:
+	test -n "$(FLOW_HOME)"
+	mkdir -p $(GCD_DIR)
+	printf '%s\n' 'export DESIGN_NAME = gcd' 'export PLATFORM = sky130hd' \
+	  'export VERILOG_FILES = $$(FLOW_HOME)/designs/src/gcd/gcd.v' \
+	  'export SDC_FILE = $$(FLOW_HOME)/designs/sky130hd/gcd/constraint.sdc' \
+	  'export ADDER_MAP_FILE :=' 'export CORE_UTILIZATION = 40' > $(GCD_DIR)/config.mk
+	$(MAKE) -C $(GCD_DIR) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(GCD_DIR))/config.mk \
+	  WORK_HOME=$(abspath $(GCD_DIR)) NUM_CORES=$(CHECK_THREADS) route > $(GCD_DIR)/flow.log 2>&1 \
+	  || { tail -n 20 $(GCD_DIR)/flow.log; exit 1; }
+	printf 'read_db %s\nwrite_def %s\n' $(abspath $(GCD_RESULTS))/5_route.odb $(abspath $@) > $(GCD_DIR)/write_def.tcl
+	$(OPENROAD) -no_init -exit $(GCD_DIR)/write_def.tcl > $(GCD_DIR)/write_def.log 2>&1
+
+# Stage margins of the pixel clock
+STAGE_REPORT_PLACE ?= $(BUILD)/place/timing.rpt
+STAGE_REPORT_CTS ?= $(BUILD)/cts/timing.rpt
+STAGE_REPORT_GRT ?= $(BUILD)/route/timing_global.rpt
+STAGE_SETTINGS ?= flow/setup.tcl flow/backend.tcl
+STAGE_DIR := $(CHECKS_DIR)/stage_margins
+
+stage-margins:
+	$(PYTHON) scripts/stage_margins.py --settings $(STAGE_SETTINGS) --report placement $(STAGE_REPORT_PLACE) \
+	  --report "clock tree" $(STAGE_REPORT_CTS) --report "global route" $(STAGE_REPORT_GRT)
+
+# A copy of the placement report with the pixel clock's WNS lowered to 0.70 ns
+stage-margins-selftest:
+	mkdir -p $(STAGE_DIR)
+	test -f $(STAGE_REPORT_PLACE)
+	sed -E 's/^(clk_pix +)[-0-9.]+/\10.700/' $(STAGE_REPORT_PLACE) > $(STAGE_DIR)/place_low.rpt
+	@if $(PYTHON) scripts/stage_margins.py --settings $(STAGE_SETTINGS) --report placement $(STAGE_DIR)/place_low.rpt \
+	    --report "clock tree" $(STAGE_REPORT_CTS) --report "global route" $(STAGE_REPORT_GRT) \
+	    > $(STAGE_DIR)/selftest.log 2>&1; then \
+	  cat $(STAGE_DIR)/selftest.log; echo "self-test failed: the check passed a placement WNS of 0.70 ns"; exit 1; \
+	elif grep -q "FAIL: placement: WNS 0.700 ns below" $(STAGE_DIR)/selftest.log; then \
+	  grep "placement" $(STAGE_DIR)/selftest.log; echo "self-test passed: the check refused the lowered WNS"; \
+	else \
+	  cat $(STAGE_DIR)/selftest.log; echo "self-test failed: the check stopped for another reason"; exit 1; \
+	fi

@@ -1,0 +1,168 @@
+# Clock trees, the SRAM clock pins on the register tree, and repair after the tree
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+set scan_procs_only 1
+source [file join [file dirname [info script]] scan.tcl]
+
+read_corner_stage stitch
+source $dont_use_tcl
+set report_dir [stage_dir cts]
+set block [ord::get_db_block]
+set_placement_padding -masters $tie_master -left 1 -right 1
+set lines {}
+
+# The tree builder would put the SRAM clock pins on a macro tree of their own and clock them well ahead of
+# the registers that drive and capture them, so they are taken off the clock net here and hung on the
+# register tree once it stands.
+set macro_clock_pins {}
+foreach macro [macro_instances] {
+  foreach pin {clk0 clk1} {
+    set iterm [$macro findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      flow_fail "[$macro getName]/$pin has no clock"
+    }
+    lappend macro_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# Trees. The slew limit is set at the slow corner. With 0.2 ns, 23 register clock pins in the W1 channel
+# reached 185 ps at the typical corner after routing, over the 150 ps that sign-off allows. Clock nets keep the default rule: the doubled
+# spacing on the upper levels added about 400 tracks of global-route overflow in the central band.
+set clock_sink_slew 0.15
+set start [clock seconds]
+estimate_parasitics -placement
+unset_dont_use $clock_tree_cells
+clock_tree_synthesis -buf_list $clock_buffers -root_buf sky130_fd_sc_hd__clkbuf_16 -max_skew 0.25 -apply_ndr none \
+  -max_sink_slew $clock_sink_slew
+set time_tree [elapsed $start]
+
+# Each SRAM clock pin gets a clock buffer of its own beside it, fed from the net that feeds the leaf
+# buffer nearest to it, so that the macro is clocked one buffer deep like the registers around it. The
+# two ports' pins lie far apart, and one buffer for both broke the pins' 0.5 ns slew limit.
+proc leaf_buffers {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $::clock_buffers $master] < 0} {
+      continue
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_register [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves $inst
+    }
+  }
+  return $leaves
+}
+
+# Clock port ahead of a tree buffer, through tree buffers alone; empty behind a clock gate
+proc ungated_root {buffer} {
+  set iterm [$buffer findITerm A]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [output_iterm $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[lsearch -exact $::clock_buffers [[$inst getMaster] getName]] < 0} {
+      return ""
+    }
+    set iterm [$inst findITerm A]
+  }
+  return ""
+}
+
+set leaves [leaf_buffers]
+if {[llength $leaves] == 0} {
+  flow_fail "the clock trees have no leaf buffers"
+}
+set sram_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+foreach iterm $macro_clock_pins {
+  set macro [$iterm getInst]
+  set name [$macro getName]
+  set pin [[$iterm getMTerm] getName]
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set best {}
+  set best_distance {}
+  foreach leaf $leaves {
+    if {[ungated_root $leaf] ne $pixel_clock} {
+      continue
+    }
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    flow_fail "no leaf buffer of $pixel_clock for $name"
+  }
+  set label "[regsub -all {[^A-Za-z0-9_]} $name _]_$pin"
+  set buffer [odb::dbInst_create $block $sram_buffer_master "clkbuf_sram_$label"]
+  set sram_net [odb::dbNet_create $block "clk_sram_$label"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm X] connect $sram_net
+  foreach supply {VPWR VPB} {
+    [$buffer findITerm $supply] connect [$block findNet VPWR]
+  }
+  foreach supply {VGND VNB} {
+    [$buffer findITerm $supply] connect [$block findNet VGND]
+  }
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  $iterm connect $sram_net
+  lappend lines [format "%-22s %-4s clock from beside %s, %.0f um away" $name $pin [$best getName] [microns $best_distance]]
+}
+detailed_placement
+set_dont_use $clock_tree_cells
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+lappend lines "after the tree, before repair:" {*}[timing_table]
+report_clock_skew -digits 3 > [file join $report_dir skew_before_repair.rpt]
+
+# Setup at the slow corner with the stage margin, then hold at the fast corner. Hold repair runs with
+# scan_en free, so that the shift paths from each Q to the next SCD are padded too.
+set start [clock seconds]
+repair_timing -setup -setup_margin $cts_setup_margin -skip_pin_swap
+detailed_placement
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+set time_repair [elapsed $start]
+check_placement -verbose
+estimate_parasitics -placement
+
+lappend lines "after repair:" {*}[report_stage_timing $report_dir timing.rpt]
+report_clock_skew -digits 3 > [file join $report_dir skew.rpt]
+lappend lines {*}[port_register_spread]
+lappend lines "tree $time_tree s, repair $time_repair s"
+write_report [file join $report_dir cts.rpt] [join $lines "\n"]
+save_stage cts

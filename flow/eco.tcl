@@ -1,0 +1,269 @@
+# ECO on the routed database: setup and hold repair on extracted parasitics, then an incremental route
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+
+# A second pass takes the first one's database and the antenna faults left on it
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+set ::clock_tree_built 1
+read_corner_stage $eco_from
+source $dont_use_tcl
+set report_dir [stage_dir $eco_stage]
+set block [ord::get_db_block]
+set_placement_padding -masters $tie_master -left 1 -right 1
+set lines {}
+
+# Each corner's parasitics from the kit's rules of that corner, then the constraints again, in sign-off's
+# order: the port budgets take their reference register from the arrivals at that time.
+proc extract_corners {report_dir} {
+  set rules_dir [file join $::env(PDK_ROOT) sky130A libs.tech openlane]
+  foreach {corner rc} [list $::corner_slow max $::corner_fast min] {
+    set spef [file join $report_dir $::design_top.$corner.spef]
+    extract_parasitics -ext_model_file [file join $rules_dir rules.openrcx.sky130A.$rc.calibre]
+    write_spef $spef
+    read_spef -corner $corner $spef
+  }
+  read_constraints
+}
+
+proc limit_lines {report_file} {
+  set lines {}
+  set stream [open $report_file w]
+  foreach {kind option} {slew -max_slew capacitance -max_capacitance fanout -max_fanout} {
+    sta::redirect_string_begin
+    report_check_types $option -violators
+    set text [sta::redirect_string_end]
+    puts $stream $text
+    set count 0
+    foreach line [split $text "\n"] {
+      if {[regexp {\(VIOLATED\)} $line]} {
+        incr count
+      }
+    }
+    lappend lines [format "%-12s %5d pins over their limit" $kind $count]
+  }
+  close $stream
+  return $lines
+}
+
+# repair_design leaves macro outputs over their own load limit (SRAM dout pins drive long wires to the
+# central band), so each gets a buffer just outside the macro edge of its pin
+# A point 6 um outside the macro edge nearest to the pin
+proc outside_macro {inst iterm} {
+  lassign [$iterm getAvgXY] - x y
+  set box [$inst getBBox]
+  set step [dbu 6.0]
+  set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
+    0 { set x [expr {[$box xMin] - $step}] }
+    1 { set x [expr {[$box xMax] + $step}] }
+    2 { set y [expr {[$box yMin] - $step}] }
+    3 { set y [expr {[$box yMax] + $step}] }
+  }
+  return [list $x $y]
+}
+
+# The channels beside the macros are exclusive regions, which a new cell has to join to stay there
+proc join_region_at {iterms location} {
+  lassign $location x y
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    foreach region [[ord::get_db_block] getRegions] {
+      foreach box [$region getBoundaries] {
+        if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+          $region addInst $inst
+        }
+      }
+    }
+  }
+}
+
+proc buffer_macro_outputs {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)/(\S+)\s.*\(VIOLATED\)} $line -> instance pin]} {
+      set inst [[ord::get_db_block] findInst $instance]
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        lappend pins [list $inst $pin]
+      }
+    }
+  }
+  set count 0
+  foreach item [lsort -unique $pins] {
+    lassign $item inst pin
+    set iterm [$inst findITerm $pin]
+    set location [outside_macro $inst $iterm]
+    set label "[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_$count"
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets [[$iterm getNet] getName]] \
+      -location [lmap value $location {microns $value}] -buffer_name macro_out_$label -net_name macro_out_$label
+    join_region_at [[$iterm getNet] getITerms] $location
+    incr count
+  }
+  return $count
+}
+
+# Pins that the sign-off's antenna check faults on the routed layout, which the router's own check passes.
+# An SRAM input gets a buffer outside the macro edge, which leaves only a short wire on the pin, and a
+# cell input gets a diode beside it.
+proc antenna_fixes {pins_file} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster $::diode_master]
+  set buffers 0
+  set diodes 0
+  set stream [open $pins_file]
+  set entries [split [string trim [read $stream]] "\n"]
+  close $stream
+  foreach entry [lsort -unique $entries] {
+    lassign $entry net_name instance pin
+    set inst [$block findInst $instance]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $instance]]
+    }
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+      set location [outside_macro $inst $iterm]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins "[$inst getName]/$pin"] \
+        -location [lmap value $location {microns $value}] -buffer_name antenna_buf -net_name antenna_net
+      join_region_at [[$iterm getNet] getITerms] $location
+      incr buffers
+    } else {
+      set cell [odb::dbInst_create $block $diode "antenna_diode_${diodes}_[$inst getId]"]
+      [$cell findITerm DIODE] connect [$iterm getNet]
+      foreach {supply net} {VPWR VPWR VPB VPWR VGND VGND VNB VGND} {
+        [$cell findITerm $supply] connect [$block findNet $net]
+      }
+      lassign [$iterm getAvgXY] - x y
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      if {[$inst getRegion] ne "NULL"} {
+        [$inst getRegion] addInst $cell
+      }
+      incr diodes
+    }
+  }
+  return [list $buffers $diodes]
+}
+
+set start [clock seconds]
+extract_corners $report_dir
+lappend lines "extracted, before the ECO:" {*}[timing_table] {*}[limit_lines [file join $report_dir limits_before.rpt]]
+
+# One round: repairs on the extracted wires, legalization, and a new route of the nets whose cells were
+# added, resized or moved. Slew and load limits come first, then setup and hold with scan_en free, as in
+# the stages before. The setup margin covers the new wires of the round, which read up to 25 ps worse
+# once extracted.
+set eco_setup_margin 0.1
+proc eco_round {round report_dir first} {
+  set block [ord::get_db_block]
+  set lines {}
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  repair_design
+  buffer_macro_outputs
+  set antenna_pins [file join $report_dir antenna_pins.txt]
+  if {$first && [file exists $antenna_pins]} {
+    lassign [antenna_fixes $antenna_pins] antenna_buffers antenna_diodes
+    lappend lines "sign-off antenna faults: $antenna_buffers SRAM inputs buffered, $antenna_diodes diodes"
+  }
+  repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap
+  unset_case_analysis [get_ports scan_en]
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $::hold_margin
+  set_dont_use $::hold_cells
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  check_placement -verbose
+
+  set touched [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  lappend lines "round $round: cells added, resized or moved: $changed, nets rerouted: [dict size $touched]"
+  if {$changed == 0} {
+    global_route -end_incremental
+    return [list 0 $lines]
+  }
+
+  # Wires of the touched nets go, so that the router routes them again from the new guides
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  set drc_file [file join $report_dir drc.rpt]
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $drc_file -verbose 1
+  set markers 0
+  if {[file exists $drc_file]} {
+    set markers [regexp -all -line {^\s*violation type} [read [open $drc_file]]]
+  }
+  lappend lines "round $round: incremental detailed route, $markers markers"
+  if {$markers > 0} {
+    write_report [file join $report_dir eco.rpt] [join [concat $::lines $lines] "\n"]
+    flow_fail "$markers router markers after ECO round $round, see $drc_file"
+  }
+  extract_corners $report_dir
+  lappend lines "extracted, after round $round:" {*}[report_stage_timing $report_dir timing.rpt] \
+    {*}[limit_lines [file join $report_dir limits.rpt]]
+  return [list $changed $lines]
+}
+
+# Rounds until setup, hold and the limits are met, at most three
+set eco_rounds 3
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  lassign [eco_round $round $report_dir [expr {$round == 1}]] changed round_lines
+  lappend lines {*}$round_lines
+  if {$changed == 0} {
+    break
+  }
+  set clean 1
+  foreach line $round_lines {
+    if {[regexp {^clk_\S+\s+(setup|hold)\s+\S+\s+(-[0-9.]+)} $line] || [regexp {^\S+\s+([1-9][0-9]*) pins over} $line]} {
+      set clean 0
+    }
+  }
+  if {$clean} {
+    break
+  }
+}
+utl::teeStringBegin
+check_antennas
+set log [utl::teeStringEnd]
+foreach line [split $log "\n"] {
+  if {[regexp {ANT-000[12]} $line]} {
+    lappend lines [string trim $line]
+  }
+}
+lappend lines "ECO [elapsed $start] s"
+write_report [file join $report_dir eco.rpt] [join $lines "\n"]
+save_stage $eco_stage
