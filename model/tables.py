@@ -162,9 +162,8 @@ def overshoot_knots(knots):
 
 # Soft knee and matrix
 
-def tone_knee():
+def tone_knee(shift=0):
     start = 819
-    shift = 0
     limit = start / 1024
     gains = []
     for j in range(KNEE_POINTS):
@@ -190,11 +189,14 @@ def crosstalk_coef():
 def parameter_sets(knots):
     identity_knee = (4095, 0, [32768] * KNEE_POINTS)
     start, shift, gains = tone_knee()
+
+    # SHIFT 1 in the crosstalk set makes its gain segments half as wide, so r above 2867 takes G_16
+    steep = tone_knee(1)
     return {
         "identity": Params(list(BT2100_LMS), *identity_knee, identity_knots(knots)),
         "tone": Params(list(BT2100_LMS), start, shift, gains, tone_knots(knots)),
         "overshoot": Params(list(BT2100_LMS), *identity_knee, overshoot_knots(knots)),
-        "crosstalk": Params(crosstalk_coef(), start, shift, list(gains), tone_knots(knots)),
+        "crosstalk": Params(crosstalk_coef(), *steep, tone_knots(knots)),
     }
 
 

@@ -212,8 +212,8 @@ TESTS = [test_cases_current, test_identity_spline, test_precision, test_boundary
 
 
 def listed_misses():
-    """Model tests that tb/pending lists as known misses, by the key model.TEST."""
-    path = CASES.parent.parent / "tb" / "pending"
+    """Model tests that signoff/pending lists as known misses, by the key model.TEST."""
+    path = CASES.parent.parent / "signoff" / "pending"
     rows = path.read_text().splitlines() if path.exists() else []
     return {row.split()[0][len("model."):] for row in rows if row.startswith("model.")}
 
@@ -230,15 +230,15 @@ def main():
             traceback.print_exc(limit=1, file=sys.stdout)
     print(f"model: {len(TESTS) - len(failed)} passed, {len(failed)} failed")
 
-    # A failing test stays in; it passes CI only while tb/pending lists it, and a listed test that
+    # A failing test stays in; it passes CI only while signoff/pending lists it, and a listed test that
     # passes again must have its row removed.
     listed = listed_misses()
     unlisted = [name for name in failed if name not in listed]
     stale = sorted(listed - set(failed))
     for name in failed:
-        print(f"MISS {name}" + (" (listed in tb/pending)" if name in listed else " (not listed)"))
+        print(f"MISS {name}" + (" (listed in signoff/pending)" if name in listed else " (not listed)"))
     for name in stale:
-        print(f"STALE tb/pending row model.{name}: the test passes")
+        print(f"STALE signoff/pending row model.{name}: the test passes")
     return 1 if unlisted or stale else 0
 
 

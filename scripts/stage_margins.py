@@ -23,7 +23,8 @@ def read_settings(paths):
         if not path.is_file():
             missing.append(str(path))
             continue
-        for match in re.finditer(r"^\s*set\s+(\w+)\s+([-+0-9.eE]+)\s*$", path.read_text(), re.MULTILINE):
+        for match in re.finditer(r"^\s*set\s+(\w+)\s+([-+]?(?:[0-9]+\.?[0-9]*|\.[0-9]+)(?:[eE][-+]?[0-9]+)?)\s*$",
+                                 path.read_text(), re.MULTILINE):
             settings[match.group(1)] = float(match.group(2))
     return settings, missing
 
