@@ -7,6 +7,7 @@ BACKEND_ENV = $(LAYOUT_ENV) FAST_LIB=$(LIB_FF) SRAM_FAST_LIB=$(SRAM_LIB_FF) HAND
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 # Checks of the project's own, as make targets, run after the sign-off
@@ -140,7 +141,7 @@ $(HANDOFF_DIR)/common.tcl: constraints/common.tcl
 # through a file, so that its command stays apart from the line that calls make again.
 signoff: backend
 	mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) > $(BUILD)/signoff/run.log 2>&1; echo $$? > $(BUILD)/signoff/run.status; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/run.log 2>&1; echo $$? > $(BUILD)/signoff/run.status; \
 	  tail -n 40 $(BUILD)/signoff/run.log
 	status=0; for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	  test $$status -eq 0 && test "$$(cat $(BUILD)/signoff/run.status)" -eq 0
@@ -148,5 +149,5 @@ signoff: backend
 # Slack and electrical checks alone, between layouts
 signoff-quick: backend
 	mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out $(BUILD)/signoff/quick \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only slack,electrical --out $(BUILD)/signoff/quick \
 	  > $(BUILD)/signoff/quick.log 2>&1; status=$$?; tail -n 30 $(BUILD)/signoff/quick.log; exit $$status

@@ -13,6 +13,26 @@ set cts_setup_margin 0.5
 set route_setup_margin 0.25
 set hold_margin 0.05
 
+# and2_0 beside some cells in the next row breaks the kit's npc.2 rule in the GDS (six markers at
+# sign-off), so the stages after placement swap it for and2_1, which has the same outline and pins, and
+# keep repair from choosing it again.
+set npc_swaps {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1}
+
+proc avoid_npc_cells {} {
+  set swapped 0
+  foreach {from to} $::npc_swaps {
+    set_dont_use $from
+    set master [[ord::get_db] findMaster $to]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] eq $from} {
+        $inst swapMaster $master
+        incr swapped
+      }
+    }
+  }
+  return $swapped
+}
+
 # Both corners in one session: setup is repaired at the slow one and hold at the fast one
 proc read_corner_stage {stage} {
   define_corners {*}[dict keys $::corner_libs]
@@ -34,6 +54,7 @@ proc read_corner_stage {stage} {
   read_constraints
   read_layer_rc
   apply_dont_use
+  avoid_npc_cells
   set_routing_layers -signal $::signal_layers
 }
 
@@ -55,15 +76,17 @@ proc clock_slack {clock delay corner} {
   return [list $worst $total]
 }
 
+# The clocks' groups, and those of the resets' recovery checks and of the bounded paths from the reset
+# ports and across the crossings
 proc timing_table {} {
-  set lines [list [format "%-8s %-6s %-14s %9s %11s" clock check corner "WNS (ns)" "TNS (ns)"]]
-  foreach clock {clk_pix clk_fs clk_apb} {
+  set lines [list [format "%-11s %-6s %-14s %9s %11s" group check corner "WNS (ns)" "TNS (ns)"]]
+  foreach clock {clk_pix clk_fs clk_apb asynchronous {path delay}} {
     foreach {check delay corner} [list setup max $::corner_slow hold min $::corner_fast] {
       lassign [clock_slack $clock $delay $corner] wns tns
       if {$wns eq ""} {
-        lappend lines [format "%-8s %-6s %-14s %9s %11s" $clock $check $corner - -]
+        lappend lines [format "%-11s %-6s %-14s %9s %11s" [string map {" " _} $clock] $check $corner - -]
       } else {
-        lappend lines [format "%-8s %-6s %-14s %9.3f %11.3f" $clock $check $corner $wns $tns]
+        lappend lines [format "%-11s %-6s %-14s %9.3f %11.3f" [string map {" " _} $clock] $check $corner $wns $tns]
       }
     }
   }
@@ -167,6 +190,39 @@ proc report_stage_timing {report_dir name} {
   report_checks -path_delay min -corner $::corner_fast -group_path_count 3 -format full_clock_expanded -digits 3 \
     > [file join $report_dir worst_hold.rpt]
   return $lines
+}
+
+# A point 6 um outside the macro edge nearest to the pin
+proc outside_macro {inst iterm} {
+  lassign [$iterm getAvgXY] - x y
+  set box [$inst getBBox]
+  set step [dbu 6.0]
+  set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
+    0 { set x [expr {[$box xMin] - $step}] }
+    1 { set x [expr {[$box xMax] + $step}] }
+    2 { set y [expr {[$box yMin] - $step}] }
+    3 { set y [expr {[$box yMax] + $step}] }
+  }
+  return [list $x $y]
+}
+
+# The channels beside the macros are exclusive regions, which a new cell has to join to stay there
+proc join_region_at {iterms location} {
+  lassign $location x y
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    foreach region [[ord::get_db_block] getRegions] {
+      foreach box [$region getBoundaries] {
+        if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+          $region addInst $inst
+        }
+      }
+    }
+  }
 }
 
 proc elapsed {start} {

@@ -49,39 +49,6 @@ proc limit_lines {report_file} {
 
 # repair_design leaves macro outputs over their own load limit (SRAM dout pins drive long wires to the
 # central band), so each gets a buffer just outside the macro edge of its pin
-# A point 6 um outside the macro edge nearest to the pin
-proc outside_macro {inst iterm} {
-  lassign [$iterm getAvgXY] - x y
-  set box [$inst getBBox]
-  set step [dbu 6.0]
-  set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
-  switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
-    0 { set x [expr {[$box xMin] - $step}] }
-    1 { set x [expr {[$box xMax] + $step}] }
-    2 { set y [expr {[$box yMin] - $step}] }
-    3 { set y [expr {[$box yMax] + $step}] }
-  }
-  return [list $x $y]
-}
-
-# The channels beside the macros are exclusive regions, which a new cell has to join to stay there
-proc join_region_at {iterms location} {
-  lassign $location x y
-  foreach iterm $iterms {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    foreach region [[ord::get_db_block] getRegions] {
-      foreach box [$region getBoundaries] {
-        if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
-          $region addInst $inst
-        }
-      }
-    }
-  }
-}
-
 proc buffer_macro_outputs {} {
   sta::redirect_string_begin
   report_check_types -max_capacitance -violators
@@ -121,7 +88,11 @@ proc antenna_fixes {pins_file} {
   set entries [split [string trim [read $stream]] "\n"]
   close $stream
   foreach entry [lsort -unique $entries] {
-    lassign $entry net_name instance pin
+    set entry [string trim $entry]
+    # Split by hand, because a list would take the escapes out of the names
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)$} $entry -> net_name instance pin]} {
+      continue
+    }
     set inst [$block findInst $instance]
     if {$inst eq "NULL"} {
       set inst [$block findInst [string map {\\ {}} $instance]]
@@ -140,18 +111,20 @@ proc antenna_fixes {pins_file} {
       join_region_at [[$iterm getNet] getITerms] $location
       incr buffers
     } else {
-      set cell [odb::dbInst_create $block $diode "antenna_diode_${diodes}_[$inst getId]"]
-      [$cell findITerm DIODE] connect [$iterm getNet]
-      foreach {supply net} {VPWR VPWR VPB VPWR VGND VGND VNB VGND} {
-        [$cell findITerm $supply] connect [$block findNet $net]
+      for {set copy 0} {$copy < 1} {incr copy} {
+        set cell [odb::dbInst_create $block $diode "antenna_diode_${::eco_stage}_$diodes"]
+        [$cell findITerm DIODE] connect [$iterm getNet]
+        foreach {supply net} {VPWR VPWR VPB VPWR VGND VGND VNB VGND} {
+          [$cell findITerm $supply] connect [$block findNet $net]
+        }
+        lassign [$iterm getAvgXY] - x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        if {[$inst getRegion] ne "NULL"} {
+          [$inst getRegion] addInst $cell
+        }
+        incr diodes
       }
-      lassign [$iterm getAvgXY] - x y
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
-      if {[$inst getRegion] ne "NULL"} {
-        [$inst getRegion] addInst $cell
-      }
-      incr diodes
     }
   }
   return [list $buffers $diodes]
@@ -248,7 +221,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   set clean 1
   foreach line $round_lines {
-    if {[regexp {^clk_\S+\s+(setup|hold)\s+\S+\s+(-[0-9.]+)} $line] || [regexp {^\S+\s+([1-9][0-9]*) pins over} $line]} {
+    if {[regexp {^\S+\s+(setup|hold)\s+\S+\s+(-[0-9.]+)} $line] || [regexp {^\S+\s+([1-9][0-9]*) pins over} $line]} {
       set clean 0
     }
   }

@@ -1,12 +1,14 @@
 # Scan stitching by location, port buffers, the scan_en tree and legalization
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] backend.tcl]
 set scan_procs_only 1
 source [file join [file dirname [info script]] scan.tcl]
 
 read_stage place
 read_layer_rc
 apply_dont_use
+set npc_swapped [avoid_npc_cells]
 set report_dir [stage_dir stitch]
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers
@@ -199,6 +201,7 @@ if {[llength $bare_ports] > 0} {
   utl::warn FLOW 1 "[llength $bare_ports] ports meet logic directly, such as [lrange $bare_ports 0 4]"
 }
 
+lappend summary "and2_0 swapped for and2_1: $npc_swapped"
 lappend summary "ports that meet logic directly: [llength $bare_ports] [lrange $bare_ports 0 9]"
 write_report [file join $report_dir stitch.rpt] [join $summary "\n"]
 save_stage stitch
