@@ -82,3 +82,21 @@ record of each run gives its causes and what followed.
      - not run
      - 499,999
      - 02
+   * - first full pass (build read twice, see its record)
+     - GDS, sign-off
+     - +0.867
+     - 0
+     - +0.064
+     - 0
+     - 6
+     - 544,357
+     - 03
+   * - full pass on one build, recorded
+     - GDS, sign-off
+     - +0.867 (reset bound -8.07)
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 548,908
+     - 04
