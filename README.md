@@ -91,7 +91,7 @@ Netgen), the team's synthesis, place-and-route, simulation and equivalence tools
 | tests/ | generated test cases, scan-flush bench |
 | constraints/ | SDC of the func and shift modes |
 | flow/ | layout scripts, technology set-up generators, make files |
-| scripts/ | the project's own checks and helpers |
+| scripts/ | the project's own checks and small build scripts |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table and records |
 | tools/ | everything that names the team's tools |
