@@ -171,7 +171,8 @@ APB
 The APB port is APB3 with zero wait states. apb_pready is low while rst_apb_n is asserted and in the first
 clk_apb cycle after its synchronized release. From then on it is high, so every transfer completes in its
 first access cycle. apb_prdata and apb_pslverr are registered at the end of the setup phase and hold until
-the next setup phase. A write takes effect at the end of its access phase, and only if apb_pslverr is low.
+the next setup phase. An access phase that waits through the release of rst_apb_n, while apb_pready is still
+low, registers them again in each of its cycles, so it completes with the values of its last cycle. A write takes effect at the end of its access phase, and only if apb_pslverr is low.
 
 apb_paddr[1:0] must be zero and apb_paddr[11:2] selects a 32-bit register. An address that is not in the
 map, or has apb_paddr[1:0] nonzero, ends with apb_pslverr high: a write then has no effect and a read returns
