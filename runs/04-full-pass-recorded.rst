@@ -76,6 +76,8 @@ passed, the stage margins passed. The RC correlation failed: total wire capacita
 against 529.4 pF extracted), and 11 of the 100 worst setup slacks differ by more than 3% of the period, worst
 -0.790 ns at an SRAM read capture, where the estimate is pessimistic.
 
+The routed layout is in doc/pictures/routed.png.
+
 Next: bound the reset inputs from their own clock without the tree's latency, or keep repair off the reset
 input net; put the W1 port registers' clock leaf inside the channel; drive the SRAMs' outer-edge pins with
 stronger buffers; protect the tied and long nets with diodes the sign-off's abstracts see; calibrate the
