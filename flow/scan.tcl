@@ -249,26 +249,6 @@ proc scan_flops_by_clock {} {
   return $by_clock
 }
 
-# Snake through columns of the given width, so that each link is short
-proc order_by_location {insts column_width} {
-  set keyed {}
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    set column [expr {int($x / $column_width)}]
-    set key [expr {($column % 2) ? -$y : $y}]
-    lappend keyed [list $column $key $inst]
-  }
-  set ordered {}
-  foreach item [lsort -integer -index 1 $keyed] {
-    lappend ordered $item
-  }
-  set result {}
-  foreach item [lsort -integer -index 0 -stable $ordered] {
-    lappend result [lindex $item 2]
-  }
-  return $result
-}
-
 proc connect_port_net {port_name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
@@ -276,51 +256,6 @@ proc connect_port_net {port_name} {
     flow_fail "no port $port_name"
   }
   return [$bterm getNet]
-}
-
-# Stitch after global placement: each clock's flops split into its chains in location order
-proc stitch_scan_chains {} {
-  set block [ord::get_db_block]
-  set by_clock [scan_flops_by_clock]
-  set column_width [dbu 100.0]
-  set bit 0
-  set summary {}
-  foreach {clock count} $::scan_chains {
-    if {![dict exists $by_clock $clock]} {
-      flow_fail "no scan flops on $clock"
-    }
-    set flops [order_by_location [dict get $by_clock $clock] $column_width]
-    set length [expr {int(ceil([llength $flops] / double($count)))}]
-    for {set chain 0} {$chain < $count} {incr chain} {
-      set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-      set previous [connect_port_net "$::scan_in_port\[$bit\]"]
-      foreach inst $members {
-        set scd [$inst findITerm SCD]
-        $scd disconnect
-        $scd connect $previous
-        set previous [[$inst findITerm Q] getNet]
-      }
-      set out_term [$block findBTerm "$::scan_out_port\[$bit\]"]
-      set old_net [$out_term getNet]
-      foreach iterm [$old_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set tie [$iterm getInst]
-          $iterm disconnect
-          if {[[$tie getMaster] getName] eq $::tie_master && [llength [$old_net getITerms]] == 0} {
-            odb::dbInst_destroy $tie
-          }
-        }
-      }
-      $out_term disconnect
-      $out_term connect $previous
-      if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-        odb::dbNet_destroy $old_net
-      }
-      lappend summary [format "%-8s chain %d  scan_in\[%d\]  %5d flops" $clock $chain $bit [llength $members]]
-      incr bit
-    }
-  }
-  return [join $summary "\n"]
 }
 
 # Stage: swap every flop but the first synchronizer stages
