@@ -1,7 +1,7 @@
 # Back-end stages: scan stitching, clock trees, routing, ECO, fill, GDS, hand-off views and sign-off.
 # Included by the Makefile after the layout stages.
 
-BACKEND_COMMON := flow/setup.tcl flow/backend.tcl flow/backend.mk $(TECH_FILES)
+BACKEND_COMMON := flow/setup.tcl flow/regions.tcl flow/backend.tcl flow/backend.mk $(TECH_FILES)
 HANDOFF_DIR := $(BUILD)/handoff
 BACKEND_ENV = $(LAYOUT_ENV) FAST_LIB=$(LIB_FF) SRAM_FAST_LIB=$(SRAM_LIB_FF) HANDOFF_DIR=$(HANDOFF_DIR)
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -117,6 +117,13 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def scripts/merge_gds.py
 	  --map $(KIT_LAYER_MAP) --gds $(KIT_CELL_GDS) $(KIT_SRAM_GDS) --out $@ > $(BUILD)/final/gds.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/final/gds.log; exit 1; }
 	tail -n 1 $(BUILD)/final/gds.log
+
+# Picture of the routed layout, beside the placed one of layout-pictures
+layout-pictures: $(BUILD)/final/layout.png
+
+$(BUILD)/final/layout.png: $(BUILD)/final/$(TOP).def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE=$@ $(BACKEND_ENV) \
+	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(BUILD)/final/picture.log 2>&1
 
 # Hand-off views: SPEF, timing and a Liberty model of each corner, each corner in a session of its own
 define view_rule

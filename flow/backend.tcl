@@ -153,6 +153,12 @@ proc port_register_spread {} {
   set ports [dict create]
   foreach name [port_registers] {
     set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      flow_fail "port register $name is not in the database"
+    }
+    if {[$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
     set clock [clock_root [$inst findITerm CLK]]
     set arrival [clock_pin_arrival $name]
     if {$clock ne "" && $arrival ne ""} {

@@ -39,9 +39,58 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf sky130_fd_sc_hd__clkbuf_
   -max_sink_slew $clock_sink_slew
 set time_tree [elapsed $start]
 
-# Each SRAM clock pin gets a clock buffer of its own beside it, fed from the net that feeds the leaf
-# buffer nearest to it, so that the macro is clocked one buffer deep like the registers around it. The
-# two ports' pins lie far apart, and one buffer for both broke the pins' 0.5 ns slew limit.
+# The tree builder left the leaves of the registers in the W1 channel at its east end, each driving one or
+# two registers up to 690 um away, which broke the 150 ps limit on clock pins at the typical corner. A
+# leaf whose registers all stand in one channel moves to the middle of them: the long wire is then ahead
+# of the leaf, on a net that a tree buffer drives and that has no register pin.
+proc centre_channel_leaves {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $::clock_buffers [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set regions {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      set region [$sink getRegion]
+      lappend regions [expr {$region eq "NULL" ? "" : [$region getName]}]
+      lassign [inst_centre $sink] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set regions [lsort -unique $regions]
+    if {[llength $xs] == 0 || [llength $regions] != 1 || ![string match channel_* [lindex $regions 0]]} {
+      continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [inst_centre $inst] bx by
+    if {abs($x - $bx) + abs($y - $by) > [dbu 50.0]} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  return $moved
+}
+set centred [centre_channel_leaves]
+lappend lines "leaf buffers moved to the middle of their channel registers: $centred"
+adopt_new_cells
+
+# Each SRAM clock pin gets a clock buffer of its own, fed from the net that feeds the leaf buffer nearest
+# to it, so that the macro is clocked one buffer deep like the registers around it. The two ports' pins
+# lie far apart, and one buffer for both broke the pins' 0.5 ns slew limit. The buffer stands just outside
+# the macro edge of its pin where that is in a channel with the leaf near by, and joins the channel's
+# region; else beside the leaf buffer, so that the leaf's own net stays short, and then a clkbuf_16 where
+# the pin is far from it (clkbuf_8 there reached 0.61 ns at a pin on an outer edge, 680 um away).
 proc leaf_buffers {} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -96,6 +145,9 @@ if {[llength $leaves] == 0} {
   flow_fail "the clock trees have no leaf buffers"
 }
 set sram_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set sram_far_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set sram_far_pin 300.0
+set channels [channel_regions]
 foreach iterm $macro_clock_pins {
   set macro [$iterm getInst]
   set name [$macro getName]
@@ -118,7 +170,22 @@ foreach iterm $macro_clock_pins {
     flow_fail "no leaf buffer of $pixel_clock for $name"
   }
   set label "[regsub -all {[^A-Za-z0-9_]} $name _]_$pin"
-  set buffer [odb::dbInst_create $block $sram_buffer_master "clkbuf_sram_$label"]
+  lassign [outside_macro $macro $iterm] out_x out_y
+  set channel [channel_at $channels $out_x $out_y 0]
+  if {$channel ne "" && $best_distance > [dbu $sram_far_pin]} {
+    set channel ""
+  }
+  if {$channel ne ""} {
+    set buffer_x $out_x
+    set buffer_y $out_y
+  } else {
+    lassign [$best getLocation] buffer_x buffer_y
+  }
+  set master $sram_buffer_master
+  if {abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y) > [dbu $sram_far_pin]} {
+    set master $sram_far_buffer_master
+  }
+  set buffer [odb::dbInst_create $block $master "clkbuf_sram_$label"]
   set sram_net [odb::dbNet_create $block "clk_sram_$label"]
   $sram_net setSigType CLOCK
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
@@ -129,10 +196,14 @@ foreach iterm $macro_clock_pins {
   foreach supply {VGND VNB} {
     [$buffer findITerm $supply] connect [$block findNet VGND]
   }
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setLocation [expr {int($buffer_x)}] [expr {int($buffer_y)}]
   $buffer setPlacementStatus PLACED
+  if {$channel ne ""} {
+    [lindex [dict get $channels $channel] 0] addInst $buffer
+  }
   $iterm connect $sram_net
-  lappend lines [format "%-22s %-4s clock from beside %s, %.0f um away" $name $pin [$best getName] [microns $best_distance]]
+  lappend lines [format "%-22s %-4s clock from the net of %s, %.0f um away; %s %s" $name $pin [$best getName] \
+    [microns $best_distance] [$master getName] [expr {$channel ne "" ? "in channel $channel" : "beside the leaf"}]]
 }
 detailed_placement
 set_dont_use $clock_tree_cells
@@ -148,6 +219,7 @@ report_clock_skew -digits 3 > [file join $report_dir skew_before_repair.rpt]
 # scan_en free, so that the shift paths from each Q to the next SCD are padded too.
 set start [clock seconds]
 repair_timing -setup -setup_margin $cts_setup_margin -skip_pin_swap
+adopt_new_cells
 detailed_placement
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
@@ -155,6 +227,7 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
+adopt_new_cells
 detailed_placement
 set time_repair [elapsed $start]
 check_placement -verbose

@@ -77,13 +77,12 @@ proc buffer_macro_outputs {} {
 }
 
 # Pins that the sign-off's antenna check faults on the routed layout, which the router's own check passes.
-# An SRAM input gets a buffer outside the macro edge, which leaves only a short wire on the pin, and a
-# cell input gets a diode beside it.
+# An SRAM input gets a buffer outside the macro edge (or in the nearest channel, beside an outer edge),
+# which leaves only a short wire on the pin, and a cell input gets a large buffer beside it.
 proc antenna_fixes {pins_file} {
   set block [ord::get_db_block]
-  set diode [[ord::get_db] findMaster $::diode_master]
   set buffers 0
-  set diodes 0
+  set gate_buffers 0
   set stream [open $pins_file]
   set entries [split [string trim [read $stream]] "\n"]
   close $stream
@@ -106,28 +105,32 @@ proc antenna_fixes {pins_file} {
     }
     if {[[$inst getMaster] isBlock]} {
       set location [outside_macro $inst $iterm]
-      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins "[$inst getName]/$pin"] \
-        -location [lmap value $location {microns $value}] -buffer_name antenna_buf -net_name antenna_net
+      # Outside an outer macro edge nothing can stand: the buffer goes to the nearest channel instead
+      lassign $location out_x out_y
+      set channels [channel_regions]
+      if {[channel_at $channels $out_x $out_y 0] eq ""} {
+        lassign [nearest_channel $channels $out_x $out_y] channel distance cx cy
+        if {$channel ne "" && $distance < [dbu 400.0]} {
+          set location [list $cx $cy]
+        }
+      }
+      # Sizing would take the gate area back: the buffer is kept as it is
+      set_dont_touch [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_pins "[$inst getName]/$pin"] \
+        -location [lmap value $location {microns $value}] -buffer_name antenna_buf -net_name antenna_net]
       join_region_at [[$iterm getNet] getITerms] $location
       incr buffers
     } else {
-      for {set copy 0} {$copy < 1} {incr copy} {
-        set cell [odb::dbInst_create $block $diode "antenna_diode_${::eco_stage}_$diodes"]
-        [$cell findITerm DIODE] connect [$iterm getNet]
-        foreach {supply net} {VPWR VPWR VPB VPWR VGND VGND VNB VGND} {
-          [$cell findITerm $supply] connect [$block findNet $net]
-        }
-        lassign [$iterm getAvgXY] - x y
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-        if {[$inst getRegion] ne "NULL"} {
-          [$inst getRegion] addInst $cell
-        }
-        incr diodes
-      }
+      # A diode does not lift the side-area limit far enough for a long upper-level wire: the listed pins
+      # had up to 2.5 times their limit with one. A buf_8 beside the pin ends the long wire on a gate of
+      # 0.74 um2, several times that of a register input.
+      lassign [$iterm getAvgXY] - x y
+      set_dont_touch [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_pins "[$inst getName]/$pin"] \
+        -location [list [microns $x] [microns $y]] -buffer_name antenna_gate_buf -net_name antenna_gate_net]
+      join_region_at [[$iterm getNet] getITerms] [list $x $y]
+      incr gate_buffers
     }
   }
-  return [list $buffers $diodes]
+  return [list $buffers $gate_buffers]
 }
 
 set start [clock seconds]
@@ -152,8 +155,8 @@ proc eco_round {round report_dir first} {
   buffer_macro_outputs
   set antenna_pins [file join $report_dir antenna_pins.txt]
   if {$first && [file exists $antenna_pins]} {
-    lassign [antenna_fixes $antenna_pins] antenna_buffers antenna_diodes
-    lappend lines "sign-off antenna faults: $antenna_buffers SRAM inputs buffered, $antenna_diodes diodes"
+    lassign [antenna_fixes $antenna_pins] antenna_buffers antenna_gate_buffers
+    lappend lines "sign-off antenna faults: $antenna_buffers SRAM inputs buffered, $antenna_gate_buffers cell inputs buffered"
   }
   repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap
   unset_case_analysis [get_ports scan_en]
@@ -161,6 +164,7 @@ proc eco_round {round report_dir first} {
   repair_timing -hold -hold_margin $::hold_margin
   set_dont_use $::hold_cells
   set_case_analysis 0 [get_ports scan_en]
+  adopt_new_cells
   detailed_placement
   check_placement -verbose
 

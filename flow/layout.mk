@@ -5,7 +5,7 @@ LAYOUT_SDC ?= $(SDC_FUNC)
 LAYOUT_ENV = FLOW_BUILD_DIR=$(BUILD) SYNTH_NETLIST=$(LAYOUT_NETLIST) FLOW_SDC=$(LAYOUT_SDC) \
   SLOW_LIB=$(LIB_SS) SRAM_SLOW_LIB=$(SRAM_LIB_SS) SRAM_LEF=$(SRAM_LEF) DONT_USE_TCL=$(DONT_USE_TCL) \
   TRACKS_TCL=$(TRACKS_TCL) LAYER_RC_TCL=$(LAYER_RC_TCL)
-LAYOUT_COMMON := flow/setup.tcl flow/layout.mk $(TECH_FILES)
+LAYOUT_COMMON := flow/setup.tcl flow/regions.tcl flow/layout.mk $(TECH_FILES)
 
 .PHONY: floorplan pdn scan place layout-pictures check-floorplan check-floorplan-selftest
 

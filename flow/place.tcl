@@ -13,85 +13,6 @@ set_routing_layers -signal $signal_layers
 # conb_1 abutting some cells breaks npc.2
 set_placement_padding -masters $tie_master -left 1 -right 1
 
-# Repair buffers join no region, and the exclusive regions keep them out of the channels. A buffer driven
-# from a macro pin on a channel edge, or whose loads all lie in one channel (its region's cells or macro
-# pins on its edges), joins that channel's region, so that the long channel wires at the macro pins can
-# be repaired.
-proc channel_of_point {x y} {
-  global plan macro_halo
-  dict for {name box} [dict get $plan channels] {
-    lassign $box x0 y0 x1 y1
-    set reach [expr {$macro_halo + 1.0}]
-    if {$x >= $x0 - $reach && $x <= $x1 + $reach && $y >= $y0 - $reach && $y <= $y1 + $reach} {
-      return $name
-    }
-  }
-  return ""
-}
-
-proc adopt_buffers {} {
-  set block [ord::get_db_block]
-  set regions [dict create]
-  foreach region [$block getRegions] {
-    if {[regexp {^channel_(.*)$} [$region getName] -> channel]} {
-      dict set regions $channel $region
-    }
-  }
-  set adopted 0
-  foreach inst [$block getInsts] {
-    if {[$inst getRegion] ne "NULL" || ![regexp {__(buf|inv|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set channels {}
-    set source ""
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      foreach driver [[$iterm getNet] getITerms] {
-        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isBlock]} {
-          lassign [$driver getAvgXY] ok x y
-          set source [channel_of_point [microns $x] [microns $y]]
-        }
-      }
-    }
-    if {$source ne "" && [dict exists $regions $source]} {
-      [dict get $regions $source] addInst $inst
-      incr adopted
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      foreach load [[$iterm getNet] getITerms] {
-        if {$load eq $iterm} {
-          continue
-        }
-        set load_inst [$load getInst]
-        if {[[$load_inst getMaster] isBlock]} {
-          lassign [$load getAvgXY] ok x y
-          lappend channels [channel_of_point [microns $x] [microns $y]]
-        } elseif {[$load_inst getRegion] ne "NULL"} {
-          regexp {^channel_(.*)$} [[$load_inst getRegion] getName] -> channel
-          lappend channels $channel
-        } else {
-          lappend channels ""
-        }
-      }
-      foreach bterm [[$iterm getNet] getBTerms] {
-        lappend channels ""
-      }
-    }
-    set channels [lsort -unique $channels]
-    if {[llength $channels] == 1 && [lindex $channels 0] ne "" && [dict exists $regions [lindex $channels 0]]} {
-      [dict get $regions [lindex $channels 0]] addInst $inst
-      incr adopted
-    }
-  }
-  utl::report "repair buffers adopted by channel regions: $adopted"
-}
-
 # Global placement
 # Placement is not timing-driven. Timing-driven placement keeps the buffers of its trial repairs, which it
 # makes while the cells still lie in a heap, and that added a fifth to the cell area and left timing worse
@@ -104,15 +25,16 @@ set time_global [expr {[clock seconds] - $start}]
 # case analysis in func mode, and repair passes constant nets by, so the case is lifted while repair_design
 # builds the scan_en buffer tree.
 set start [clock seconds]
+buffer_outer_macro_inputs
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-adopt_buffers
+adopt_new_cells
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin -skip_pin_swap
-adopt_buffers
+adopt_new_cells
 detailed_placement
 set time_repair [expr {[clock seconds] - $start}]
 check_placement -verbose
@@ -191,11 +113,19 @@ write_report [file join $report_dir cells.rpt] [join $lines "\n"]
 save_stage place
 write_verilog [file join $report_dir $design_top.v]
 
+# Guides on full track capacity, against which scripts/route_growth.py measures what the tree and the
+# later repairs add to the band
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer 0
+}
+global_route -allow_congestion -guide_file [file join $report_dir full_capacity.guide]
+
 # Trial global route; the mouths of the macro channels are read off the congestion report
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set congestion_file [file join $report_dir congestion.rpt]
+file delete -force $congestion_file
 set start [clock seconds]
 utl::teeStringBegin
 global_route -allow_congestion -congestion_report_file $congestion_file

@@ -21,9 +21,9 @@ proc overflow_lines {log} {
   return $found
 }
 
-# Global route. The placement trial's adjustments (met1 0.45, met2 0.35, met3 and met4 0.1) left some
-# 2,000 gcell edges over their adjusted capacity after the tree, all with free tracks, and the router
-# still closed on them. Here the full track capacity is given, so that an overflow means a real one.
+# Global route on the full track capacity, so that an overflow means a real one. The placement trial keeps
+# a reserve for what the tree and the repairs add; the guides of this route, after repair, measure it
+# (make route-growth).
 set detail_route_adjustments {met1 0 met2 0 met3 0 met4 0}
 foreach {layer adjustment} $detail_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -53,6 +53,7 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
+adopt_new_cells
 detailed_placement
 set congestion_file [file join $report_dir congestion.rpt]
 file delete -force $congestion_file

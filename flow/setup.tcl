@@ -153,8 +153,12 @@ set place_setup_margin 0.8
 set place_margin_clock clk_pix
 set place_hold_margin 0.0
 
-# Trial global route
-set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+# Trial global route. Each layer keeps in reserve the share of its later demand that the clock tree and the
+# repairs up to the global route add in the central band, as scripts/route_growth.py measures it (make
+# route-growth), rounded up to 5%: met1 +39%, met2 +8%, met3 +22% and met4 +11% needed 0.28, 0.08, 0.18 and
+# 0.10. The reserve taken from a small block's flow before (0.45, 0.35, 0.1, 0.1) kept too much of met2 and
+# too little of met3.
+set route_adjustments {met1 0.3 met2 0.1 met3 0.2 met4 0.1}
 
 proc flow_fail {message} {
   utl::report "FLOW ERROR: $message"
@@ -419,3 +423,5 @@ proc microns {dbu_value} {
 proc dbu {micron_value} {
   return [expr {round($micron_value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
+
+source [file join $flow_root flow regions.tcl]

@@ -178,6 +178,7 @@ foreach port {scan_en scan_mode} {
   }
 }
 
+adopt_new_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,0 +1,345 @@
+# Channel regions and the cells that the steps add
+#
+# The channels beside the macros are exclusive regions. A cell that a step adds (a port, repair, tree, hold
+# or antenna cell) belongs to no region, so legalization moves one that the step put in a channel out to
+# the central band, with long wires back to its pins: port buffers of the video input stood at the W1
+# mouth, 760 um from their ports, the W1 register clocks came from leaf buffers at the mouth, and the
+# repeaters of the pixel reset input wandered through the band. adopt_new_cells gives such cells to the
+# channel that they serve, before each legalization.
+
+# Masters that a step adds; the second pattern marks those that stand at their pins (tree, hold, antenna
+# and tie cells), the others are repeaters
+set added_cell_pattern {__(buf|bufbuf|bufinv|inv|clkbuf|clkinv|clkinvlp|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s|diode|conb)_[0-9]+$}
+set pin_cell_pattern {__(clkbuf|clkinv|clkinvlp|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s|diode|conb)_[0-9]+$}
+
+# Every net between a channel and the band passes the channel's mouth. A repeater that stands this close
+# to the band end of a channel stays out of it, so that the mouth keeps its tracks: adopted there, the
+# repairs after routing put 230 cells into the last 60 um of W1 and the incremental route overflowed.
+set mouth_keep 60.0
+
+# Channel regions: name -> {region {{x0 y0 x1 y1} ...}} in database units
+proc channel_regions {} {
+  set result [dict create]
+  foreach region [[ord::get_db_block] getRegions] {
+    if {![regexp {^channel_(.*)$} [$region getName] -> name]} {
+      continue
+    }
+    set boxes {}
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set result $name [list $region $boxes]
+  }
+  return $result
+}
+
+# Distance in database units from a point to a channel's boxes, and the nearest point of them
+proc channel_distance {boxes x y} {
+  set best {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set cx [expr {min(max($x, $x0), $x1)}]
+    set cy [expr {min(max($y, $y0), $y1)}]
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $cx $cy]
+    }
+  }
+  return $best
+}
+
+# The channel whose boxes lie within reach of a point, or ""
+proc channel_at {channels x y reach} {
+  dict for {name entry} $channels {
+    lassign [channel_distance [lindex $entry 1] $x $y] distance
+    if {$distance <= $reach} {
+      return $name
+    }
+  }
+  return ""
+}
+
+# The channel nearest a point: {name distance x y}, the point moved 2 um into the channel
+proc nearest_channel {channels x y} {
+  set best {}
+  set inset [dbu 2.0]
+  dict for {name entry} $channels {
+    lassign [channel_distance [lindex $entry 1] $x $y] distance cx cy
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      foreach box [lindex $entry 1] {
+        lassign $box x0 y0 x1 y1
+        if {$cx >= $x0 && $cx <= $x1 && $cy >= $y0 && $cy <= $y1} {
+          set cx [expr {min(max($cx, $x0 + $inset), $x1 - $inset)}]
+          set cy [expr {min(max($cy, $y0 + $inset), $y1 - $inset)}]
+        }
+      }
+      set best [list $name $distance $cx $cy]
+    }
+  }
+  return $best
+}
+
+# Distance from x to the end of a channel's boxes that faces the band, the end nearer the die's middle
+proc mouth_distance {boxes x} {
+  set die [[ord::get_db_block] getDieArea]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set best {}
+  foreach box $boxes {
+    lassign $box x0 - x1 -
+    set distance [expr {($x0 + $x1) / 2 < $middle ? $x1 - $x : $x - $x0}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Ports lie on the die edge, outside the core: they count for the channel whose end they face
+proc port_reach {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  return [expr {max([$core xMin] - [$die xMin], [$core yMin] - [$die yMin], [$die xMax] - [$core xMax], \
+    [$die yMax] - [$core yMax]) + [dbu 1.0]}]
+}
+
+proc bterm_point {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The channel of a net's pin: a member of a channel region, a macro pin on a channel's edge, or ""
+proc iterm_channel {channels iterm} {
+  set inst [$iterm getInst]
+  set region [$inst getRegion]
+  if {$region ne "NULL"} {
+    if {[regexp {^channel_(.*)$} [$region getName] -> name]} {
+      return $name
+    }
+    return ""
+  }
+  if {[[$inst getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] - x y
+    return [channel_at $channels $x $y [dbu [expr {$::macro_halo + 1.0}]]]
+  }
+  return ""
+}
+
+# Adds the cells of the last step to the channels that they serve. A cell joins a channel
+#  - when it stands in the channel and one of its nets has a pin of the channel (a repeater only when it
+#    stands away from the mouth),
+#  - when a port on the channel's end or a macro pin on its edge drives it, or
+#  - when every load of its output is a pin of that one channel (members, macro pins, ports on its end).
+# A signal buffer that a port drives, or whose only load is a port, also moves to the port's end of the
+# channel. Rounds go on until no cell joins, so that chains of repeaters along a channel follow.
+proc adopt_new_cells {} {
+  set block [ord::get_db_block]
+  set channels [channel_regions]
+  if {[dict size $channels] == 0} {
+    return 0
+  }
+  set port_reach [port_reach]
+  set port_channel [dict create]
+  foreach bterm [$block getBTerms] {
+    lassign [bterm_point $bterm] x y
+    set name [channel_at $channels $x $y $port_reach]
+    if {$name ne ""} {
+      dict set port_channel [$bterm getName] [list $name $x $y]
+    }
+  }
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] eq "NULL" && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM" \
+        && [$inst getPlacementStatus] ne "LOCKED" && [regexp $::added_cell_pattern [[$inst getMaster] getName]]} {
+      lappend candidates $inst
+    }
+  }
+  set adopted 0
+  set moved 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set remaining {}
+    foreach inst $candidates {
+      lassign [inst_centre $inst] x y
+      set here [channel_at $channels $x $y 0]
+      set source ""
+      set source_port ""
+      set net_channels {}
+      set load_channels {}
+      set load_port ""
+      set clock_cell 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+          continue
+        }
+        if {[$net getSigType] eq "CLOCK"} {
+          set clock_cell 1
+        }
+        set input [$iterm isInputSignal]
+        foreach other [$net getITerms] {
+          if {$other eq $iterm} {
+            continue
+          }
+          set name [iterm_channel $channels $other]
+          lappend net_channels $name
+          if {$input && [$other isOutputSignal] && $name ne "" && [[[$other getInst] getMaster] isBlock]} {
+            set source $name
+          }
+          if {!$input && [$other isInputSignal]} {
+            lappend load_channels $name
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          set entry [expr {[dict exists $port_channel [$bterm getName]] ? [dict get $port_channel [$bterm getName]] : ""}]
+          set name [lindex $entry 0]
+          lappend net_channels $name
+          if {$input} {
+            if {$name ne ""} {
+              set source $name
+              set source_port $entry
+            }
+          } else {
+            lappend load_channels $name
+            if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1} {
+              set load_port $entry
+            }
+          }
+        }
+      }
+      set target ""
+      if {$here ne "" && ![regexp $::pin_cell_pattern [[$inst getMaster] getName]] \
+          && [mouth_distance [lindex [dict get $channels $here] 1] $x] < [dbu $::mouth_keep]} {
+        set here ""
+      }
+      if {$here ne "" && [lsearch -exact $net_channels $here] >= 0} {
+        set target $here
+      } elseif {$source ne ""} {
+        set target $source
+      } else {
+        set load_channels [lsort -unique $load_channels]
+        if {[llength $load_channels] == 1 && [lindex $load_channels 0] ne ""} {
+          set target [lindex $load_channels 0]
+        }
+      }
+      if {$target eq ""} {
+        lappend remaining $inst
+        continue
+      }
+      [lindex [dict get $channels $target] 0] addInst $inst
+      incr adopted
+      set changed 1
+      # A port's own buffer stands at the port's end of the channel
+      set port_entry [expr {$source_port ne "" ? $source_port : $load_port}]
+      if {!$clock_cell && $port_entry ne "" && [lindex $port_entry 0] eq $target} {
+        lassign $port_entry - px py
+        lassign [nearest_channel [dict create $target [dict get $channels $target]] $px $py] - - cx cy
+        $inst setLocation $cx $cy
+        incr moved
+      }
+    }
+    set candidates $remaining
+  }
+  utl::report "cells adopted by channel regions: $adopted, moved to their port: $moved"
+  return $adopted
+}
+
+# Macro inputs on the outer macro edges face only the keep-out to the core edge, where nothing can stand,
+# and their drivers stand in the band, some 700 um away: the slew at the pin and the wire's antenna ratio
+# at the macro's small gate area then fail. Each such input gets a buffer at the nearest point of a
+# channel (a tie of its own, for a constant), where that is nearer than its driver by far.
+set outer_input_gain 200.0
+proc buffer_outer_macro_inputs {} {
+  set block [ord::get_db_block]
+  set channels [channel_regions]
+  set tie [[ord::get_db] findMaster $::tie_master]
+  set buffered 0
+  set tied 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set label [regsub -all {[^A-Za-z0-9_]} [$macro getName] _]
+    # The outer edge is the one nearer the die's edge
+    set box [$macro getBBox]
+    set die [$block getDieArea]
+    if {[$box xMin] + [$box xMax] < [$die xMin] + [$die xMax]} {
+      set outer_x [$box xMin]
+    } else {
+      set outer_x [$box xMax]
+    }
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      lassign [$iterm getAvgXY] - px py
+      if {abs($px - $outer_x) > [dbu 2.0]} {
+        continue
+      }
+      lassign [$driver getAvgXY] - dx dy
+      lassign [nearest_channel $channels $px $py] channel distance cx cy
+      if {$channel eq "" || abs($dx - $px) + abs($dy - $py) - $distance < [dbu $::outer_input_gain]} {
+        continue
+      }
+      set pin [regsub -all {[^A-Za-z0-9_]} [[$iterm getMTerm] getName] _]
+      set region [lindex [dict get $channels $channel] 0]
+      set driver_inst [$driver getInst]
+      if {[[$driver_inst getMaster] getName] eq $::tie_master} {
+        # A tie of its own in the channel, on the same output as before
+        set cell [odb::dbInst_create $block $tie "outer_tie_${label}_$pin"]
+        set tie_net [odb::dbNet_create $block "outer_tie_net_${label}_$pin"]
+        [$cell findITerm [[$driver getMTerm] getName]] connect $tie_net
+        foreach {supply name} {VPWR VPWR VPB VPWR VGND VGND VNB VGND} {
+          [$cell findITerm $supply] connect [$block findNet $name]
+        }
+        $cell setLocation $cx $cy
+        $cell setPlacementStatus PLACED
+        $region addInst $cell
+        $iterm disconnect
+        $iterm connect $tie_net
+        if {[llength [$net getITerms]] <= 1 && [llength [$net getBTerms]] == 0} {
+          $driver disconnect
+          odb::dbNet_destroy $net
+        }
+        set used 0
+        foreach output [$driver_inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            set used 1
+          }
+        }
+        if {!$used} {
+          odb::dbInst_destroy $driver_inst
+        }
+        incr tied
+      } else {
+        set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 \
+          -load_pins [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"] \
+          -location [list [microns $cx] [microns $cy]] -buffer_name outer_in_${label}_$pin -net_name outer_in_${label}_$pin]
+        set cell [$block findInst [get_full_name $buffer]]
+        if {$cell eq "NULL"} {
+          flow_fail "the buffer of [$macro getName]/[[$iterm getMTerm] getName] is not in the database"
+        }
+        $region addInst $cell
+        incr buffered
+      }
+    }
+  }
+  utl::report "outer macro inputs: $buffered buffered in a channel, $tied tied there"
+  return [list $buffered $tied]
+}
