@@ -2,7 +2,7 @@
 
 TOP := ictcp_tmo
 BUILD := build
-THREADS ?= 4
+THREADS ?= 8
 PYTHON ?= python3
 PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/sky130A
@@ -112,11 +112,12 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 
 # Layout: floorplan, power grid, scan, placement
 # The project's own checks that make signoff runs after the sign-off command
-OWN_CHECKS := check-floorplan scan-flush reset-xcheck rc-correlation stage-margins
+OWN_CHECKS := check-floorplan scan-flush reset-xcheck rc-correlation stage-margins route-growth
 
 include $(LAYOUT_MK)
 include flow/backend.mk
 include flow/checks.mk
+include flow/pictures.mk
 
 # The floorplan stamp hashes the netlist, so synthesis must run first
 $(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST)

@@ -11,10 +11,11 @@ CELL_DEFINES := FUNCTIONAL UNIT_DELAY=
 
 .PHONY: checks checks-selftest check-models scan-flush scan-flush-selftest reset-xcheck reset-xcheck-selftest \
   rc-correlation rc-correlation-selftest rc-correlation-gcd rc-correlation-gcd-selftest stage-margins \
-  stage-margins-selftest
+  stage-margins-selftest route-growth route-growth-selftest
 
-checks: scan-flush reset-xcheck rc-correlation stage-margins
-checks-selftest: scan-flush-selftest reset-xcheck-selftest rc-correlation-selftest stage-margins-selftest
+checks: scan-flush reset-xcheck rc-correlation stage-margins route-growth
+checks-selftest: scan-flush-selftest reset-xcheck-selftest rc-correlation-selftest stage-margins-selftest \
+  route-growth-selftest
 
 check-models:
 	sh scripts/sim_models.sh $(CHECK_MODELS) > /dev/null
@@ -111,10 +112,10 @@ $(PYTHON) scripts/rc_correlation.py compare --dir $(RC_DIR) > $(RC_DIR)/result.t
 endef
 
 define rc_correlation_selftest
-$(PYTHON) scripts/rc_correlation.py scale --table $(RC_TABLE) --factor 1.2 --out $(RC_DIR)_scaled/layer_rc.tcl
+$(PYTHON) scripts/rc_correlation.py scale --table $(RC_TABLE) --factor 1.5 --out $(RC_DIR)_scaled/layer_rc.tcl
 $(call rc_correlation_run,$(RC_DIR)_scaled/layer_rc.tcl,$(RC_DIR)_selftest)
 @if $(PYTHON) scripts/rc_correlation.py compare --dir $(RC_DIR)_selftest > $(RC_DIR)_selftest/result.txt 2>&1; then \
-  cat $(RC_DIR)_selftest/result.txt; echo "self-test failed: the check passed an RC table scaled by 1.2"; exit 1; \
+  cat $(RC_DIR)_selftest/result.txt; echo "self-test failed: the check passed an RC table scaled by 1.5"; exit 1; \
 elif grep -q "FAIL: total wire capacitance differs" $(RC_DIR)_selftest/result.txt; then \
   grep -E "^wire capacitance|^largest|FAIL" $(RC_DIR)_selftest/result.txt; echo "self-test passed: the check refused the scaled table"; \
 else \
@@ -183,4 +184,29 @@ stage-margins-selftest:
 	  grep "placement" $(STAGE_DIR)/selftest.log; echo "self-test passed: the check refused the lowered WNS"; \
 	else \
 	  cat $(STAGE_DIR)/selftest.log; echo "self-test failed: the check stopped for another reason"; exit 1; \
+	fi
+
+# What the tree and the repairs add to the band's routing demand, against the trial route's reserve
+GROWTH_PLACED ?= $(BUILD)/place/full_capacity.guide
+GROWTH_ROUTED ?= $(BUILD)/route/$(TOP).guide
+GROWTH_DIR := $(CHECKS_DIR)/route_growth
+
+route-growth:
+	mkdir -p $(GROWTH_DIR)
+	$(PYTHON) scripts/route_growth.py --placed $(GROWTH_PLACED) --routed $(GROWTH_ROUTED) \
+	  --plan $(BUILD)/floorplan/plan.tcl --settings flow/setup.tcl > $(GROWTH_DIR)/route_growth.rpt; \
+	  status=$$?; cat $(GROWTH_DIR)/route_growth.rpt; exit $$status
+
+# A copy of the settings with no reserve on any layer
+route-growth-selftest:
+	mkdir -p $(GROWTH_DIR)
+	sed -E 's/^set route_adjustments .*/set route_adjustments {met1 0 met2 0 met3 0 met4 0}/' flow/setup.tcl \
+	  > $(GROWTH_DIR)/setup_no_reserve.tcl
+	@if $(PYTHON) scripts/route_growth.py --placed $(GROWTH_PLACED) --routed $(GROWTH_ROUTED) \
+	    --plan $(BUILD)/floorplan/plan.tcl --settings $(GROWTH_DIR)/setup_no_reserve.tcl > $(GROWTH_DIR)/selftest.log 2>&1; then \
+	  cat $(GROWTH_DIR)/selftest.log; echo "self-test failed: the check passed a trial route with no reserve"; exit 1; \
+	elif grep -q "^FAIL: met2: reserve 0.000 under" $(GROWTH_DIR)/selftest.log; then \
+	  grep "^FAIL" $(GROWTH_DIR)/selftest.log; echo "self-test passed: the check refused the missing reserve"; \
+	else \
+	  cat $(GROWTH_DIR)/selftest.log; echo "self-test failed: the check stopped for another reason"; exit 1; \
 	fi

@@ -60,6 +60,7 @@ def main():
     parser.add_argument('--plan', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument('--out', required=True)
+    parser.add_argument('--width', type=int, default=1600, help='width of the whole-die picture in pixels')
     arguments = parser.parse_args()
 
     with open(arguments.plan) as stream:
@@ -75,7 +76,7 @@ def main():
                 cells.append(([float(v) for v in box.groups()], int(numbers.group(3)), int(numbers.group(1))))
 
     die = plan['die']
-    draw(os.path.join(arguments.out, 'congestion.png'), die, 1600 / (die[2] - die[0]), plan, cells)
+    draw(os.path.join(arguments.out, 'congestion.png'), die, arguments.width / (die[2] - die[0]), plan, cells)
     for name, box in zip(['W1', 'W2', 'E1', 'E2'], plan['mouths']):
         area = [box[0] - 150, box[1] - 120, box[2] + 150, box[3] + 120]
         draw(os.path.join(arguments.out, f'congestion_{name}.png'), area, 2.0, plan, cells)

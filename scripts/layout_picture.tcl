@@ -1,4 +1,4 @@
-# Picture of a layout from its DEF (LAYOUT_DEF in, PICTURE out)
+# Picture of a layout from its DEF (LAYOUT_DEF in, PICTURE out, PICTURE_WIDTH pixels wide, 1600 by default)
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
@@ -6,4 +6,5 @@ read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
 read_def $::env(LAYOUT_DEF)
-save_image -width 1600 $::env(PICTURE)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width $::env(PICTURE)
