@@ -84,16 +84,18 @@ First review
        channel overflows its mouth, so each channel holds only the logic of its own macro edges and the band
        starts at 64.6%. Repair buffers were cut by holding nets to the cells' own slew limit, and the met4
        strap pitch was doubled to give the band back met2 tracks.
-     - trial placements (run records 01 and 02): 48.5% after placement, 36 router cells over in the trial
-       global route, still open; the floorplan report's density per region
+     - trial placements (run records 01, 02 and 05): 48.6% after placement, no router cell over in the trial
+       global route with the reserve that the tree and the repairs were measured to need; the floorplan
+       report's density per region
    * - DR-10
      - The channel mouths W1 and E1 are nearly full of east-west tracks before any logic is placed.
      - serious
      - Video pins sit at the outer ends of W1 and E1 beside their registers, and only the logic of a
        channel's own macro edges sits in it. Port-0 capture registers stand in the band, because the table
-       read-back multiplexer also reads every port-0 output.
-     - global-route congestion map of the trial placement at the four mouths (run record 02; pictures
-       doc/pictures/mouth_*.png): 0, 2, 0 and 0 router cells over at W1, W2, E1 and E2
+       read-back multiplexer also reads every port-0 output. Repeaters added after placement stay out of the
+       60 um of a channel next to its mouth.
+     - global-route congestion map of the trial placement at the four mouths (run record 05; pictures
+       doc/pictures/mouth_*.png): no router cell over at any mouth
 
 Second review
 -------------

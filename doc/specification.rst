@@ -461,6 +461,15 @@ in E1), and the band starts at 64.6% at the floorplan and routes. The frame-stor
 centre line, holds the bus stages: the first bus stage and the second credit stage fenced at the north edge,
 the second bus stage and the first credit stage at the south edge.
 
+The channels are exclusive regions, so a cell that a later step adds stands in one only if it joins it. The
+buffers of the ports on a channel's end join that channel at the port; clock-tree leaves whose registers all
+stand in one channel move to the middle of them and join it; hold, antenna and tie cells join the channel
+they stand in when one of their nets has a pin there; and repeaters do so too, except in the 60 um of a
+channel next to the band, which stays for the nets through the mouth. The port-1 inputs on the outer macro
+edges face only the keep-out to the core edge: each gets a buffer, or a tie of its own for a constant, at the
+nearest point of a channel. Without these, the legalizer had moved such cells to the mouths, up to 760 um
+from their pins.
+
 Power
 -----
 

@@ -100,3 +100,12 @@ record of each run gives its causes and what followed.
      - 0
      - 548,908
      - 04
+   * - added cells kept in their channels, recorded
+     - GDS, sign-off pass
+     - +0.782
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 542,680
+     - 05

@@ -7,16 +7,16 @@ ictcp_tmo,bench_latency_cycles,42
 ictcp_tmo,bench_output_pixels,16384
 ictcp_tmo,bench_pixels_per_kcycle,1000
 ictcp_tmo,bench_workload_pixels,16384
-ictcp_tmo,cell_area_um2,548908
+ictcp_tmo,cell_area_um2,542679
 ictcp_tmo,core_area_um2,2.73806e+06
 ictcp_tmo,die_area_um2,3.02739e+06
-ictcp_tmo,excepted_endpoints,17000
+ictcp_tmo,excepted_endpoints,17002
 ictcp_tmo,exceptions,10
-ictcp_tmo,hold_slack_ns,0.064059
+ictcp_tmo,hold_slack_ns,0.067795
 ictcp_tmo,max_delays_ns,52.698
 ictcp_tmo,period_ns,12.698
-ictcp_tmo,power_mw,119.952
-ictcp_tmo,setup_slack_ns,-8.07392
+ictcp_tmo,power_mw,115.646
+ictcp_tmo,setup_slack_ns,0.753133
 ictcp_tmo,synth_cells,35130
-ictcp_tmo,timed_endpoints,43291
-ictcp_tmo,wire_length_um,2.86231e+06
+ictcp_tmo,timed_endpoints,43294
+ictcp_tmo,wire_length_um,2.65876e+06

@@ -8,35 +8,40 @@ gamut boundary. The chip's 144-bit frame-store bus passes through it from north 
 clock, and an APB3 port on a 50 MHz clock loads the tables and parameters. It is one flat hardened block in the
 sky130 hd library. Because the block is one flat level, its own timing is the flat timing.
 
-![placed layout](doc/pictures/placed.png)
+![routed layout](doc/pictures/routed.png)
 
-The placed layout at KNOTS 14: three SRAMs in each column, the channels between them, and the central band
-with the frame-store corridor on its centre line.
+The routed layout at KNOTS 14: three SRAMs in each column, the channels between them, and the central band
+with the frame-store corridor on its centre line. The placed layout and the trial route's congestion map are
+in doc/pictures/.
 
 ## Targets and results
 
 The RTL is frozen at commit ef6e479: later RTL changes need a reason from a report, a review finding or a
-failing test. Each figure names the run that gave it (records in runs/).
+failing test. Each figure names the run that gave it (records in runs/). The layout figures come from the
+commit that adds runs/05, built with `make backend THREADS=8` and signed off once with `--record`
+(runs/signoff.csv).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 pixel per clock | 1000 pixels per 1000 cycles | bench run workload (5ecf393) |
-| Latency | constant, at most 48 clocks | 42 in every run | bench, all nine runs (5ecf393) |
-| Placed standard cells | about 38,000 | 38,074 at KNOTS 14 | trial placement, runs/02 (c95fc5a) |
-| Outline | 1.3:1, 46% starting utilization | 1983.98 x 1525.92 um die, 46.01% | trial placement (c95fc5a) |
-| Stage margins on clk_pix | 0.8, 0.5, 0.25 ns | +1.171, +0.731, +0.490 ns | full pass, runs/04 (02ffe10) |
-| Setup at ss_100C_1v60, hold at ff_n40C_1v95 | no negative slack | register paths met, hold +0.064 ns; reset bound -8.07 ns, recovery -5.36 ns | sign-off, runs/04 (02ffe10), open |
-| Trial global route at placement | no overflow | 36 router cells over, none at the mouths | trial placement (c95fc5a), open |
-| Global route after the tree, detailed route, DRC | clean | 0 edges over, 0 router markers, 0 DRC markers | sign-off, runs/04 (02ffe10) |
-| Signals on met1 to met4, met5 straps only | as stated | met1 to met4, 3.2 um met5 straps on 180 um | sign-off routing, runs/04 (02ffe10) |
-| Static IR drop | at most 3% per rail | 0.21% | sign-off, runs/04 (02ffe10) |
-| RC correlation, total wire capacitance | within 5% | -12.5% | own check, runs/04 (02ffe10), open |
-| RC correlation, 100 worst setup slacks | within 3% of the period | 11 over, worst 6.2% | own check, runs/04 (02ffe10), open |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | sign-off, runs/05 |
+| Throughput | 1 pixel per clock | 1000 pixels per 1000 cycles | bench run workload, runs/05 |
+| Latency | constant, at most 48 clocks | 42 in every run | bench, all nine runs, runs/05 |
+| Placed standard cells | about 38,000 | 38,125 at KNOTS 14 | placement, runs/05 (KNOTS set in runs/02) |
+| Outline | 1.3:1, 46% starting utilization | 1983.98 x 1525.92 um die, 46.01% | floorplan, runs/05 |
+| Stage margins on clk_pix | 0.8, 0.5, 0.25 ns | +1.241, +0.692, +0.526 ns | flow reports, runs/05 |
+| Setup at ss_100C_1v60, hold at ff_n40C_1v95, both modes | no negative slack | +0.753 ns setup, +0.068 ns hold | sign-off, runs/05 |
+| Trial global route at placement | no overflow | 0 router cells over, with the measured reserve | placement, runs/05 |
+| Global route after the tree, detailed route, DRC | clean | 0 edges over, 0 router markers, 0 DRC markers | sign-off, runs/05 |
+| Signals on met1 to met4, met5 straps only | as stated | met1 to met4, 3.2 um met5 straps on 180 um | sign-off routing, runs/05 |
+| Clock-pin slew at tt_025C_1v80 | at most 150 ps | 81.6 ps | sign-off clocks, runs/05 |
+| Static IR drop | at most 3% per rail | 0.22% VPWR, 0.18% VGND | sign-off, runs/05 |
+| RC correlation, total wire capacitance | within 5% | -13.2% | own check, runs/05, open |
+| RC correlation, 100 worst setup slacks | within 3% of the period | within 2.51% | own check, runs/05 |
 | Mapping precision | 2 codes of I, 3 of Ct and Cp | 1.0, 1.15 and 1.66 codes | model test |
 | Boundary inside BT.709 | at most 15% | 75.7% | model test, open |
-| Coverage | 90% of lines and branches | 100% and 99.5% | sign-off coverage (5ecf393) |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 100% | sign-off mutants (5ecf393) |
-| Power at tt_025C_1v80 | reported | 120.0 mW, 62.3 mW of it in the SRAMs | sign-off, runs/04 (02ffe10) |
+| Coverage | 90% of lines and branches | 100% and 99.5% | sign-off coverage, runs/05 |
+| Mutants | 85% of 30, 70% of 20 in control | 90% and 100% | sign-off mutants, runs/05 |
+| Power at tt_025C_1v80 | reported | 115.6 mW on the workload | sign-off, runs/05 |
 
 The SRAM timing at the slow and fast corners rests on the kit's typical view scaled by the standard cells'
 corner ratios, so those figures are estimates.
@@ -46,25 +51,24 @@ corner ratios, so those figures are estimates.
 Closed: the specification, the bit-exact reference model and its generated test cases, the full RTL at full
 size (frozen at ef6e479), the self-checking testbench (nine runs, all passing in the sign-off's simulator and
 in the team's four-state simulator), the constraints of both modes, the technology set-up and the flow to GDS.
-The recorded full pass (runs/04, runs/signoff.csv) routed with no router or DRC markers, met setup on every
-register path and hold at every corner in both modes, and passed the sign-off's checks of
-routing, placement, grid, power, IR, LVS, DRC, equivalence, RTL, gate-level simulation, coverage, mutants,
-crossings and sdc, and the project's scan flush, four-state reset, floorplan and stage-margin checks. CI runs
-the model test, the bench with mutants and coverage, the bench in the four-state simulator, the flow to
-placement, the floorplan check and its self-test, equivalence of the placed netlist, and the early sign-off.
+The recorded run (runs/05, runs/signoff.csv) is SIGNOFF PASS: every check of the sign-off command that applies
+passed, in both modes at every corner. The project's own checks on the same build passed for the floorplan,
+scan flush, four-state reset, stage margins and the trial route's reserve. CI runs the model test, the bench
+with mutants and coverage, the bench in the four-state simulator, the flow to placement, the floorplan check
+and its self-test, equivalence of the placed netlist, and the early sign-off.
 
-The block is not signed off. Open, each with its figure in signoff/pending:
+Open, each with its figure in signoff/pending:
 
-- The reset input's bound misses by 8.07 ns and its recovery by 5.36 ns after the ECO's repairs on that net.
-- Four SRAM pins on the outer macro edges are over 0.5 ns of slew at ss, and one hold buffer is over its load.
-- Eight nets break an antenna rule, constant-tied or very long ones.
-- Clock-pin slew at the typical corner is 182.5 ps against 150 ps at 16 port registers in channel W1.
-- RC correlation: total wire capacitance -12.5% against 5%, and 11 of the 100 worst slacks beyond 3%.
-- The trial global route at placement still has 36 router cells over capacity, single tracks in the band,
-  although the route after the tree has none.
+- RC correlation: the pre-route estimate of total wire capacitance is 13.2% short of the extraction (5%
+  allowed), 22% on the long nets. The worst slacks agree within 2.51% of the period.
 - The tabulated gamut boundary lies up to 75.7% inside the exact BT.709 boundary near the cusps close to white,
   against the specification's 15%, because each 11.25-degree hue sector has one boundary.
 - The locked planned size (76,000 cells) is twice the requirements' 38,000.
+
+Known weaknesses, not mended: three mutants survive the bench (the spline's rounding bit, the first-stage
+reset of the commit-request synchronizer, and bit 3 of the L lane's block exponent in the re-encode); the gated
+shadow-register pattern is written out for each group of the APB register file, and the commit and table
+handshake ends repeat one toggle-and-synchronizer structure, where shared modules could serve.
 
 ## Building and testing
 
@@ -77,6 +81,7 @@ Netgen), the team's synthesis, place-and-route, simulation and equivalence tools
 | `make ci` | the test command: model test, `signoff run --only lock,design,bench`, the flow through placement, the floorplan check and its self-test, equivalence of the placed netlist, and `signoff run --early` on the placed DEF |
 | `make place` | technology set-up, synthesis, floorplan, power grid, scan swap and placement |
 | `make signoff` | the whole flow to GDS and the hand-off views, the full `signoff run`, and the project's own checks |
+| `make doc-pictures` | the pictures in doc/pictures from the build |
 
 `.ci/run` installs what the checks need and runs `make ci`.
 
