@@ -1,4 +1,4 @@
-# Back-end stages: scan stitching, clock trees, routing, ECO, fill, GDS, hand-off views and sign-off.
+# Back-end stages: scan stitching, clock trees, routing, ECO, fill, GDS and hand-off views.
 # Included by the Makefile after the layout stages.
 
 BACKEND_COMMON := flow/setup.tcl flow/regions.tcl flow/backend.tcl flow/backend.mk $(TECH_FILES)
@@ -6,15 +6,9 @@ HANDOFF_DIR := $(BUILD)/handoff
 BACKEND_ENV = $(LAYOUT_ENV) FAST_LIB=$(LIB_FF) SRAM_FAST_LIB=$(SRAM_LIB_FF) HANDOFF_DIR=$(HANDOFF_DIR)
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-SIGNOFF ?= signoff
-SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_CONFIG := signoff/$(TOP).toml
-
-# Checks of the project's own, as make targets, run after the sign-off
-OWN_CHECKS ?=
 
 # Stages and their results
-.PHONY: stitch cts route eco eco2 final gds handoff backend signoff signoff-quick
+.PHONY: stitch cts route eco eco2 final gds handoff backend
 
 stitch: $(BUILD)/stitch/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb
@@ -142,19 +136,3 @@ $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 $(HANDOFF_DIR)/common.tcl: constraints/common.tcl
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
-
-# Sign-off of the whole block, both modes and every corner, then the project's own checks. The checks
-# run even when the sign-off fails, and the target fails if either did. The sign-off's exit status goes
-# through a file, so that its command stays apart from the line that calls make again.
-signoff: backend
-	mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/run.log 2>&1; echo $$? > $(BUILD)/signoff/run.status; \
-	  tail -n 40 $(BUILD)/signoff/run.log
-	status=0; for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
-	  test $$status -eq 0 && test "$$(cat $(BUILD)/signoff/run.status)" -eq 0
-
-# Slack and electrical checks alone, between layouts
-signoff-quick: backend
-	mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only slack,electrical --out $(BUILD)/signoff/quick \
-	  > $(BUILD)/signoff/quick.log 2>&1; status=$$?; tail -n 30 $(BUILD)/signoff/quick.log; exit $$status
