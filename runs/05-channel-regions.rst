@@ -162,9 +162,19 @@ Against record 04:
      - 2.66 m
 
 DRC (236 KLayout rules), LVS, equivalence of the final netlist, crossings, gate-level simulation, coverage (100%
-of lines, 99.5% of branches) and mutants (27 of 30, 20 of 20 in control) passed as before. The mutants that
-survive are the spline's rounding bit (5), the commit-request synchronizer's first-stage reset (17) and bit 3
-of the L lane's block exponent in the re-encode (29).
+of lines, 99.5% of branches) and mutants (27 of 30, 20 of 20 in control) passed as before. The three
+surviving mutants were worked through and none can change an output that the interface defines:
+
+- 5, bit 0 of the spline's last Horner sum stuck at 1 ahead of the rounding add of 8: only bits 22 to 4 of
+  the sum are used, and turning an even sum p into p + 1 moves floor((p + 8) / 16) only if p + 9 is a
+  multiple of 16, which needs an odd p. All 4,194,304 values of the 22-bit sum give the same output.
+- 29, bit 3 of the L lane's block exponent stuck at 0 in the adder of one saturation mask bit: the mask bit
+  is emax + 2 >= 57 with a 5-bit emax, which is false for every emax with or without the fault.
+- 17, no asynchronous reset on the first stage of the commit-request synchronizer: the request toggle is
+  held at 0 from about 60 ns after rst_pix_n falls until after it rises, so the stage is 0 when any reset of
+  the interface's minimum length (1.0 us) ends. Only a shorter pulse, whose outcome the interface does not
+  define, can offer a commit one cycle early (a side-by-side simulation of both handshakes over 4,700
+  random resets of 1 to 3 us each found no difference; pulses under 150 ns did differ).
 
 Own checks
 ----------

@@ -53,7 +53,12 @@ size (frozen at ef6e479), the self-checking testbench (nine runs, all passing in
 in the team's four-state simulator), the constraints of both modes, the technology set-up and the flow to GDS.
 The recorded run (runs/05, runs/signoff.csv) is SIGNOFF PASS: every check of the sign-off command that applies
 passed, in both modes at every corner. The project's own checks on the same build passed for the floorplan,
-scan flush, four-state reset, stage margins and the trial route's reserve. CI runs the model test, the bench
+scan flush, four-state reset, stage margins and the trial route's reserve.
+
+The block is not signed off yet, because one of the project's own checks fails: the RC correlation's total
+wire capacitance. Three different corrections of the pre-route RC were tried on the signed-off layout and
+each missed one of the two correlation limits (runs/05), so the item stays listed with its best figure while
+hand-off goes on from this routed database. CI runs the model test, the bench
 with mutants and coverage, the bench in the four-state simulator, the flow to placement, the floorplan check
 and its self-test, equivalence of the placed netlist, and the early sign-off.
 
@@ -65,10 +70,10 @@ Open, each with its figure in signoff/pending:
   against the specification's 15%, because each 11.25-degree hue sector has one boundary.
 - The locked planned size (76,000 cells) is twice the requirements' 38,000.
 
-Known weaknesses, not mended: three mutants survive the bench (the spline's rounding bit, the first-stage
-reset of the commit-request synchronizer, and bit 3 of the L lane's block exponent in the re-encode); the gated
-shadow-register pattern is written out for each group of the APB register file, and the commit and table
-handshake ends repeat one toggle-and-synchronizer structure, where shared modules could serve.
+Known weaknesses, not mended: three mutants survive the bench, two of them equivalent and one equivalent
+under the minimum reset length (reasons in runs/05); the gated shadow-register pattern is written out for
+each group of the APB register file, and the commit and table handshake ends repeat one
+toggle-and-synchronizer structure, where shared modules could serve.
 
 ## Building and testing
 
@@ -80,7 +85,7 @@ Netgen), the team's synthesis, place-and-route, simulation and equivalence tools
 |---|---|
 | `make ci` | the test command: model test, `signoff run --only lock,design,bench`, the flow through placement, the floorplan check and its self-test, equivalence of the placed netlist, and `signoff run --early` on the placed DEF |
 | `make place` | technology set-up, synthesis, floorplan, power grid, scan swap and placement |
-| `make signoff` | the whole flow to GDS and the hand-off views, the full `signoff run`, and the project's own checks |
+| `make signoff` | the whole flow to GDS and the hand-off views, the full `signoff run`, and the project's own checks; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make doc-pictures` | the pictures in doc/pictures from the build |
 
 `.ci/run` installs what the checks need and runs `make ci`.
