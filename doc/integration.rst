@@ -22,7 +22,32 @@ Clocks and resets
 clk_pix (78.75 MHz), clk_fs (100 MHz) and clk_apb (50 MHz) are mutually asynchronous and need no phase relation.
 The port budgets of the SDC (video in 5.7 ns, video out 5.1 ns, frame-store bus 5.0 ns each way, APB 11 ns) are
 counted from the mean clock arrival at the block's port registers, so the chip's clock tree should deliver
-each clock to the block's pin with the latency that its own registers at the other end see.
+each clock to the block's pin with the latency that its own registers at the other end see. The block's own
+insertion delay to its port registers, from the signed-off layout (run record 05), is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+     - widest spread from the mean, ss
+   * - clk_pix
+     - 3.83 ns
+     - 2.13 ns
+     - 1.40 ns
+     - 0.31 ns
+   * - clk_fs
+     - 2.13 ns
+     - 1.20 ns
+     - 0.79 ns
+     - 0.04 ns
+   * - clk_apb
+     - 2.32 ns
+     - 1.27 ns
+     - 0.83 ns
+     - 0.08 ns
 
 rst_pix_n and rst_apb_n may be asserted asynchronously, alone or together, and must be held low for at least
 1.0 us with clk_pix and clk_apb running. The frame-store stages have no reset: after power-up the chip must hold
