@@ -1,11 +1,4 @@
-# Channel regions and the cells that the steps add
-#
-# The channels beside the macros are exclusive regions. A cell that a step adds (a port, repair, tree, hold
-# or antenna cell) belongs to no region, so legalization moves one that the step put in a channel out to
-# the central band, with long wires back to its pins: port buffers of the video input stood at the W1
-# mouth, 760 um from their ports, the W1 register clocks came from leaf buffers at the mouth, and the
-# repeaters of the pixel reset input wandered through the band. adopt_new_cells gives such cells to the
-# channel that they serve, before each legalization.
+# Channel regions, and the cells that later steps add to them
 
 # Masters that a step adds; the second pattern marks those that stand at their pins (tree, hold, antenna
 # and tie cells), the others are repeaters
