@@ -186,6 +186,14 @@ def crosstalk_coef():
     return coef
 
 
+def boost_coef():
+    # Row gains of 5.25, 5.0 and 4.15 take white past four times full scale, which sets the top bit of W. Each
+    # lane's largest coefficient (R' for L, G' for M, B' for S) takes a rising primary past full scale in its own
+    # lane before the other two. Every coefficient stays under the register's limit of 2.
+    rows = ((1.95, 1.7, 1.6), (1.3, 1.95, 1.75), (0.9, 1.3, 1.95))
+    return [round(16384 * value) for row in rows for value in row]
+
+
 def parameter_sets(knots):
     identity_knee = (4095, 0, [32768] * KNEE_POINTS)
     start, shift, gains = tone_knee()
@@ -197,6 +205,9 @@ def parameter_sets(knots):
         "tone": Params(list(BT2100_LMS), start, shift, gains, tone_knots(knots)),
         "overshoot": Params(list(BT2100_LMS), *identity_knee, overshoot_knots(knots)),
         "crosstalk": Params(crosstalk_coef(), *steep, tone_knots(knots)),
+
+        # identity spline and knee, so that the saturated re-encode reaches the output unscaled
+        "boost": Params(boost_coef(), *identity_knee, identity_knots(knots)),
     }
 
 

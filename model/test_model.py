@@ -2,13 +2,14 @@
 
 import sys
 import traceback
+from collections import Counter
 
 import numpy as np
 
 import tables
 from gen_cases import CASES, read_knots
 from tmo_model import (Tables, boundary, breakpoint, chroma_over_boundary, identity_knots, identity_params,
-                       params_from_writes, process, register_writes, signed, spline, spline_raw)
+                       output_word, params_from_writes, process, register_writes, signed, spline, spline_raw)
 
 KNOTS = read_knots()
 I_LIMIT = 2
@@ -207,8 +208,46 @@ def test_dark_linearization():
     assert all(value[c] < value[c + 1] for c in range(64, 940)), "linearization not strictly increasing"
 
 
+def stream_pixels(name):
+    words = read_memh(CASES / "stimulus" / f"{name}.memh")
+    return [((word >> 20) & 0x3FF, (word >> 10) & 0x3FF, word & 0x3FF) for word in words if word >> 32]
+
+
+def test_lms_saturation():
+    params = tables.parameter_sets(KNOTS)["boost"]
+    assert all(-32768 <= value <= 32767 for value in params.coef), "boost coefficient outside 16 signed bits"
+
+    # The re-encode tests each bit b of W with b + emax >= 57 for saturation, so on the ramp every lane must reach
+    # each such top bit: bit 28 at emax 29, bits 27 and 28 at emax 30, bits 26 to 28 at emax 31.
+    wanted = {(emax, top) for emax in range(29, 32) for top in range(57 - emax, 29)}
+    reached = {lane: Counter() for lane in "LMS"}
+    patterns = Counter()
+    outputs = []
+    for pixel in stream_pixels("ramp"):
+        result = process(TABLES, params, *pixel)
+        outputs.append(output_word(result["i_out"], result["ct_o"], result["cp_o"]))
+        over = ""
+        for lane, value in zip("LMS", result["lms"]):
+            top = value.bit_length() - 1
+            if value and top + result["emax"] - 25 >= 32:
+                reached[lane][(result["emax"], top)] += 1
+                over += lane
+        patterns[over or "none"] += 1
+    for lane in "LMS":
+        counts = " ".join(f"{emax}/{top}:{n}" for (emax, top), n in sorted(reached[lane].items()))
+        print(f"ramp.boost {lane}: {sum(reached[lane].values())} saturated samples (emax/top bit: {counts})")
+    print("ramp.boost lanes over full scale per pixel: "
+          + ", ".join(f"{name} {n}" for name, n in sorted(patterns.items())))
+    expected = read_memh(CASES / "expected" / "ramp.boost.memh")
+    assert expected == outputs, "expected/ramp.boost.memh differs from the model"
+    for lane in "LMS":
+        missing = sorted(wanted - set(reached[lane]))
+        assert not missing, f"ramp.boost: {lane} misses emax/top bit {missing}"
+        assert patterns[lane] > 0, f"ramp.boost: {lane} never saturates alone"
+
+
 TESTS = [test_cases_current, test_identity_spline, test_precision, test_boundary_continuity,
-         test_boundary_accuracy, test_overshoot_clamp, test_dark_linearization]
+         test_boundary_accuracy, test_overshoot_clamp, test_dark_linearization, test_lms_saturation]
 
 
 def listed_misses():
