@@ -109,3 +109,12 @@ record of each run gives its causes and what followed.
      - 0
      - 542,680
      - 05
+   * - make signoff end to end, bench with boost set, recorded
+     - GDS, sign-off pass
+     - +0.782
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 542,680
+     - 06

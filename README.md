@@ -18,14 +18,15 @@ in doc/pictures/.
 
 The RTL is frozen at commit ef6e479: later RTL changes need a reason from a report, a review finding or a
 failing test. Each figure names the run that gave it (records in runs/). The layout figures come from the
-commit that adds runs/05, built with `make backend THREADS=8` and signed off once with `--record`
-(runs/signoff.csv).
+commit that adds runs/05, built with `make backend THREADS=8` and signed off with `--record`
+(runs/signoff.csv). `make signoff` then ran end to end on the same layout at commit 9c14821 (runs/06),
+after the bench change, with the same figures.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | sign-off, runs/05 |
-| Throughput | 1 pixel per clock | 1000 pixels per 1000 cycles | bench run workload, runs/05 |
-| Latency | constant, at most 48 clocks | 42 in every run | bench, all nine runs, runs/05 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | make signoff, runs/06 (first in runs/05) |
+| Throughput | 1 pixel per clock | 1000 pixels per 1000 cycles | bench run workload, runs/06 |
+| Latency | constant, at most 48 clocks | 42 in every run | bench, all nine runs, runs/06 |
 | Placed standard cells | about 38,000 | 38,125 at KNOTS 14 | placement, runs/05 (KNOTS set in runs/02) |
 | Outline | 1.3:1, 46% starting utilization | 1983.98 x 1525.92 um die, 46.01% | floorplan, runs/05 |
 | Stage margins on clk_pix | 0.8, 0.5, 0.25 ns | +1.241, +0.692, +0.526 ns | flow reports, runs/05 |
@@ -39,8 +40,8 @@ commit that adds runs/05, built with `make backend THREADS=8` and signed off onc
 | RC correlation, 100 worst setup slacks | within 3% of the period | within 2.51% | own check, runs/05 |
 | Mapping precision | 2 codes of I, 3 of Ct and Cp | 1.0, 1.15 and 1.66 codes | model test |
 | Boundary inside BT.709 | at most 15% | 75.7% | model test, open |
-| Coverage | 90% of lines and branches | 100% and 99.5% | sign-off coverage, runs/05 |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 100% | sign-off mutants, runs/05 |
+| Coverage | 90% of lines and branches | 100% and 99.5% | sign-off coverage, runs/06 |
+| Mutants | 85% of 30, 70% of 20 in control | 90% and 100% | sign-off mutants, runs/06 |
 | Power at tt_025C_1v80 | reported | 115.6 mW on the workload | sign-off, runs/05 |
 
 The SRAM timing at the slow and fast corners rests on the kit's typical view scaled by the standard cells'
