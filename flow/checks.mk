@@ -190,11 +190,12 @@ stage-margins-selftest:
 GROWTH_PLACED ?= $(BUILD)/place/full_capacity.guide
 GROWTH_ROUTED ?= $(BUILD)/route/$(TOP).guide
 GROWTH_DIR := $(CHECKS_DIR)/route_growth
+ROUTE_GROWTH = $(PYTHON) scripts/route_growth.py --placed $(GROWTH_PLACED) --routed $(GROWTH_ROUTED) \
+  --plan $(BUILD)/floorplan/plan.tcl
 
 route-growth:
 	mkdir -p $(GROWTH_DIR)
-	$(PYTHON) scripts/route_growth.py --placed $(GROWTH_PLACED) --routed $(GROWTH_ROUTED) \
-	  --plan $(BUILD)/floorplan/plan.tcl --settings flow/setup.tcl > $(GROWTH_DIR)/route_growth.rpt; \
+	$(ROUTE_GROWTH) --settings flow/setup.tcl > $(GROWTH_DIR)/route_growth.rpt; \
 	  status=$$?; cat $(GROWTH_DIR)/route_growth.rpt; exit $$status
 
 # A copy of the settings with no reserve on any layer
@@ -202,8 +203,7 @@ route-growth-selftest:
 	mkdir -p $(GROWTH_DIR)
 	sed -E 's/^set route_adjustments .*/set route_adjustments {met1 0 met2 0 met3 0 met4 0}/' flow/setup.tcl \
 	  > $(GROWTH_DIR)/setup_no_reserve.tcl
-	@if $(PYTHON) scripts/route_growth.py --placed $(GROWTH_PLACED) --routed $(GROWTH_ROUTED) \
-	    --plan $(BUILD)/floorplan/plan.tcl --settings $(GROWTH_DIR)/setup_no_reserve.tcl > $(GROWTH_DIR)/selftest.log 2>&1; then \
+	@if $(ROUTE_GROWTH) --settings $(GROWTH_DIR)/setup_no_reserve.tcl > $(GROWTH_DIR)/selftest.log 2>&1; then \
 	  cat $(GROWTH_DIR)/selftest.log; echo "self-test failed: the check passed a trial route with no reserve"; exit 1; \
 	elif grep -q "^FAIL: met2: reserve 0.000 under" $(GROWTH_DIR)/selftest.log; then \
 	  grep "^FAIL" $(GROWTH_DIR)/selftest.log; echo "self-test passed: the check refused the missing reserve"; \

@@ -63,7 +63,7 @@ proc centre_channel_leaves {} {
       set sink [$iterm getInst]
       set region [$sink getRegion]
       lappend regions [expr {$region eq "NULL" ? "" : [$region getName]}]
-      lassign [inst_centre $sink] x y
+      lassign [box_centre $sink] x y
       lappend xs $x
       lappend ys $y
     }
@@ -73,7 +73,7 @@ proc centre_channel_leaves {} {
     }
     set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
     set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    lassign [inst_centre $inst] bx by
+    lassign [box_centre $inst] bx by
     if {abs($x - $bx) + abs($y - $by) > [dbu 50.0]} {
       $inst setLocation $x $y
       incr moved

@@ -83,6 +83,7 @@ proc antenna_fixes {pins_file} {
   set block [ord::get_db_block]
   set buffers 0
   set gate_buffers 0
+  set channels [channel_regions]
   set stream [open $pins_file]
   set entries [split [string trim [read $stream]] "\n"]
   close $stream
@@ -107,7 +108,6 @@ proc antenna_fixes {pins_file} {
       set location [outside_macro $inst $iterm]
       # Outside an outer macro edge nothing can stand: the buffer goes to the nearest channel instead
       lassign $location out_x out_y
-      set channels [channel_regions]
       if {[channel_at $channels $out_x $out_y 0] eq ""} {
         lassign [nearest_channel $channels $out_x $out_y] channel distance cx cy
         if {$channel ne "" && $distance < [dbu 400.0]} {

@@ -87,8 +87,9 @@ proc mouth_distance {boxes x} {
   return $best
 }
 
-proc inst_centre {inst} {
-  set box [$inst getBBox]
+# Centre of an instance's or a port's box
+proc box_centre {object} {
+  set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -99,11 +100,6 @@ proc port_reach {} {
   set core [$block getCoreArea]
   return [expr {max([$core xMin] - [$die xMin], [$core yMin] - [$die yMin], [$die xMax] - [$core xMax], \
     [$die yMax] - [$core yMax]) + [dbu 1.0]}]
-}
-
-proc bterm_point {bterm} {
-  set box [$bterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # The channel of a net's pin: a member of a channel region, a macro pin on a channel's edge, or ""
@@ -139,7 +135,7 @@ proc adopt_new_cells {} {
   set port_reach [port_reach]
   set port_channel [dict create]
   foreach bterm [$block getBTerms] {
-    lassign [bterm_point $bterm] x y
+    lassign [box_centre $bterm] x y
     set name [channel_at $channels $x $y $port_reach]
     if {$name ne ""} {
       dict set port_channel [$bterm getName] [list $name $x $y]
@@ -159,7 +155,7 @@ proc adopt_new_cells {} {
     set changed 0
     set remaining {}
     foreach inst $candidates {
-      lassign [inst_centre $inst] x y
+      lassign [box_centre $inst] x y
       set here [channel_at $channels $x $y 0]
       set source ""
       set source_port ""
@@ -252,6 +248,7 @@ proc buffer_outer_macro_inputs {} {
   set block [ord::get_db_block]
   set channels [channel_regions]
   set tie [[ord::get_db] findMaster $::tie_master]
+  set die [$block getDieArea]
   set buffered 0
   set tied 0
   foreach macro [$block getInsts] {
@@ -261,7 +258,6 @@ proc buffer_outer_macro_inputs {} {
     set label [regsub -all {[^A-Za-z0-9_]} [$macro getName] _]
     # The outer edge is the one nearer the die's edge
     set box [$macro getBBox]
-    set die [$block getDieArea]
     if {[$box xMin] + [$box xMax] < [$die xMin] + [$die xMax]} {
       set outer_x [$box xMin]
     } else {
