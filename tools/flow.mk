@@ -25,6 +25,11 @@ $(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/syn
 grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
 endef
 
+# Synthesis's own timing lines, for the summary beside the netlist
+define synthesis_timing_lines
+grep -h -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
+endef
+
 # Equivalence: the placed netlist against the RTL
 # The run needs real paths below its working folder, and build/ may be a link.
 EQUIV_WALL_S ?= 3600
