@@ -107,7 +107,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	    || { tail -n 20 $(SYNTH_DIR)/timing_$$mode.txt; exit 1; }; \
 	  grep '^constraints of' $(SYNTH_DIR)/timing_$$mode.txt; \
 	done
-	grep -h -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log > $(SYNTH_DIR)/timing_summary.txt
+	$(synthesis_timing_lines) > $(SYNTH_DIR)/timing_summary.txt
 	grep -E '^Path from' $(SYNTH_DIR)/estimate.txt >> $(SYNTH_DIR)/timing_summary.txt
 
 # Layout: floorplan, power grid, scan, placement
