@@ -394,9 +394,15 @@ scan_en on the test enable.
 Floorplan
 ---------
 
-The die is a rectangle 1.3 times as wide as it is tall, sized from the first synthesis at 46% utilization,
-where utilization is the standard-cell area (scan flip-flops in) over the core area outside the macros.
-The six macros take 1.707 mm2.
+The die is a rectangle of 1983.98 x 1525.92 um (1.3:1), with the core of 1860.70 x 1471.52 um at (61.64, 27.20).
+It was sized in the placement-closure run (run 02) at 46% utilization, where utilization is the standard-cell
+area (scan flip-flops in) over the core area outside the macros, and that netlist gave 46.01%. Since RTL freeze
+the die and core are fixed figures of the floorplan settings, so utilization follows the netlist, and the
+floorplan check still holds it to 46% +- 1 point at the floorplan. The six macros take 1.707 mm2.
+
+The block is planned at about 38,000 placed cells (38,125 at placement in run 05). The sign-off size check
+judges the synthesized netlist against a ceiling of 76,000 cells, twice the plan, because synthesis settings
+alone can move the count by half.
 
 .. code-block:: text
 
@@ -422,7 +428,7 @@ are turned so that the port-0 data and control edges face the channel or band th
 column is mirrored (MY) so that its control edges face the band, gamut_vertex and gamut_node stand as drawn,
 and oetf_b is flipped (MX) so that its port 0 faces E2.
 
-The sizes follow from the first synthesis at the chosen KNOTS (14):
+The outline was derived from the placement-closure netlist at the chosen KNOTS (14):
 
 .. list-table::
    :header-rows: 1

@@ -28,39 +28,16 @@ set macro_width [microns [$sram getWidth]]
 set macro_height [microns [$sram getHeight]]
 set macro_area [expr {6 * $macro_width * $macro_height}]
 
-# Core from area and aspect ratio. The core origin snaps to whole rows from the die origin, so the north core
-# edge (and every macro top, see below) sits at a row count whose height lands inside the window above a
-# router line: we take the row count nearest to the aspect ratio, and a few rows of margin more if needed.
-set core_target [expr {$cell_area_scan / $target_utilization + $macro_area}]
-set ideal_rows [expr {round(sqrt($core_target / $aspect_ratio) / $row_height)}]
-set margin_rows_min [expr {int(ceil($core_margin_min / $row_height))}]
-set best_cost {}
-for {set margin_rows $margin_rows_min} {$margin_rows <= $margin_rows_min + 8} {incr margin_rows} {
-  for {set rows [expr {$ideal_rows - 15}]} {$rows <= $ideal_rows + 15} {incr rows} {
-    set offset [expr {fmod(($margin_rows + $rows) * $row_height, $gcell_pitch)}]
-    if {$offset < [lindex $macro_top_window 0] || $offset > [lindex $macro_top_window 1]} {
-      continue
-    }
-    # A core too wide for its height cannot be given the die's aspect ratio by side margins.
-    set trial_height [expr {$rows * $row_height}]
-    set trial_width [expr {ceil($core_target / $trial_height / $site_width) * $site_width}]
-    set trial_die_height [expr {$trial_height + 2 * $margin_rows * $row_height}]
-    if {$trial_width + 2 * $core_margin_min > $aspect_ratio * $trial_die_height + 2 * $site_width} {
-      continue
-    }
-    set cost [expr {abs($rows - $ideal_rows) + 0.5 * ($margin_rows - $margin_rows_min) + abs($offset - $macro_top_offset)}]
-    if {$best_cost eq "" || $cost < $best_cost} {
-      set best_cost $cost
-      set core_rows $rows
-      set margin_y [expr {$margin_rows * $row_height}]
-    }
-  }
+# Outline. The core's top edge, and so every macro top, must sit inside the window above a router line.
+lassign $die_area - - die_width die_height
+lassign $core_area core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set core_free [expr {$core_width * $core_height - $macro_area}]
+set top_offset [expr {fmod($core_y1, $gcell_pitch)}]
+if {$top_offset < [lindex $macro_top_window 0] || $top_offset > [lindex $macro_top_window 1]} {
+  flow_fail [format "the core top is %.2f um above a router line, outside %s um" $top_offset $macro_top_window]
 }
-if {$best_cost eq ""} {
-  flow_fail "no row count puts the macro tops inside $macro_top_window um above a router line"
-}
-set core_height [expr {$core_rows * $row_height}]
-set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
 
 # Channel height: the macro pitch (macro height plus channel) is kept a whole number of router cells, so every
 # macro top edge lands at the same offset above a grid line. The south channel takes the rest.
@@ -72,15 +49,6 @@ if {$channel_height < $channel_min} {
   flow_fail [format "channels of %.2f um are under %.0f um: the core (%.1f um tall) is too short for three macros a column, reconsider the floorplan" \
     $channel_height $channel_min $core_height]
 }
-
-set die_height [expr {$core_height + 2 * $margin_y}]
-set margin_x [expr {$site_width * max(ceil($core_margin_min / $site_width), round(($aspect_ratio * $die_height - $core_width) / 2.0 / $site_width))}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
@@ -357,7 +325,7 @@ if {[llength $problems] > 0} {
 }
 
 # Plan for later stages and the floorplan check
-set utilization [expr {$cell_area_scan / ($core_width * $core_height - $macro_area)}]
+set utilization [expr {$cell_area_scan / $core_free}]
 proc json_value {value} {
   if {[string is double -strict $value]} {
     return $value
@@ -412,7 +380,7 @@ set lines [list \
   [format "scan increase          %10.1f um2" $scan_increase] \
   [format "cell area with scan    %10.1f um2" $cell_area_scan] \
   [format "macro area             %10.1f um2 (6 x %.2f x %.2f)" $macro_area $macro_width $macro_height] \
-  [format "core target            %10.1f um2 = cells / %.2f + macros" $core_target $target_utilization] \
+  [format "core outside macros    %10.1f um2" $core_free] \
   [format "core                   %.2f x %.2f um at (%.2f, %.2f), aspect %.3f" $core_width $core_height $core_x0 $core_y0 [expr {$core_width / $core_height}]] \
   [format "die                    %.2f x %.2f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]] \
   [format "utilization            %.2f%% (target %.0f%%)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]] \

@@ -45,10 +45,13 @@ if {[info exists ::env(PNR_THREADS)] && $::env(PNR_THREADS) ne ""} {
 set sync_first_stage_patterns {*sync_stage1_q*}
 
 # Floorplan
+# The outline is frozen since RTL freeze. It was sized at 46% utilization and 1.3:1 from the netlist of the
+# placement-closure run, with the core centred and its top edge 1.42 um above a router line.
+set die_area {0 0 1983.98 1525.92}
+set core_area {61.64 27.20 1922.34 1498.72}
 set target_utilization 0.46
 set utilization_window 0.01
 set aspect_ratio 1.3
-set core_margin_min 5.0
 set macro_edge_gap 10.0
 set macro_halo 4.0
 set south_channel_min 40.0

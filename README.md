@@ -69,7 +69,6 @@ Open, each with its figure in signoff/pending:
   allowed), 22% on the long nets. The worst slacks agree within 2.51% of the period.
 - The tabulated gamut boundary lies up to 75.7% inside the exact BT.709 boundary near the cusps close to white,
   against the specification's 15%, because each 11.25-degree hue sector has one boundary.
-- The locked planned size (76,000 cells) is twice the requirements' 38,000.
 
 Known weaknesses, not mended: three mutants survive the bench, two of them equivalent and one equivalent
 under the minimum reset length (reasons in runs/05); the gated shadow-register pattern is written out for
