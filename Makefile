@@ -1,6 +1,8 @@
 # ictcp_tmo build. Stages are redone when the content of their inputs changes (scripts/stamp.py).
 
 TOP := ictcp_tmo
+BLOCK_DIR := flow/$(TOP)
+include $(BLOCK_DIR)/block.mk
 BUILD := build
 THREADS ?= 8
 PYTHON ?= python3
@@ -10,7 +12,7 @@ SIGNOFF_DIR ?= /opt/signoff
 DESIGN_JSON ?= design.json
 LAYOUT_MK ?= flow/layout.mk
 OPENROAD ?= openroad
-export TOP PDK_ROOT
+export TOP PDK_ROOT BLOCK_DIR
 
 STAMP := $(PYTHON) scripts/stamp.py
 space := $(empty) $(empty)
@@ -27,7 +29,6 @@ KIT_TECH_LEF := $(KIT_CELLS)/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF := $(KIT_CELLS)/lef/sky130_fd_sc_hd.lef
 KIT_TRACKS := $(KIT)/libs.tech/openlane/sky130_fd_sc_hd/tracks.info
 KIT_RC_RULES := $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
-SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 KIT_SRAM_LIB := $(KIT)/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 KIT_SRAM_LEF := $(KIT)/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 
@@ -78,9 +79,6 @@ include tools/flow.mk
 
 # Sources
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-SDC_FUNC := constraints/func.sdc
-SDC_SHIFT := constraints/shift.sdc
-SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/common.tcl
 
 # Synthesis; SYNTH_PARAMETERS overrides parameters of the top for a size study (KNOTS=12)
 SYNTH_PARAMETERS ?=

@@ -1,22 +1,8 @@
 # Procedures shared by the stages after placement: corners, timing figures, stage checks
 
-set corner_slow ss_100C_1v60
-set corner_fast ff_n40C_1v95
 set corner_libs [dict create \
   $corner_slow [list [flow_path SLOW_LIB build/tech/sky130_fd_sc_hd__ss_100C_1v60.lib] [flow_path SRAM_SLOW_LIB build/tech/sram_ss.lib]] \
   $corner_fast [list [flow_path FAST_LIB build/tech/sky130_fd_sc_hd__ff_n40C_1v95.lib] [flow_path SRAM_FAST_LIB build/tech/sram_ff.lib]]]
-
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set diode_master sky130_fd_sc_hd__diode_2
-set pixel_clock clk_pix
-set cts_setup_margin 0.5
-set route_setup_margin 0.25
-set hold_margin 0.05
-
-# and2_0 beside some cells in the next row breaks the kit's npc.2 rule in the GDS (six markers at
-# sign-off), so the stages after placement swap it for and2_1, which has the same outline and pins, and
-# keep repair from choosing it again.
-set npc_swaps {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1}
 
 proc avoid_npc_cells {} {
   set swapped 0
@@ -80,7 +66,7 @@ proc clock_slack {clock delay corner} {
 # ports and across the crossings
 proc timing_table {} {
   set lines [list [format "%-11s %-6s %-14s %9s %11s" group check corner "WNS (ns)" "TNS (ns)"]]
-  foreach clock {clk_pix clk_fs clk_apb asynchronous {path delay}} {
+  foreach clock [concat [dict keys $::clock_periods] {asynchronous {path delay}}] {
     foreach {check delay corner} [list setup max $::corner_slow hold min $::corner_fast] {
       lassign [clock_slack $clock $delay $corner] wns tns
       if {$wns eq ""} {
@@ -133,7 +119,7 @@ proc clock_pin_arrival {name} {
 # Clock arrival at the port registers against the mean of all registers of their clock, with
 # sign-off's allowance for a block with macros: 3% of the period or 500 ps, whichever is more
 proc port_register_spread {} {
-  set periods {clk_pix 12.698 clk_fs 10.0 clk_apb 20.0}
+  set periods $::clock_periods
   set by_clock [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]

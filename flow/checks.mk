@@ -164,7 +164,7 @@ $(GCD_DIR)/route.def:
 STAGE_REPORT_PLACE ?= $(BUILD)/place/timing.rpt
 STAGE_REPORT_CTS ?= $(BUILD)/cts/timing.rpt
 STAGE_REPORT_GRT ?= $(BUILD)/route/timing_global.rpt
-STAGE_SETTINGS ?= flow/setup.tcl flow/backend.tcl
+STAGE_SETTINGS ?= $(BLOCK_DIR)/setup.tcl
 STAGE_DIR := $(CHECKS_DIR)/stage_margins
 
 stage-margins:
@@ -195,13 +195,13 @@ ROUTE_GROWTH = $(PYTHON) scripts/route_growth.py --placed $(GROWTH_PLACED) --rou
 
 route-growth:
 	mkdir -p $(GROWTH_DIR)
-	$(ROUTE_GROWTH) --settings flow/setup.tcl > $(GROWTH_DIR)/route_growth.rpt; \
+	$(ROUTE_GROWTH) --settings $(BLOCK_DIR)/setup.tcl > $(GROWTH_DIR)/route_growth.rpt; \
 	  status=$$?; cat $(GROWTH_DIR)/route_growth.rpt; exit $$status
 
 # A copy of the settings with no reserve on any layer
 route-growth-selftest:
 	mkdir -p $(GROWTH_DIR)
-	sed -E 's/^set route_adjustments .*/set route_adjustments {met1 0 met2 0 met3 0 met4 0}/' flow/setup.tcl \
+	sed -E 's/^set route_adjustments .*/set route_adjustments {met1 0 met2 0 met3 0 met4 0}/' $(BLOCK_DIR)/setup.tcl \
 	  > $(GROWTH_DIR)/setup_no_reserve.tcl
 	@if $(ROUTE_GROWTH) --settings $(GROWTH_DIR)/setup_no_reserve.tcl > $(GROWTH_DIR)/selftest.log 2>&1; then \
 	  cat $(GROWTH_DIR)/selftest.log; echo "self-test failed: the check passed a trial route with no reserve"; exit 1; \

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] backend.tcl]
 set scan_procs_only 1
 source [file join [file dirname [info script]] scan.tcl]
 
+source [file join $block_dir clock.tcl]
 read_corner_stage stitch
 source $dont_use_tcl
 set report_dir [stage_dir cts]
@@ -28,14 +29,11 @@ foreach macro [macro_instances] {
   }
 }
 
-# Trees. The slew limit is set at the slow corner. With 0.2 ns, 23 register clock pins in the W1 channel
-# reached 185 ps at the typical corner after routing, over the 150 ps that sign-off allows. Clock nets keep the default rule: the doubled
-# spacing on the upper levels added about 400 tracks of global-route overflow in the central band.
-set clock_sink_slew 0.15
+# Trees
 set start [clock seconds]
 estimate_parasitics -placement
 unset_dont_use $clock_tree_cells
-clock_tree_synthesis -buf_list $clock_buffers -root_buf sky130_fd_sc_hd__clkbuf_16 -max_skew 0.25 -apply_ndr none \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -apply_ndr none \
   -max_sink_slew $clock_sink_slew
 set time_tree [elapsed $start]
 
@@ -144,9 +142,8 @@ set leaves [leaf_buffers]
 if {[llength $leaves] == 0} {
   flow_fail "the clock trees have no leaf buffers"
 }
-set sram_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
-set sram_far_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set sram_far_pin 300.0
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_far_buffer_master [[ord::get_db] findMaster $sram_far_clock_buffer]
 set channels [channel_regions]
 foreach iterm $macro_clock_pins {
   set macro [$iterm getInst]

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] backend.tcl]
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
 set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
 set ::clock_tree_built 1
+source [file join $block_dir eco.tcl]
 read_corner_stage $eco_from
 source $dont_use_tcl
 set report_dir [stage_dir $eco_stage]
@@ -68,7 +69,7 @@ proc buffer_macro_outputs {} {
     set iterm [$inst findITerm $pin]
     set location [outside_macro $inst $iterm]
     set label "[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_$count"
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets [[$iterm getNet] getName]] \
+    insert_buffer -buffer_cell $::small_buffer_master -net [get_nets [[$iterm getNet] getName]] \
       -location [lmap value $location {microns $value}] -buffer_name macro_out_$label -net_name macro_out_$label
     join_region_at [[$iterm getNet] getITerms] $location
     incr count
@@ -115,7 +116,7 @@ proc antenna_fixes {pins_file} {
         }
       }
       # Sizing would take the gate area back: the buffer is kept as it is
-      set_dont_touch [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_pins "[$inst getName]/$pin"] \
+      set_dont_touch [insert_buffer -buffer_cell $::repeater_master -load_pins [get_pins "[$inst getName]/$pin"] \
         -location [lmap value $location {microns $value}] -buffer_name antenna_buf -net_name antenna_net]
       join_region_at [[$iterm getNet] getITerms] $location
       incr buffers
@@ -124,7 +125,7 @@ proc antenna_fixes {pins_file} {
       # had up to 2.5 times their limit with one. A buf_8 beside the pin ends the long wire on a gate of
       # 0.74 um2, several times that of a register input.
       lassign [$iterm getAvgXY] - x y
-      set_dont_touch [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_pins "[$inst getName]/$pin"] \
+      set_dont_touch [insert_buffer -buffer_cell $::repeater_master -load_pins [get_pins "[$inst getName]/$pin"] \
         -location [list [microns $x] [microns $y]] -buffer_name antenna_gate_buf -net_name antenna_gate_net]
       join_region_at [[$iterm getNet] getITerms] [list $x $y]
       incr gate_buffers
@@ -138,10 +139,7 @@ extract_corners $report_dir
 lappend lines "extracted, before the ECO:" {*}[timing_table] {*}[limit_lines [file join $report_dir limits_before.rpt]]
 
 # One round: repairs on the extracted wires, legalization, and a new route of the nets whose cells were
-# added, resized or moved. Slew and load limits come first, then setup and hold with scan_en free, as in
-# the stages before. The setup margin covers the new wires of the round, which read up to 25 ps worse
-# once extracted.
-set eco_setup_margin 0.1
+# added, resized or moved
 proc eco_round {round report_dir first} {
   set block [ord::get_db_block]
   set lines {}
@@ -215,8 +213,7 @@ proc eco_round {round report_dir first} {
   return [list $changed $lines]
 }
 
-# Rounds until setup, hold and the limits are met, at most three
-set eco_rounds 3
+# Rounds until setup, hold and the limits are met
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   lassign [eco_round $round $report_dir [expr {$round == 1}]] changed round_lines
   lappend lines {*}$round_lines

@@ -9,7 +9,7 @@ set report_dir [stage_dir final]
 set block [ord::get_db_block]
 
 # Fill cells alone: decap cells placed after routing can break spacing to the wires
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+filler_placement $fill_masters
 add_global_connection -net VPWR -pin_pattern {^VPWR$} -power
 add_global_connection -net VPWR -pin_pattern {^VPB$} -power
 add_global_connection -net VGND -pin_pattern {^VGND$} -ground

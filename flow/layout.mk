@@ -5,7 +5,7 @@ LAYOUT_SDC ?= $(SDC_FUNC)
 LAYOUT_ENV = FLOW_BUILD_DIR=$(BUILD) SYNTH_NETLIST=$(LAYOUT_NETLIST) FLOW_SDC=$(LAYOUT_SDC) \
   SLOW_LIB=$(LIB_SS) SRAM_SLOW_LIB=$(SRAM_LIB_SS) SRAM_LEF=$(SRAM_LEF) DONT_USE_TCL=$(DONT_USE_TCL) \
   TRACKS_TCL=$(TRACKS_TCL) LAYER_RC_TCL=$(LAYER_RC_TCL)
-LAYOUT_COMMON := flow/setup.tcl flow/regions.tcl flow/layout.mk $(TECH_FILES)
+LAYOUT_COMMON := flow/setup.tcl flow/platform.tcl flow/regions.tcl $(BLOCK_DIR)/setup.tcl flow/layout.mk $(TECH_FILES)
 
 .PHONY: floorplan pdn scan place layout-pictures check-floorplan check-floorplan-selftest
 
@@ -20,37 +20,38 @@ define layout_stamp
 	@$(STAMP) $@ --text "$(PNR_TOOL_VERSION)" --text "$(PNR) $(LAYOUT_ENV)" $(LAYOUT_COMMON) $(1)
 endef
 
+# Stage directory, script
 define layout_run
-	$(LAYOUT_ENV) $(PNR) -log $(BUILD)/$(1)/$(1).log flow/$(1).tcl > $(BUILD)/$(1)/$(1).out 2>&1 \
+	$(LAYOUT_ENV) $(PNR) -log $(BUILD)/$(1)/$(1).log $(2) > $(BUILD)/$(1)/$(1).out 2>&1 \
 	  || { grep -h 'FLOW ERROR\|ERROR\|Error' $(BUILD)/$(1)/$(1).out | tail -n 20; exit 1; }
 endef
 
 $(BUILD)/floorplan/inputs.sha: $(TECH_FILES) FORCE
-	$(call layout_stamp,flow/floorplan.tcl flow/scan.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(SDC_FILES))
+	$(call layout_stamp,$(BLOCK_DIR)/floorplan.tcl flow/scan.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(SDC_FILES))
 
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
-	$(call layout_run,floorplan)
+	$(call layout_run,floorplan,$(BLOCK_DIR)/floorplan.tcl)
 	cat $(BUILD)/floorplan/floorplan.rpt
 
 $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/$(TOP).odb FORCE
 	$(call layout_stamp,flow/pdn.tcl $(BUILD)/floorplan/$(TOP).def $(BUILD)/floorplan/plan.tcl)
 
 $(BUILD)/pdn/$(TOP).odb: $(BUILD)/pdn/inputs.sha
-	$(call layout_run,pdn)
+	$(call layout_run,pdn,flow/pdn.tcl)
 	cat $(BUILD)/pdn/pdn.rpt
 
 $(BUILD)/scan/inputs.sha: $(BUILD)/pdn/$(TOP).odb FORCE
 	$(call layout_stamp,flow/scan.tcl $(BUILD)/pdn/$(TOP).def)
 
 $(BUILD)/scan/$(TOP).odb: $(BUILD)/scan/inputs.sha
-	$(call layout_run,scan)
+	$(call layout_run,scan,flow/scan.tcl)
 	head -n 4 $(BUILD)/scan/scan.rpt
 
 $(BUILD)/place/inputs.sha: $(BUILD)/scan/$(TOP).odb FORCE
 	$(call layout_stamp,flow/place.tcl $(BUILD)/scan/$(TOP).def)
 
 $(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).def $(BUILD)/place/$(TOP).v &: $(BUILD)/place/inputs.sha
-	$(call layout_run,place)
+	$(call layout_run,place,flow/place.tcl)
 	cat $(BUILD)/place/cells.rpt $(BUILD)/place/timing.rpt $(BUILD)/place/route_trial.rpt
 
 # Pictures of the placed layout and of the trial route's congestion
@@ -70,12 +71,12 @@ check-floorplan: $(BUILD)/place/$(TOP).def $(BUILD)/scan/$(TOP).odb
 
 check-floorplan-selftest: $(BUILD)/place/$(TOP).def $(BUILD)/scan/$(TOP).odb
 	@mkdir -p $(BUILD)/check_floorplan
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(TOP).def --move-pin 'vid_in_tdata[0]' \
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(TOP).def --move-pin '$(FLOORPLAN_SELFTEST_PIN)' \
 	  --write $(BUILD)/check_floorplan/pin_on_east_edge.def
 	@if $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/check_floorplan/pin_on_east_edge.def \
 	    --scan-def $(BUILD)/scan/$(TOP).def > $(BUILD)/check_floorplan/selftest.log 2>&1; then \
 	  cat $(BUILD)/check_floorplan/selftest.log; echo "self-test failed: the check passed a pin on the wrong edge"; exit 1; \
-	elif grep -q "FAIL: pin vid_in_tdata\[0\]" $(BUILD)/check_floorplan/selftest.log; then \
+	elif grep -q -F "FAIL: pin $(FLOORPLAN_SELFTEST_PIN)" $(BUILD)/check_floorplan/selftest.log; then \
 	  grep "FAIL" $(BUILD)/check_floorplan/selftest.log; echo "self-test passed: the check refused the moved pin"; \
 	else \
 	  cat $(BUILD)/check_floorplan/selftest.log; echo "self-test failed: the check stopped for another reason"; exit 1; \

@@ -172,4 +172,4 @@ dict for {name count} $mouth_counts {
   lappend lines [format "  %-3s %5d" $name $count]
 }
 write_report [file join $report_dir route_trial.rpt] [join $lines "\n"]
-write_guides [file join $report_dir ictcp_tmo.guide]
+write_guides [file join $report_dir $design_top.guide]

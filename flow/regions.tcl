@@ -1,15 +1,5 @@
 # Channel regions, and the cells that later steps add to them
 
-# Masters that a step adds; the second pattern marks those that stand at their pins (tree, hold, antenna
-# and tie cells), the others are repeaters
-set added_cell_pattern {__(buf|bufbuf|bufinv|inv|clkbuf|clkinv|clkinvlp|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s|diode|conb)_[0-9]+$}
-set pin_cell_pattern {__(clkbuf|clkinv|clkinvlp|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s|diode|conb)_[0-9]+$}
-
-# Every net between a channel and the band passes the channel's mouth. A repeater that stands this close
-# to the band end of a channel stays out of it, so that the mouth keeps its tracks: adopted there, the
-# repairs after routing put 230 cells into the last 60 um of W1 and the incremental route overflowed.
-set mouth_keep 60.0
-
 # Channel regions: name -> {region {{x0 y0 x1 y1} ...}} in database units
 proc channel_regions {} {
   set result [dict create]
@@ -243,7 +233,6 @@ proc adopt_new_cells {} {
 # and their drivers stand in the band, some 700 um away: the slew at the pin and the wire's antenna ratio
 # at the macro's small gate area then fail. Each such input gets a buffer at the nearest point of a
 # channel (a tie of its own, for a constant), where that is nearer than its driver by far.
-set outer_input_gain 200.0
 proc buffer_outer_macro_inputs {} {
   set block [ord::get_db_block]
   set channels [channel_regions]
@@ -317,7 +306,7 @@ proc buffer_outer_macro_inputs {} {
         }
         incr tied
       } else {
-        set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 \
+        set buffer [insert_buffer -buffer_cell $::repeater_master \
           -load_pins [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"] \
           -location [list [microns $cx] [microns $cy]] -buffer_name outer_in_${label}_$pin -net_name outer_in_${label}_$pin]
         set cell [$block findInst [get_full_name $buffer]]

@@ -2,12 +2,6 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-set scan_enable_port scan_en
-set scan_in_port scan_in
-set scan_out_port scan_out
-# chains per clock port, in scan_in bit order
-set scan_chains {clk_pix 6 clk_apb 1 clk_fs 1}
-
 proc scan_twin {master_name} {
   if {[regexp {^(sky130_fd_sc_hd__)(e?df[a-z]+_[0-9]+)$} $master_name -> library cell]} {
     return "${library}s${cell}"

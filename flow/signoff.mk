@@ -9,7 +9,7 @@ SIGNOFF_FLAGS ?=
 # Checks of the project's own, as make targets, run after the sign-off
 OWN_CHECKS ?=
 
-.PHONY: signoff signoff-quick
+.PHONY: signoff signoff-quick setup-checksum
 
 # Sign-off of the whole block, both modes and every corner, then the project's own checks. The checks
 # run even when the sign-off fails, and the target fails if either did. The sign-off's exit status goes
@@ -18,8 +18,23 @@ signoff: backend
 	mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/run.log 2>&1; echo $$? > $(BUILD)/signoff/run.status; \
 	  tail -n 40 $(BUILD)/signoff/run.log
+	$(MAKE) setup-checksum
 	status=0; for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	  test $$status -eq 0 && test "$$(cat $(BUILD)/signoff/run.status)" -eq 0
+
+# Content checksum of the technology set-up that a sign-off ran on: the files that make builds from the kit
+# and the platform's cell settings, one sum a file and one over the list. A recorded run keeps the list in
+# runs/, so that the set-up can be compared with a later one.
+SETUP_FILES := $(sort $(TECH_FILES)) flow/platform.tcl
+SETUP_SUMS := $(BUILD)/signoff/setup_files.sha256
+
+setup-checksum: $(TECH_FILES)
+	mkdir -p $(BUILD)/signoff
+	for file in $(SETUP_FILES); do printf '%s  %s\n' "$$(sha256sum < $$file | cut -d' ' -f1)" "$$(basename $$file)"; \
+	  done > $(SETUP_SUMS)
+	printf 'technology set-up %s\n' "$$(sha256sum < $(SETUP_SUMS) | cut -d' ' -f1)" | tee $(BUILD)/signoff/setup.sha256
+	if echo " $(SIGNOFF_FLAGS) " | grep -q -- ' --record '; then \
+	  { cat $(BUILD)/signoff/setup.sha256; cat $(SETUP_SUMS); } > runs/setup.sha256; fi
 
 # Slack and electrical checks alone, between layouts
 signoff-quick: backend

@@ -174,7 +174,7 @@ foreach port {scan_en scan_mode} {
   }
   if {[llength $bare] > 0} {
     set pins [lmap pin $bare {get_pins [string map {\\ {}} $pin]}]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins -buffer_name ${port}_port -net_name ${port}_port
+    insert_buffer -buffer_cell $repeater_master -load_pins $pins -buffer_name ${port}_port -net_name ${port}_port
   }
 }
 

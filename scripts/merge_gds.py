@@ -64,7 +64,10 @@ def main():
         to_layer = layout.layer(info.layer, target)
         top.shapes(to_layer).insert(top.shapes(from_layer))
 
-    layout.write(arguments.out)
+    # Without dates in the header, the same layout always streams to the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.out, options)
     print('wrote %s: top %s, %d cells replaced from GDS' % (arguments.out, top.name, len(replaced)))
 
 

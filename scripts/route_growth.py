@@ -73,7 +73,7 @@ def main():
     parser.add_argument("--placed", required=True, help="guides of the placed design on full capacity")
     parser.add_argument("--routed", required=True, help="guides after the tree and the global-route repairs")
     parser.add_argument("--plan", required=True, help="plan.tcl of the floorplan")
-    parser.add_argument("--settings", default="flow/setup.tcl")
+    parser.add_argument("--settings", default="flow/ictcp_tmo/setup.tcl")
     parser.add_argument("--reserve", default="route_adjustments", help="setting of the trial route's reserve")
     parser.add_argument("--dbu", type=int, default=1000)
     parser.add_argument("--gcell", type=float, default=6.9, help="gcell pitch in um")

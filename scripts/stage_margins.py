@@ -56,7 +56,7 @@ def read_wns(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--settings", nargs="+", default=["flow/setup.tcl", "flow/backend.tcl"],
+    parser.add_argument("--settings", nargs="+", default=["flow/ictcp_tmo/setup.tcl"],
                         help="flow scripts that set the stage margins")
     parser.add_argument("--report", nargs=2, action="append", metavar=("STAGE", "FILE"), required=True,
                         help="timing report of a stage: placement, 'clock tree' or 'global route'")

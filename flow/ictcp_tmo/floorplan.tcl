@@ -1,8 +1,8 @@
 # Floorplan: outline, macro columns, channels, regions, fences, pins and taps
 
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. setup.tcl]
 set scan_procs_only 1
-source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] .. scan.tcl]
 
 read_libraries
 require_file $netlist_file
