@@ -13,9 +13,9 @@ CELL_DEFINES := FUNCTIONAL UNIT_DELAY=
   rc-correlation rc-correlation-selftest rc-correlation-gcd rc-correlation-gcd-selftest stage-margins \
   stage-margins-selftest route-growth route-growth-selftest
 
-checks: scan-flush reset-xcheck rc-correlation stage-margins route-growth
+checks: scan-flush reset-xcheck rc-correlation stage-margins route-growth exception-report
 checks-selftest: scan-flush-selftest reset-xcheck-selftest rc-correlation-selftest stage-margins-selftest \
-  route-growth-selftest
+  route-growth-selftest exception-report-selftest
 
 check-models:
 	sh scripts/sim_models.sh $(CHECK_MODELS) > /dev/null
@@ -209,4 +209,49 @@ route-growth-selftest:
 	  grep "^FAIL" $(GROWTH_DIR)/selftest.log; echo "self-test passed: the check refused the missing reserve"; \
 	else \
 	  cat $(GROWTH_DIR)/selftest.log; echo "self-test failed: the check stopped for another reason"; exit 1; \
+	fi
+
+# Timing exceptions by mode, on the finished layout at the slow corner
+EXCEPTION_DEF ?= $(BUILD)/final/$(TOP).def
+EXCEPTION_LEFS ?= $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+EXCEPTION_LIBS ?= $(LIB_SS) $(SRAM_LIB_SS)
+EXCEPTION_MODES ?= func shift
+EXCEPTION_DIR := $(CHECKS_DIR)/exceptions
+EXCEPTION_BAD_SDC := tests/cases/constraints/unmatched.sdc
+
+# $(1) mode name, $(2) SDC file, $(3) run folder, $(4) layout; the timer's run, then the table into report.txt
+define exception_report
+rm -rf $(3) && mkdir -p $(3) && \
+{ EXCEPTION_OUT=$(3) EXCEPTION_DEF=$(4) EXCEPTION_LEFS="$(EXCEPTION_LEFS)" EXCEPTION_LIBS="$(EXCEPTION_LIBS)" \
+  EXCEPTION_SDC=$(2) timeout $(CHECK_TIMEOUT_S) $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit \
+  scripts/exception_report.tcl > $(3)/run.log 2>&1 \
+  || { tail -n 5 $(3)/run.log; echo "EXCEPTION REPORT FAIL: the timer run stopped"; false; }; } && \
+$(PYTHON) scripts/exception_report.py --dir $(3) --mode $(1) > $(3)/report.txt
+endef
+
+.PHONY: exception-report exception-report-selftest
+
+exception-report:
+	@status=0; for mode in $(EXCEPTION_MODES); do \
+	  $(call exception_report,$$mode,constraints/$$mode.sdc,$(EXCEPTION_DIR)/$$mode,$(EXCEPTION_DEF)) || status=1; \
+	  sed -n '1,/^Endpoints by/p' $(EXCEPTION_DIR)/$$mode/report.txt 2>/dev/null; \
+	  grep -E "^(FINDING|FAIL|EXCEPTION)" $(EXCEPTION_DIR)/$$mode/report.txt 2>/dev/null; \
+	done; exit $$status
+
+# A mode file with an exception that matches nothing and a multicycle path without a proof, then a missing layout
+exception-report-selftest:
+	@if $(call exception_report,unmatched,$(EXCEPTION_BAD_SDC),$(EXCEPTION_DIR)_selftest/unmatched,$(EXCEPTION_DEF)); then \
+	  echo "self-test failed: the report passed $(EXCEPTION_BAD_SDC)"; exit 1; \
+	elif grep -q "^FAIL: .*set_false_path at unmatched.sdc:7: matches no endpoint" $(EXCEPTION_DIR)_selftest/unmatched/report.txt \
+	    && grep -q "^FINDING: .*set_multicycle_path at unmatched.sdc:11: the comment points at no proof" $(EXCEPTION_DIR)_selftest/unmatched/report.txt; then \
+	  grep -E "^(FAIL|FINDING)" $(EXCEPTION_DIR)_selftest/unmatched/report.txt; echo "self-test passed: the report refused both exceptions"; \
+	else \
+	  tail -n 20 $(EXCEPTION_DIR)_selftest/unmatched/report.txt; echo "self-test failed: the report stopped for another reason"; exit 1; \
+	fi
+	@if $(call exception_report,func,constraints/func.sdc,$(EXCEPTION_DIR)_selftest/missing,$(EXCEPTION_DIR)_selftest/none.def); then \
+	  echo "self-test failed: the report ran without a layout"; exit 1; \
+	elif grep -q "EXCEPTION REPORT ERROR: missing .*none.def" $(EXCEPTION_DIR)_selftest/missing/run.log; then \
+	  echo "self-test passed: the report refused a missing layout"; \
+	else \
+	  tail -n 5 $(EXCEPTION_DIR)_selftest/missing/run.log; echo "self-test failed: the run stopped for another reason"; exit 1; \
 	fi
