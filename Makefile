@@ -110,7 +110,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 
 # Layout: floorplan, power grid, scan, placement
 # The project's own checks that make signoff runs after the sign-off command
-OWN_CHECKS := check-floorplan scan-flush reset-xcheck rc-correlation stage-margins route-growth
+OWN_CHECKS := check-floorplan scan-flush reset-xcheck rc-correlation stage-margins route-growth exception-report
 
 include $(LAYOUT_MK)
 include flow/backend.mk
