@@ -47,7 +47,9 @@ TRACKS_TCL := $(TECH_DIR)/tracks.tcl
 LAYER_RC_TCL := $(TECH_DIR)/layer_rc.tcl
 TECH_FILES := $(TECH_LEF) $(LIB_SS) $(LIB_TT) $(LIB_FF) $(SRAM_LEF) $(SRAM_LIB_SS) $(SRAM_LIB_TT) $(SRAM_LIB_FF) \
               $(DONT_USE_LIST) $(DONT_USE_TCL) $(TRACKS_TCL) $(LAYER_RC_TCL)
-TECH_SOURCES := $(wildcard flow/tech/*.py) $(KIT_TECH_LEF) $(KIT_LIB)ss_100C_1v60.lib $(KIT_LIB)tt_025C_1v80.lib \
+# Pre-route RC fitted on a routed layout of this block (make rc-fit)
+RC_FITTED := flow/tech/rc_fitted.txt
+TECH_SOURCES := $(wildcard flow/tech/*.py) $(RC_FITTED) $(KIT_TECH_LEF) $(KIT_LIB)ss_100C_1v60.lib $(KIT_LIB)tt_025C_1v80.lib \
                 $(KIT_LIB)ff_n40C_1v95.lib $(KIT_TRACKS) $(KIT_RC_RULES) $(KIT_SRAM_LIB) $(KIT_SRAM_LEF)
 
 tech: $(TECH_FILES)
@@ -68,7 +70,7 @@ $(TECH_FILES) &: $(TECH_DIR)/inputs.sha
 	cp $(KIT_LIB)ff_n40C_1v95.lib $(LIB_FF)
 	$(PYTHON) flow/tech/dont_use.py --lib $(LIB_TT) --out $(TECH_DIR)
 	$(PYTHON) flow/tech/tracks.py --tracks $(KIT_TRACKS) --lef $(TECH_LEF) --out $(TRACKS_TCL)
-	$(PYTHON) flow/tech/rc.py --rules $(KIT_RC_RULES) --lef $(TECH_LEF) --tcl $(LAYER_RC_TCL) \
+	$(PYTHON) flow/tech/rc.py --rules $(KIT_RC_RULES) --lef $(TECH_LEF) --fit $(RC_FITTED) --tcl $(LAYER_RC_TCL) \
 	  --table $(TECH_DIR)/layer_rc.txt
 	$(PYTHON) flow/tech/sram_views.py --macro $(SRAM) --macro-lib $(KIT_SRAM_LIB) --macro-lef $(KIT_SRAM_LEF) \
 	  --slow $(LIB_SS) --typical $(LIB_TT) --fast $(LIB_FF) --out $(TECH_DIR)

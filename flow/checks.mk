@@ -10,7 +10,7 @@ CELL_MODELS := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
 CELL_DEFINES := FUNCTIONAL UNIT_DELAY=
 
 .PHONY: checks checks-selftest check-models scan-flush scan-flush-selftest reset-xcheck reset-xcheck-selftest \
-  rc-correlation rc-correlation-selftest rc-correlation-gcd rc-correlation-gcd-selftest stage-margins \
+  rc-correlation rc-correlation-selftest rc-fit stage-margins \
   stage-margins-selftest route-growth route-growth-selftest
 
 checks: scan-flush reset-xcheck rc-correlation stage-margins route-growth
@@ -91,8 +91,8 @@ RC_LAYOUT_LIBS ?= $(LIB_SS) $(SRAM_LIB_SS)
 RC_LAYOUT_SDC ?= $(SDC_FUNC)
 RC_TABLE ?= $(LAYER_RC_TCL)
 RC_DIR ?= $(CHECKS_DIR)/rc_correlation
-# Route guides of the layout for a global-route estimate; empty for the placement estimate
-RC_GUIDES ?=
+# Global routes of the flow's last stage before detailed routing, which the compared estimate reads
+RC_GUIDES ?= $(BUILD)/route/$(TOP).guide
 # 1 keeps ideal clocks, for a trial layout routed without a clock tree
 RC_IDEAL_CLOCKS ?= 0
 
@@ -117,7 +117,7 @@ $(call rc_correlation_run,$(RC_DIR)_scaled/layer_rc.tcl,$(RC_DIR)_selftest)
 @if $(PYTHON) scripts/rc_correlation.py compare --dir $(RC_DIR)_selftest > $(RC_DIR)_selftest/result.txt 2>&1; then \
   cat $(RC_DIR)_selftest/result.txt; echo "self-test failed: the check passed an RC table scaled by 1.5"; exit 1; \
 elif grep -q "FAIL: total wire capacitance differs" $(RC_DIR)_selftest/result.txt; then \
-  grep -E "^wire capacitance|^largest|FAIL" $(RC_DIR)_selftest/result.txt; echo "self-test passed: the check refused the scaled table"; \
+  grep -E "^global-route estimate|^largest|FAIL" $(RC_DIR)_selftest/result.txt; echo "self-test passed: the check refused the scaled table"; \
 else \
   cat $(RC_DIR)_selftest/result.txt; echo "self-test failed: the check stopped for another reason"; exit 1; \
 fi
@@ -129,36 +129,22 @@ rc-correlation:
 rc-correlation-selftest:
 	$(rc_correlation_selftest)
 
-# The same on the stock gcd of the flow scripts, routed here as a small layout to try the check on
-GCD_DIR := $(CHECKS_DIR)/gcd
-GCD_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
-GCD_RESULTS := $(GCD_DIR)/results/sky130hd/gcd/base
+# Refit of the pre-route RC on a routed layout into the committed coefficients, which the set-up then reads.
+# RC_FIT_RUN names the run record of the layout.
+RC_FIT := $(RC_FITTED)
+RC_FIT_DIR ?= $(CHECKS_DIR)/rc_fit
+RC_FIT_RUN ?=
 
-rc-correlation-gcd rc-correlation-gcd-selftest: RC_ROUTED_DEF = $(GCD_DIR)/route.def
-rc-correlation-gcd rc-correlation-gcd-selftest: RC_LAYOUT_SDC = $(GCD_RESULTS)/5_route.sdc
-rc-correlation-gcd rc-correlation-gcd-selftest: RC_LAYOUT_LEFS = $(GCD_PLATFORM)/lef/sky130_fd_sc_hd.tlef \
-  $(GCD_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
-rc-correlation-gcd rc-correlation-gcd-selftest: RC_LAYOUT_LIBS = $(LIB_SS)
-rc-correlation-gcd rc-correlation-gcd-selftest: RC_DIR = $(GCD_DIR)/rc_correlation
-
-rc-correlation-gcd: $(GCD_DIR)/route.def
-	$(rc_correlation_check)
-
-rc-correlation-gcd-selftest: $(GCD_DIR)/route.def
-	$(rc_correlation_selftest)
-
-$(GCD_DIR)/route.def:
-	test -n "$(FLOW_HOME)"
-	mkdir -p $(GCD_DIR)
-	printf '%s\n' 'export DESIGN_NAME = gcd' 'export PLATFORM = sky130hd' \
-	  'export VERILOG_FILES = $$(FLOW_HOME)/designs/src/gcd/gcd.v' \
-	  'export SDC_FILE = $$(FLOW_HOME)/designs/sky130hd/gcd/constraint.sdc' \
-	  'export ADDER_MAP_FILE :=' 'export CORE_UTILIZATION = 40' > $(GCD_DIR)/config.mk
-	$(MAKE) -C $(GCD_DIR) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(GCD_DIR))/config.mk \
-	  WORK_HOME=$(abspath $(GCD_DIR)) NUM_CORES=$(CHECK_THREADS) route > $(GCD_DIR)/flow.log 2>&1 \
-	  || { tail -n 20 $(GCD_DIR)/flow.log; exit 1; }
-	printf 'read_db %s\nwrite_def %s\n' $(abspath $(GCD_RESULTS))/5_route.odb $(abspath $@) > $(GCD_DIR)/write_def.tcl
-	$(OPENROAD) -no_init -exit $(GCD_DIR)/write_def.tcl > $(GCD_DIR)/write_def.log 2>&1
+rc-fit:
+	@test -n "$(RC_FIT_RUN)" || { echo "RC FIT FAIL: name the layout's run record in RC_FIT_RUN"; exit 1; }
+	rm -rf $(RC_FIT_DIR) && mkdir -p $(RC_FIT_DIR)
+	FIT_OUT=$(RC_FIT_DIR) FIT_DEF=$(RC_ROUTED_DEF) FIT_GUIDES=$(RC_GUIDES) FIT_LEFS="$(RC_LAYOUT_LEFS)" \
+	  FIT_LIBS="$(RC_LAYOUT_LIBS)" FIT_SDC=$(RC_LAYOUT_SDC) FIT_RULES=$(KIT_RC_RULES) \
+	  timeout $(CHECK_TIMEOUT_S) env $(PNR_CHECKS) flow/tech/rc_fit.tcl > $(RC_FIT_DIR)/run.log 2>&1 \
+	  || { tail -n 20 $(RC_FIT_DIR)/run.log; echo "RC FIT FAIL: the extraction and estimate run stopped"; exit 1; }
+	$(PYTHON) flow/tech/rc_fit.py --dir $(RC_FIT_DIR) --lef $(KIT_TECH_LEF) --table $(RC_TABLE) \
+	  --def $(RC_ROUTED_DEF) --guides $(RC_GUIDES) --rules $(KIT_RC_RULES) --run "$(RC_FIT_RUN)" --out $(RC_FIT) \
+	  > $(RC_FIT_DIR)/fit.txt; status=$$?; cat $(RC_FIT_DIR)/fit.txt; exit $$status
 
 # Stage margins of the pixel clock
 STAGE_REPORT_PLACE ?= $(BUILD)/place/timing.rpt

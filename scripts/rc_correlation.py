@@ -45,9 +45,14 @@ def read_slacks(path):
     if not path.is_file():
         fail(f"missing {path}")
     slacks = {}
-    for line in path.read_text().splitlines():
-        pin, slack, period = line.split()
-        slacks[pin] = (float(slack), float(period))
+    for number, line in enumerate(path.read_text().splitlines(), start=1):
+        fields = line.split()
+        try:
+            slacks[fields[0]] = (float(fields[1]), float(fields[2]))
+        except (IndexError, ValueError):
+            fail(f"{path}:{number}: unparsed line \"{line}\"")
+        if len(fields) != 3:
+            fail(f"{path}:{number}: unparsed line \"{line}\"")
     if not slacks:
         fail(f"{path} lists no endpoint")
     return slacks
@@ -86,7 +91,7 @@ def compare(args):
     cap_error = (estimated_cap - extracted_cap) / extracted_cap
     only_extracted = [name for name in extracted_caps if name not in estimated_caps]
     only_estimated = [name for name in estimated_caps if name not in extracted_caps]
-    print(f"wire capacitance over {len(common)} nets  estimated {estimated_cap:10.3f} pF  "
+    print(f"global-route estimate over {len(common)} nets  estimated {estimated_cap:10.3f} pF  "
           f"extracted {extracted_cap:10.3f} pF  difference {100 * cap_error:+.2f}% (limit {100 * CAP_LIMIT:.0f}%)")
     if only_extracted:
         largest = max(only_extracted, key=lambda name: extracted_caps[name])
@@ -95,6 +100,15 @@ def compare(args):
     if only_estimated:
         print(f"note: {len(only_estimated)} estimated nets were not extracted, "
               f"{sum(estimated_caps[name] for name in only_estimated):.3f} pF")
+
+    # The placement estimate's total over the same nets, shown beside the compared one
+    placement_caps = spef_caps(folder / "placement.spef")
+    placed = [name for name in common if name in placement_caps]
+    placement_cap = sum(placement_caps[name] for name in placed)
+    placement_extracted = sum(extracted_caps[name] for name in placed)
+    print(f"placement estimate over {len(placed)} nets  estimated {placement_cap:10.3f} pF  "
+          f"extracted {placement_extracted:10.3f} pF  difference "
+          f"{100 * (placement_cap - placement_extracted) / placement_extracted:+.2f}% (shown only)")
 
     first_estimate = read_slacks(folder / "estimated_candidates.txt")
     extracted_candidates = read_slacks(folder / "extracted_candidates.txt")

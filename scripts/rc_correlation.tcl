@@ -77,33 +77,32 @@ proc write_slacks {file pins} {
   close $stream
 }
 
-# Estimate with the flow's layer and wire RC, from the global routes where a guide file is given,
-# else from the placement
-set layer_rc [required_env RC_LAYER_RC]
-require_file $layer_rc
-source $layer_rc
-if {[info exists ::env(RC_GUIDES)] && $::env(RC_GUIDES) ne ""} {
-  require_file $::env(RC_GUIDES)
-  read_guides $::env(RC_GUIDES)
-  estimate_parasitics -global_routing -spef_file [file join $out_dir estimated.spef]
-} else {
-  estimate_parasitics -placement -spef_file [file join $out_dir estimated.spef]
-}
-set estimated_pins [worst_candidates $path_count]
-write_slacks [file join $out_dir estimated_candidates.txt] $estimated_pins
-
-# Extraction with the kit's rules
+# Extraction with the kit's rules, ahead of the layer RC script, whose cut values it would take up
 set rules [required_env RC_RULES]
 require_file $rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 write_spef [file join $out_dir extracted.spef]
+
+# The placement estimate, for its total alone
+set layer_rc [required_env RC_LAYER_RC]
+require_file $layer_rc
+source $layer_rc
+estimate_parasitics -placement -spef_file [file join $out_dir placement.spef]
+
+# The compared estimate: the global routes with the flow's layer and via RC
+set guides [required_env RC_GUIDES]
+require_file $guides
+read_guides $guides
+estimate_parasitics -global_routing -spef_file [file join $out_dir estimated.spef]
+set estimated_pins [worst_candidates $path_count]
+write_slacks [file join $out_dir estimated_candidates.txt] $estimated_pins
+
 read_spef [file join $out_dir extracted.spef]
 set extracted_pins [worst_candidates $path_count]
 write_slacks [file join $out_dir extracted_candidates.txt] $extracted_pins
 
-# Both at every candidate. The estimate comes back from its own SPEF, because a new estimate after
-# extraction follows the extraction rules rather than the flow's layer RC.
+# Both at every candidate, the estimate read back from its own SPEF
 set endpoints [concat $estimated_pins $extracted_pins]
 write_slacks [file join $out_dir extracted_slacks.txt] $endpoints
 read_spef [file join $out_dir estimated.spef]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Per-layer and via RC for pre-route estimates, from the kit's extraction rules and technology LEF."""
+"""Per-layer and via RC for pre-route estimates: the fitted coefficients, beside the kit's extraction rules."""
 
 import argparse
 import sys
@@ -51,16 +51,37 @@ def lef_values(path):
     return layers
 
 
+def read_fit(path):
+    """Fitted values by (kind, name): share, ohm and fF per um or per cut."""
+    values = {}
+    for number, line in enumerate(open(path), start=1):
+        words = line.split()
+        if not words or words[0].startswith('#'):
+            continue
+        if len(words) != 6 or words[0] not in ('layer', 'via', 'wire') or words[1] not in ('signal', 'clock'):
+            sys.exit('rc.py: %s:%d: unparsed line "%s"' % (path, number, line.strip()))
+        values[(words[1], words[2])] = tuple(float(word) for word in words[3:])
+    for kind in ('signal', 'clock'):
+        if not any(key[0] == kind and key[1] in LAYERS for key in values):
+            sys.exit('rc.py: no %s layer in %s' % (kind, path))
+    return values
+
+
+def wire_rc(fit, kind):
+    """Resistance and capacitance per um of the placement estimate's wire."""
+    if (kind, 'place') not in fit:
+        sys.exit('rc.py: no %s placement wire in the fit' % kind)
+    return fit[(kind, 'place')][1:]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--rules', required=True)
     parser.add_argument('--lef', required=True)
-    # 0.9 brought the estimate within 1% of the nominal extraction of a small routed hd block; the
-    # correlation run after routing this block sets the final value.
+    # The rule-derived values stand beside the fit in the table, and serve the layers that the fit leaves out
     parser.add_argument('--occupancy', type=float, default=0.9,
                         help='share of the neighbouring tracks that carry a wire')
-    parser.add_argument('--signal-layers', default='met2 met3')
-    parser.add_argument('--clock-layers', default='met3 met4')
+    parser.add_argument('--fit', required=True, help='fitted coefficients')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--table', required=True)
     args = parser.parse_args()
@@ -90,32 +111,57 @@ def main():
             sys.exit('rc.py: no RESISTANCE for cut layer %s in %s' % (via, args.lef))
         via_rows.append((via, float(values[0])))
 
-    lines = ['# Pre-route RC of sky130A, from its nominal extraction rules and technology LEF',
-             '# Units: kohm and pF per um, kohm per cut', '']
+    fit = read_fit(args.fit)
+    run = [line[1:].strip() for line in open(args.fit) if line.startswith('# run:') or line.startswith('# layout:')]
+    lines = ['# Pre-route RC of sky130A, fitted on a routed layout (%s), by flow/tech/rc.py' % args.fit] + \
+        ['# %s' % line for line in run] + \
+        ['# Layers and vias that the fit leaves out keep the values from the nominal extraction rules and LEF.',
+         '# Units: kohm and pF per um, kohm and pF per cut', '']
     for layer, _, _, resistance, _, _, capacitance in rows:
+        if ('signal', layer) in fit:
+            _, resistance, capacitance = fit[('signal', layer)]
+            resistance /= 1e3
+            capacitance /= 1e3
         lines.append('set_layer_rc -layer %-4s -resistance %.4e -capacitance %.4e'
                      % (layer, resistance, capacitance))
     lines.append('')
     for via, resistance in via_rows:
-        lines.append('set_layer_rc -via %-4s -resistance %.4e' % (via, resistance / 1000.0))
+        capacitance = 0.0
+        if ('signal', via) in fit:
+            _, resistance, capacitance = fit[('signal', via)]
+        line = 'set_layer_rc -via %-4s -resistance %.4e' % (via, resistance / 1e3)
+        if capacitance > 0:
+            line += ' -capacitance %.4e' % (capacitance / 1e3)
+        lines.append(line)
     lines.append('')
-    lines.append('set_wire_rc -signal -layers {%s}' % args.signal_layers)
-    lines.append('set_wire_rc -clock -layers {%s}' % args.clock_layers)
+    wires = {kind: wire_rc(fit, kind) for kind in ('signal', 'clock')}
+    for kind, (resistance, capacitance) in wires.items():
+        lines.append('set_wire_rc -%s -resistance %.4e -capacitance %.4e' % (kind, resistance / 1e3, capacitance / 1e3))
     with open(args.tcl, 'w') as handle:
         handle.write('\n'.join(lines) + '\n')
 
-    table = ['Pre-route RC of sky130A (nominal extraction rules, %d%% of neighbouring tracks occupied)'
+    def fitted(kind, name, index):
+        return '%10.4f' % fit[(kind, name)][index] if (kind, name) in fit else '%10s' % '-'
+
+    table = ['Pre-route RC of sky130A: nominal extraction rules (%d%% of neighbouring tracks occupied) and the fit'
              % round(args.occupancy * 100), '',
-             '%-5s %6s %6s %10s %10s %10s %10s' % ('layer', 'width', 'pitch', 'R ohm/um', 'Cdense', 'Cisolated',
-                                                 'C fF/um'),
-             '%-5s %6s %6s %10s %10s %10s %10s' % ('', 'um', 'um', '', 'fF/um', 'fF/um', 'estimate')]
-    for layer, width, pitch, resistance, dense, isolated, capacitance in rows:
-        table.append('%-5s %6.2f %6.2f %10.4f %10.4f %10.4f %10.4f'
-                     % (layer, width, pitch, resistance * 1e3, dense * 1e3, isolated * 1e3, capacitance * 1e3))
+             '%-5s %6s %6s %9s %9s %9s %9s %9s %9s' % ('layer', 'width', 'pitch', 'rule R', 'rule C', 'signal R',
+                                                    'signal C', 'clock R', 'clock C'),
+             '%-5s %6s %6s %9s %9s %9s %9s %9s %9s' % ('', 'um', 'um', 'ohm/um', 'fF/um', 'ohm/um', 'fF/um',
+                                                    'ohm/um', 'fF/um')]
+    for layer, width, pitch, resistance, _, _, capacitance in rows:
+        table.append('%-5s %6.2f %6.2f %9.4f %9.4f%s%s%s%s'
+                     % (layer, width, pitch, resistance * 1e3, capacitance * 1e3, fitted('signal', layer, 1),
+                        fitted('signal', layer, 2), fitted('clock', layer, 1), fitted('clock', layer, 2)))
     table.append('')
-    table.append('%-5s %10s' % ('via', 'R ohm/cut'))
+    table.append('%-5s %9s %9s %9s %9s %9s' % ('via', 'rule R', 'signal R', 'signal C', 'clock R', 'clock C'))
+    table.append('%-5s %9s %9s %9s %9s %9s' % ('', 'ohm', 'ohm', 'fF', 'ohm', 'fF'))
     for via, resistance in via_rows:
-        table.append('%-5s %10.3f' % (via, resistance))
+        table.append('%-5s %9.3f%s%s%s%s' % (via, resistance, fitted('signal', via, 1), fitted('signal', via, 2),
+                                            fitted('clock', via, 1), fitted('clock', via, 2)))
+    table.append('')
+    for kind, (resistance, capacitance) in wires.items():
+        table.append('placement wire, %-6s %.4f ohm/um, %.4f fF/um' % (kind, resistance, capacitance))
     with open(args.table, 'w') as handle:
         handle.write('\n'.join(table) + '\n')
     print('\n'.join(table))
