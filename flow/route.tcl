@@ -72,7 +72,23 @@ foreach line [split $log "\n"] {
   }
 }
 
+# The hold buffers, legalization and the new routes after the setup repair can take the pixel clock back
+# under its stage margin (+0.231 ns for a margin of 0.25 on one build), so setup is repaired once more on
+# the new routes when that happens.
 estimate_parasitics -global_routing
+set pixel_wns [lindex [clock_slack $pixel_clock max $corner_slow] 0]
+if {$pixel_wns ne "" && $pixel_wns < $route_setup_margin} {
+  set start [clock seconds]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
+  adopt_new_cells
+  detailed_placement
+  utl::teeStringBegin
+  global_route -end_incremental -congestion_report_file $congestion_file
+  set log [utl::teeStringEnd]
+  lappend lines [format "second setup repair from %.3f ns (%d s):" $pixel_wns [elapsed $start]] {*}[overflow_lines $log]
+  estimate_parasitics -global_routing
+}
 lappend lines "after global route repair:" {*}[report_stage_timing $report_dir timing_global.rpt]
 write_guides [file join $report_dir $design_top.guide]
 save_stage route_global
