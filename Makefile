@@ -116,6 +116,7 @@ OWN_CHECKS := check-floorplan scan-flush reset-xcheck rc-correlation stage-margi
 
 include $(LAYOUT_MK)
 include flow/backend.mk
+include flow/handoff.mk
 include flow/signoff.mk
 include flow/checks.mk
 include flow/pictures.mk

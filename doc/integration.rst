@@ -56,6 +56,53 @@ fs_wr_in and fs_credit_in at zero for at least two clk_fs cycles with clk_fs run
 In functional mode scan_en and scan_mode must be 0. In scan shift both are 1 and all three clocks run at
 25 MHz. The eight scan chains are listed in the interface description (Scan).
 
+Hand-off views
+--------------
+
+`make handoff` writes the views into build/handoff from the final database, and `make signoff` builds them
+before it runs the sign-off. The make target then compares the LEF, the netlists and the Liberty models with one
+another (ports, directions, bus widths, pin edges and layers, supplies and obstructions).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ictcp_tmo.gds
+     - merged layout, the file that the sign-off checks
+   * - ictcp_tmo.lef
+     - abstract with the signal pins on their edges (met2 to met4), VPWR and VGND as the met5 straps, and li1
+       and met1 to met4 blocked over the whole block
+   * - ictcp_tmo.v
+     - netlist without supply pins, and without the fill and tap cells, which have no timing view
+   * - ictcp_tmo.pg.v
+     - netlist with the supply connections of every cell
+   * - ictcp_tmo.CORNER.lib
+     - timing model of the routed block with extracted parasitics, in the func mode
+   * - ictcp_tmo.CORNER.spef
+     - parasitics, extracted with the kit's max, nom and min rules at ss, tt and ff
+   * - ictcp_tmo.MODE.CORNER.sdc
+     - constraints of the func and shift modes
+
+CORNER is ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95. The constraints count the port delays from the mean clock
+arrival at the block's port registers, which moves with the corner. The hand-off SDC has them as plain numbers
+of one corner, so there is one file for each mode and corner, and it sources nothing. At the outputs the plain
+numbers lose the timer's credit for the clock path that a launching register shares with the reference
+register, so they are up to 0.4 ns more pessimistic at ss than the constraints in constraints/. Each file is
+read by a fresh OpenSTA session with ictcp_tmo.v and the SPEF, and its port slacks are compared with those of
+the mode's own constraints in the same timer.
+
+The Liberty models are made in the func mode, from the constraints without their driving cells. Their setup and
+hold times at the inputs equal the block's own timing less the clock uncertainty, which the chip adds with its
+own. Their clock-to-output arcs carry no on-chip variation (the early and late tables differ by under 10 ps), so
+the chip's derates must apply to them. Without derates, the block's own late clock-to-output times at ss are up
+to 0.54 ns above the model's and its early ones up to 0.22 ns below. The reset ports get a setup check against
+their clock in place of the block's one-period bound, and scan_en and scan_mode have no arcs.
+
+Note that OpenSTA 3.1.0 stops the clock at the integrated clock gates (sky130_fd_sc_hd__sdlclkp) when scan_en
+is held at 1, so in the shift mode it leaves the 1152 scan inputs behind the gated registers unconstrained, with
+either SDC. The flow's own timer clocks them.
+
 Software
 --------
 

@@ -1,14 +1,13 @@
-# Back-end stages: scan stitching, clock trees, routing, ECO, fill, GDS and hand-off views.
-# Included by the Makefile after the layout stages.
+# Back-end stages: scan stitching, clock trees, routing, ECO, fill and GDS.
+# Included by the Makefile after the layout stages, and ahead of the hand-off views (handoff.mk).
 
 BACKEND_COMMON := flow/setup.tcl flow/regions.tcl flow/backend.tcl flow/backend.mk $(TECH_FILES)
 HANDOFF_DIR := $(BUILD)/handoff
 BACKEND_ENV = $(LAYOUT_ENV) FAST_LIB=$(LIB_FF) SRAM_FAST_LIB=$(SRAM_LIB_FF) HANDOFF_DIR=$(HANDOFF_DIR)
-VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Stages and their results
-.PHONY: stitch cts route eco eco2 final gds handoff backend
+.PHONY: stitch cts route eco eco2 final gds backend
 
 stitch: $(BUILD)/stitch/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb
@@ -17,8 +16,6 @@ eco: $(BUILD)/eco/$(TOP).odb
 eco2: $(BUILD)/eco2/$(TOP).odb
 final: $(BUILD)/final/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
-handoff: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP).$(corner).lib) \
-  $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc $(HANDOFF_DIR)/common.tcl
 backend: gds handoff $(BUILD)/final/antenna_pins.txt
 
 define backend_stamp
@@ -92,8 +89,8 @@ $(BUILD)/eco2/$(TOP).odb $(BUILD)/eco2/$(TOP).def &: $(BUILD)/eco2/inputs.sha
 $(BUILD)/final/inputs.sha: $(BUILD)/eco2/$(TOP).odb FORCE
 	$(call backend_stamp,flow/finish.tcl $(BUILD)/eco2/$(TOP).def)
 
-$(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef &: \
-    $(BUILD)/final/inputs.sha
+$(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).pg.v \
+    $(HANDOFF_DIR)/$(TOP).lef &: $(BUILD)/final/inputs.sha
 	mkdir -p $(HANDOFF_DIR)
 	$(call backend_run,final,flow/finish.tcl)
 	cat $(BUILD)/final/final.rpt
@@ -118,21 +115,3 @@ layout-pictures: $(BUILD)/final/layout.png
 $(BUILD)/final/layout.png: $(BUILD)/final/$(TOP).def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE=$@ $(BACKEND_ENV) \
 	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(BUILD)/final/picture.log 2>&1
-
-# Hand-off views: SPEF, timing and a Liberty model of each corner, each corner in a session of its own
-define view_rule
-$(HANDOFF_DIR)/$(TOP).$(1).lib $(HANDOFF_DIR)/$(TOP).$(1).spef &: $(BUILD)/final/$(TOP).odb flow/views.tcl $(SDC_FILES)
-	mkdir -p $(BUILD)/views_$(1)
-	VIEW_CORNER=$(1) $(BACKEND_ENV) $(PNR) -log $(BUILD)/views_$(1)/views.log flow/views.tcl \
-	  > $(BUILD)/views_$(1)/views.out 2>&1 || { grep -h 'ERROR\|Error' $(BUILD)/views_$(1)/views.out | tail -n 20; exit 1; }
-	cat $(BUILD)/final/timing_$(1).rpt
-endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
-
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
-
-$(HANDOFF_DIR)/common.tcl: constraints/common.tcl
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@

@@ -11,11 +11,11 @@ CELL_DEFINES := FUNCTIONAL UNIT_DELAY=
 
 .PHONY: checks checks-selftest check-models scan-flush scan-flush-selftest reset-xcheck reset-xcheck-selftest \
   rc-correlation rc-correlation-selftest rc-correlation-gcd rc-correlation-gcd-selftest stage-margins \
-  stage-margins-selftest route-growth route-growth-selftest
+  stage-margins-selftest route-growth route-growth-selftest check-views check-views-selftest handoff-sdc-selftest
 
-checks: scan-flush reset-xcheck rc-correlation stage-margins route-growth
+checks: scan-flush reset-xcheck rc-correlation stage-margins route-growth check-views
 checks-selftest: scan-flush-selftest reset-xcheck-selftest rc-correlation-selftest stage-margins-selftest \
-  route-growth-selftest
+  route-growth-selftest check-views-selftest handoff-sdc-selftest
 
 check-models:
 	sh scripts/sim_models.sh $(CHECK_MODELS) > /dev/null
@@ -210,3 +210,57 @@ route-growth-selftest:
 	else \
 	  cat $(GROWTH_DIR)/selftest.log; echo "self-test failed: the check stopped for another reason"; exit 1; \
 	fi
+
+# Hand-off views against one another: ports, directions and bus widths, pin edges and layers, supplies and
+# obstructions, and the corner of each Liberty model. make handoff runs it too.
+VIEWS_DIR := $(CHECKS_DIR)/views
+check_views = $(PYTHON) scripts/check_views.py check --lef $(HANDOFF_DIR)/$(TOP).lef --netlist $(HANDOFF_DIR)/$(TOP).v \
+  --pg-netlist $(HANDOFF_DIR)/$(TOP).pg.v $(addprefix --liberty ,$(1))
+CHECK_VIEWS = $(call check_views,$(HANDOFF_LIBS))
+
+check-views:
+	$(CHECK_VIEWS)
+
+# Two copies of the slow Liberty model: one without the vid_out_tvalid pin, one with a line that is no Liberty
+VIEWS_BAD_LIB := $(VIEWS_DIR)/$(TOP).ss_100C_1v60.lib
+
+check-views-selftest:
+	mkdir -p $(VIEWS_DIR)
+	@for kind in dropped unreadable; do \
+	  if [ $$kind = dropped ]; then \
+	    $(PYTHON) scripts/check_views.py drop --liberty $(HANDOFF_DIR)/$(TOP).ss_100C_1v60.lib --port vid_out_tvalid \
+	      --out $(VIEWS_BAD_LIB) || exit 1; \
+	    expected="FAIL: vid_out_tvalid: in the netlist, missing from the $(TOP).ss_100C_1v60.lib"; \
+	  else \
+	    sed '/is_macro_cell/a\    area 12 ;' $(HANDOFF_DIR)/$(TOP).ss_100C_1v60.lib > $(VIEWS_BAD_LIB) || exit 1; \
+	    expected="cannot read statement 'area'"; \
+	  fi; \
+	  if $(call check_views,$(VIEWS_BAD_LIB) $(filter-out %ss_100C_1v60.lib,$(HANDOFF_LIBS))) \
+	      > $(VIEWS_DIR)/selftest_$$kind.log 2>&1; then \
+	    cat $(VIEWS_DIR)/selftest_$$kind.log; echo "self-test failed: the check passed the $$kind model"; exit 1; \
+	  elif grep -qF "$$expected" $(VIEWS_DIR)/selftest_$$kind.log && grep -q "VIEWS CHECK FAILED" $(VIEWS_DIR)/selftest_$$kind.log; then \
+	    grep "FAIL" $(VIEWS_DIR)/selftest_$$kind.log; echo "self-test passed: the check refused the $$kind model"; \
+	  else \
+	    cat $(VIEWS_DIR)/selftest_$$kind.log; echo "self-test failed: the check stopped for another reason"; exit 1; \
+	  fi; \
+	done
+
+# The hand-off SDC check on the mode's own constraints, which source other files, and on a copy of the
+# func SDC at ss with the output delay of vid_out_tvalid raised by 1 ns
+SDC_SELFTEST_DIR := $(CHECKS_DIR)/handoff_sdc
+
+handoff-sdc-selftest:
+	mkdir -p $(SDC_SELFTEST_DIR)
+	awk '/^set_output_delay .* -max .*get_ports \{vid_out_tvalid\}/ { $$2 = sprintf("%.4f", $$2 + 1.0) } { print }' \
+	  $(HANDOFF_DIR)/$(TOP).func.ss_100C_1v60.sdc > $(SDC_SELFTEST_DIR)/raised.sdc
+	@for kind in sourced raised; do \
+	  sdc=$(SDC_SELFTEST_DIR)/raised.sdc; expected="vid_out_tvalid setup: slack"; \
+	  if [ $$kind = sourced ]; then sdc=$(SDC_FUNC); expected="sources another file"; fi; \
+	  if $(call sdc_check,func,ss_100C_1v60,$$sdc,0) > $(SDC_SELFTEST_DIR)/selftest_$$kind.log 2>&1; then \
+	    tail -n 5 $(SDC_SELFTEST_DIR)/selftest_$$kind.log; echo "self-test failed: the check passed the $$kind SDC"; exit 1; \
+	  elif grep -qF "$$expected" $(SDC_SELFTEST_DIR)/selftest_$$kind.log; then \
+	    grep -A 2 "SDC CHECK FAIL" $(SDC_SELFTEST_DIR)/selftest_$$kind.log; echo "self-test passed: the check refused the $$kind SDC"; \
+	  else \
+	    tail -n 20 $(SDC_SELFTEST_DIR)/selftest_$$kind.log; echo "self-test failed: the check stopped for another reason"; exit 1; \
+	  fi; \
+	done

@@ -9,7 +9,8 @@ set report_dir [stage_dir final]
 set block [ord::get_db_block]
 
 # Fill cells alone: decap cells placed after routing can break spacing to the wires
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+filler_placement $fill_masters
 add_global_connection -net VPWR -pin_pattern {^VPWR$} -power
 add_global_connection -net VPWR -pin_pattern {^VPB$} -power
 add_global_connection -net VGND -pin_pattern {^VGND$} -ground
@@ -65,9 +66,39 @@ lappend lines "router markers after fill: $markers"
 write_report [file join $report_dir final.rpt] [join $lines "\n"]
 
 save_stage final
-write_verilog [file join $report_dir $design_top.v]
+# The netlist without supply pins is for timing and simulation, so it leaves out the fill and tap cells, which
+# have no timing view
+write_verilog -remove_cells [concat $fill_masters [list $tap_master]] [file join $report_dir $design_top.v]
 write_verilog -include_pwr_gnd [file join $report_dir $design_top.pg.v]
 
+# Abstract for the chip. Each layer in use is blocked over the whole block, except met5, whose only shapes are
+# the supply straps: a met5 obstruction would cover the VPWR and VGND pins. The well layers are no routing
+# layers and are left out too.
 set handoff_dir [flow_path HANDOFF_DIR build/handoff]
 file mkdir $handoff_dir
-write_abstract_lef -bloat_occupied_layers [file join $handoff_dir $design_top.lef]
+set abstract [file join $handoff_dir $design_top.lef]
+write_abstract_lef -bloat_occupied_layers $abstract
+set stream [open $abstract]
+set text [read $stream]
+close $stream
+if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text obstruction_range]} {
+  flow_fail "no obstructions in $abstract"
+}
+set obstructions "\n  OBS\n"
+set blocked {}
+foreach {- layer rects} [regexp -all -inline {    LAYER (\S+) ;\n((?:     RECT [^\n]*\n)+)} \
+    [string range $text {*}$obstruction_range]] {
+  if {$layer in {li1 met1 met2 met3 met4}} {
+    append obstructions "    LAYER $layer ;\n$rects"
+    lappend blocked $layer
+  }
+}
+append obstructions "  END\n"
+foreach layer {met1 met2 met3 met4} {
+  if {$layer ni $blocked} {
+    flow_fail "the abstract has no $layer obstruction"
+  }
+}
+set stream [open $abstract w]
+puts -nonewline $stream [string replace $text {*}$obstruction_range $obstructions]
+close $stream

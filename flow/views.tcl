@@ -35,8 +35,9 @@ write_spef $spef
 read_spef $spef
 
 # The model's inputs are timed from their pins, so the SDC is read without the driving cell of the
-# library that the flow times with; a copy of the mode's files is made without those lines.
-set view_sdc_dir [file join $report_dir views_sdc]
+# library that the flow times with; a copy of the mode's files is made without those lines. Each corner
+# keeps its own copy, because the corners may run side by side.
+set view_sdc_dir [file join [stage_dir views_$corner] sdc]
 file mkdir $view_sdc_dir
 foreach file [glob [file join $flow_root constraints *]] {
   set stream [open $file]
@@ -48,6 +49,9 @@ foreach file [glob [file join $flow_root constraints *]] {
 }
 set ::clock_tree_built 1
 read_sdc [file join $view_sdc_dir func.sdc]
+if {[llength [all_clocks]] != 3} {
+  flow_fail "the model's constraints define [llength [all_clocks]] clocks, not 3"
+}
 
 write_timing_model -library_name ${design_top}_$corner [file join $handoff_dir $design_top.$corner.lib]
 

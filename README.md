@@ -86,6 +86,7 @@ Netgen), the team's synthesis, place-and-route, simulation and equivalence tools
 |---|---|
 | `make ci` | the test command: model test, `signoff run --only lock,design,bench`, the flow through placement, the floorplan check and its self-test, equivalence of the placed netlist, and `signoff run --early` on the placed DEF |
 | `make place` | technology set-up, synthesis, floorplan, power grid, scan swap and placement |
+| `make handoff` | the hand-off views in build/handoff from the final database, checked against one another |
 | `make signoff` | the whole flow to GDS and the hand-off views, the full `signoff run`, and the project's own checks; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make doc-pictures` | the pictures in doc/pictures from the build |
 
