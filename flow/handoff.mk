@@ -54,6 +54,6 @@ $(HANDOFF_DIR)/$(TOP).$(1).$(2).sdc: $(BUILD)/final/$(TOP).odb $(HANDOFF_DIR)/$(
 	  || { tail -n 25 $(BUILD)/views_$(2)/sdc_reference_$(1).log; exit 1; }
 	$(call sdc_check,$(1),$(2),$$@,0) > $(BUILD)/views_$(2)/sdc_check_$(1).log 2>&1 \
 	  || { tail -n 25 $(BUILD)/views_$(2)/sdc_check_$(1).log; exit 1; }
-	grep -A 2 '^ictcp_tmo' $(BUILD)/views_$(2)/sdc_check_$(1).log
+	grep -A 2 '^$(TOP)' $(BUILD)/views_$(2)/sdc_check_$(1).log
 endef
 $(foreach mode,$(SDC_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call sdc_rule,$(mode),$(corner)))))

@@ -1,0 +1,170 @@
+Technology set-up
+=================
+
+The flow reads the sky130 hd kit through a set-up that make builds into build/tech from the installed kit and
+a few committed files. The set-up only restricts the kit: it drops cells, fixes the routing tracks and gives
+pre-route RC values, so the kit's DRC and LVS decks apply to every layout unchanged. This page is for whoever
+brings up the next block on the same set-up.
+
+What make builds
+----------------
+
+``make tech`` writes these files, and every stage stamp hashes them, so a change in the kit or in a generator
+redoes the stages that read it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - sky130_fd_sc_hd__ss_100C_1v60.lib, tt_025C_1v80, ff_n40C_1v95
+     - the kit's three standard-cell libraries, copied unchanged. Setup is repaired and signed off at ss,
+       hold at ff, power is reported at tt.
+   * - sky130_fd_sc_hd__nom.tlef
+     - the kit's technology LEF, copied for the hand-off views. The stages read the kit's own file in place,
+       because the router refuses a database whose technology came from a copy.
+   * - dont_use.txt, dont_use.tcl, dont_use.rst
+     - the cell lists of the library, from flow/tech/dont_use.py (see below)
+   * - tracks.tcl
+     - the routing tracks of li1 to met5, from the kit's tracks file
+   * - layer_rc.tcl, layer_rc.txt
+     - per-layer and via RC for pre-route estimates, from flow/tech/rc.py and the committed fit
+       flow/tech/rc_fitted.txt (see below); layer_rc.txt lists the fitted values beside those derived from the
+       kit's extraction rules
+   * - sram views
+     - a run-time copy of the SRAM macro's LEF with antenna gate areas on its inputs, and its typical Liberty
+       view with slow and fast copies scaled by the standard cells' own corner ratios (flow/tech/sram_views.py)
+
+``make setup-checksum`` (run by ``make signoff``) writes the content checksum of these files and of
+flow/platform.tcl. A recorded sign-off keeps the list in runs/setup.sha256, so a later set-up can be compared
+with the one that a block was signed off on.
+
+Cell lists
+----------
+
+Synthesis and every repair step read the don't-use list. Two groups are freed only for the step that needs
+them, and one group is never used:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Group
+     - Cells
+     - Reason
+   * - never used
+     - lpflow_*, probe_p_*, probec_p_*, macro_sparecell (37 cells)
+     - Low-power-flow cells need a second supply or power domains. Probe cells carry metal on every layer.
+       Spare cells for an ECO are placed by script.
+   * - hold repair only
+     - dlygate4sd*, dlymetal6s*, clkdlybuf4s* (14 cells)
+     - Synthesis and setup repair would use delay cells as slow buffers.
+   * - clock tree only
+     - clkbuf_*, clkinv_*, clkinvlp_* (12 cells)
+     - Balanced clock cells are kept for the tree, so that data nets do not take them.
+
+Everything else is the logic list. flow/platform.tcl names the cells that the stages place themselves:
+clkbuf_4, clkbuf_8 and clkbuf_16 for the tree (clkbuf_16 at the root), buf_8 for port and macro-input
+repeaters, buf_4 for SRAM outputs, diode_2, conb_1 for ties (placed with one site of padding on each side,
+because it breaks npc.2 beside some cells), tapvpwrvgnd_1 and the fill cells. It also swaps and2_0 for
+and2_1 after placement, because and2_0 beside some cells in the next row breaks npc.2.
+
+Pre-route RC
+------------
+
+The requirements ask for the estimate and the extraction to agree within 5% in total wire capacitance and
+within 3% of the period on the 100 worst setup slacks. The estimate that counts is the global-route estimate,
+because the flow's last stage before detailed routing repairs timing on it. The placement estimate uses the
+same fitted values and is reported beside it.
+
+The per-layer values were fitted on this block's signed-off layout of run 05 (42,841 signal and 2,031 clock
+nets): each net's extracted capacitance and resistance (kit's nominal rules) against its global-route length
+on each layer and its via count, by least squares of the relative error, signal and clock nets apart.
+The signal fit became the set-up's values, since the timer takes one value per layer for every net. li1 and
+met5 keep the rule-derived values, and the via resistances stay the kit's, because the extractor reads back
+the session's via values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Layer
+     - R, rules (ohm/um)
+     - R, fitted
+     - C, rules (fF/um)
+     - C, fitted
+   * - met1
+     - 1.238
+     - 0.662
+     - 0.1876
+     - 0.1535
+   * - met2
+     - 1.238
+     - 0.634
+     - 0.1511
+     - 0.1400
+   * - met3
+     - 0.171
+     - 0.436
+     - 0.2039
+     - 0.1635
+   * - met4
+     - 0.171
+     - 0.294
+     - 0.1597
+     - 0.1489
+
+These are effective values per um of global route, not metal properties: the global router's layer
+assignment is not the one the detailed router builds, so met3 and met4 carry some of the resistance of the
+lower layers that the real routes use. mcon cuts carry 0.026 fF each. The placement wire is each kind's layer
+mix of these values, stretched by the ratio of global-route to placement length on the fit layout (1.319):
+0.718 ohm/um and 0.200 fF/um for signals. ``make rc-fit RC_FIT_RUN=...`` refits the table from a routed build.
+A new block should be fitted on its own first routed layout, because the table carries the block's detours
+and layer mix.
+
+Correlation record
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Layout and set-up
+     - total C, estimate against extraction
+     - worst slack difference, share of the period
+     - result
+   * - run 05 layout, rule-derived RC, placement estimate
+     - -13.19%
+     - 2.51%
+     - fail
+   * - run 05 layout, rule-derived RC, global-route estimate
+     - +10.78%
+     - 4.96%
+     - fail
+   * - run 05 layout, fitted RC, global-route estimate
+     - -2.70%
+     - 1.33%
+     - pass
+
+The closing layout's figures, rebuilt on the fitted set-up from the floorplan, are in the README and the
+closing run record.
+
+Stage margins
+-------------
+
+The flow holds the pixel clock to a setup margin at three stages, written in the block's setup
+(flow/ictcp_tmo/setup.tcl): 0.8 ns after placement (the placement script's timing repair and its stage check),
+0.5 ns after the clock tree (the repair after the tree), and 0.25 ns after global route (the repair on the
+global routes, done a second time when hold repair and the new routes take the clock under it). Hold is
+repaired with 0.05 ns at the fast corner, and the ECO on the extracted layout repairs setup with 0.1 ns.
+``make stage-margins`` reads the three stage reports and fails under any margin.
+
+A new block
+-----------
+
+A block keeps its own flow files in flow/NAME/: setup.tcl (names, clocks, scan, floorplan, power grid,
+placement settings and stage margins), floorplan.tcl (outline, macros, channels, regions, fences and pins),
+clock.tcl (tree settings), eco.tcl (ECO settings) and block.mk (its macro, constraint files and the pin that
+the floorplan check's self-test moves). TOP in the Makefile names the block. The stage scripts in flow/, the
+platform settings and the set-up generators are shared.
