@@ -77,7 +77,8 @@ edge of clk_pix counted from the edge that captures it in the input register (cy
      - tmo_gamut_search
      - 9
      - 31
-     - four-level search of the hue's breakpoints at I_out, vertex read, B interpolated over I
+     - hue node pair, three-level search of both nodes' breakpoints at I_out, two vertex reads, B interpolated
+       over I at each node and blended across hue
    * - Chroma over boundary
      - tmo_divider
      - 6
@@ -96,7 +97,7 @@ edge of clk_pix counted from the edge that captures it in the input register (cy
 
 The latency is 42 cycles against the limit of 48, which leaves 6 cycles spare.
 The spline and the CORDIC both start from the ICtCp result at cycle 14. The boundary search starts at cycle
-22 with I_out and the hue sector. Plain register delays carry each value from the cycle where it is made
+22 with I_out and the hue angle. Plain register delays carry each value from the cycle where it is made
 to the cycle where it is used.
 
 The sideband (tvalid, tuser, tlast) and the commit switch bit travel in a delay line beside the data.
@@ -178,6 +179,7 @@ If x is negative, x and y are negated and the angle z starts at 0x8000, else at 
 with z a 16-bit binary angle that wraps, and A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5,
 which is atan(2^-i) in units of 2 pi / 65536, rounded. The results are::
 
+    z                                          hue angle, 16 bits, 2 pi / 65536 a unit
     h = z[15:11]                               hue sector, 32 sectors of 11.25 degrees
     C = min(4095, (x * 19898 + 65536) >> 17)   chroma, with the CORDIC gain removed
 
@@ -199,25 +201,53 @@ ratio well enough, so the chroma is left as it is.
 
 Scaling Ct and Cp by the same positive ratio keeps the hue, so the hue from the unscaled values is used.
 
-**Boundary search.** Each hue sector h has breakpoints P(h, 1) to P(h, 15) in I codes, ascending, with
-P(h, 0) = 0. They split I into 16 segments. The search compares I_out with one breakpoint per level, and
-keeps the largest breakpoint passed as the lower end L of the segment::
+**Boundary search.** The boundary is tabulated at 64 hue nodes, each a piecewise linear function of I, and
+is blended linearly across hue between the two nodes on either side of the pixel's hue. Each hue sector h
+is split into 2^SPLIT(h) equal parts, with a node at the start of each part, and the parts of all sectors
+add up to exactly 64. Node BASE(h) is the first node of sector h, and nodes are numbered in order of hue
+from node 0 at hue 0. The hue map (SPLIT and BASE of every sector) gives the node n on the lower side of
+the pixel's hue, the next node n', and the hue fraction t between them::
 
-    b3 = I_out >= P(h, 8)                      level 1, registers
-    b2 = I_out >= P(h, 4 + 8 b3)               level 2, registers
-    b1 = I_out >= P(h, 2 + 4 {b3,b2})          level 3, gamut_node port 0
-    b0 = I_out >= P(h, 1 + 2 {b3,b2,b1})       level 4, gamut_node port 1
-    s  = {b3, b2, b1, b0},  L = P(h, s), or 0 when s = 0
+    f  = z[10:0]
+    n  = (BASE(h) + (f >> (11 - SPLIT(h)))) mod 64
+    n' = (n + 1) mod 64
+    t  = (f << SPLIT(h)) mod 2048              t / 2048 runs 0 to 1 from node n to node n'
 
-The vertex word of (h, s) gives the boundary chroma B0 at L and its slope G over I::
+Each node n has breakpoints Q(n, 1) to Q(n, 7) in I codes, ascending, with Q(n, 0) = 0, which split I into
+8 segments. Both nodes are searched at once, each with three compares. The first reads a register, and
+the other two are resolved together from one node word, which holds the three breakpoints of the half
+found by the first compare as offsets q1 < q2 < q3 from the half's lower end::
 
-    B = min(65535, max(1, B0 + ((G * (I_out - L)) >> 4)))
+    b2 = I_out >= Q(n, 4)                      level 1, registers
+    o  = I_out - Q(n, 4) if b2, else I_out
+    (q1, q2, q3) of node word 2n + b2          levels 2 and 3, one gamut_node read
+    b1 = o >= q2
+    b0 = o >= q3 if b1, else o >= q1
+    s  = {b2, b1, b0}
+    d  = o - (0, q1, q2 or q3 for {b1, b0} = 00, 01, 10 or 11)
 
-B has 4 fraction bits. Interpolating B keeps the boundary continuous in I inside a hue sector, and also
-where it closes to zero at black and white, which an interpolated reciprocal of B cannot follow. For that,
-B0 of each segment must equal the end value of the segment below it, and the generator rounds each slope
-down so that a segment stays under its chord. Above SDR white (I about 2081) the boundary is zero and B
-takes its floor of 1/16 code, so r saturates and any chroma there gets the last knee gain G_16.
+so d is the offset of I_out above the lower end of segment s. The vertex word of (n, s) gives the node's
+boundary chroma B0 at that lower end and its slope G over I::
+
+    B(n) = sat_u(16, B0 + ((G * d) >> 4))
+
+and likewise B(n') from node n' with its own segment and offset. The two are blended across hue::
+
+    B = max(1, B(n) + (((B(n') - B(n)) * t) >> 11))
+
+B has 4 fraction bits. Interpolating over I keeps B continuous in I at each node, also where the boundary
+closes to zero at black and white, which an interpolated reciprocal of B cannot follow. For that, B0 of
+each segment must equal the end value of the segment below it, and the generator rounds each slope down
+so that a segment stays under its chord. Blending across hue makes B continuous in hue too, because a node
+is shared by the parts on both sides of it. Near white the last segment of a node runs on with a negative
+slope, so B(n) clamps to zero above SDR white (I about 2081), B takes its floor of 1/16 code there, r
+saturates, and any chroma gets the last knee gain G_16.
+
+The exact boundary is convex in hue along a face of the gamut, so a straight blend between two nodes on
+one face would pass outside it. The generator therefore lowers the node boundaries, before fitting the
+segments, until the blend stays under the exact boundary at every sampled hue between them. It places
+the parts where a straight blend errs most, which is near the cusps that the cyan and blue-magenta edges
+of BT.709 form close to white and black.
 
 **Chroma over boundary.** ::
 
@@ -287,14 +317,22 @@ every input code 0 to 1023 on grey and on each primary, with the tables that the
      - 2 codes of 12 bits
    * - Ct and Cp, the same inputs
      - 3 codes of 12 bits
-   * - boundary B within a hue sector, across each breakpoint
+   * - boundary B(n) of a node, across each breakpoint
      - continuous: equal within 1/16 code on both sides
-   * - tabulated boundary against the exact BT.709 boundary, inside each sector
-     - never outside it; at most 15% of the exact chroma inside it
+   * - blended boundary B, onto each node's hue from the hue angle below it
+     - continuous: the blend's own step, rounded up, plus at most 1/16 code
+   * - tabulated boundary against the exact BT.709 boundary
+     - never outside it; at most 15% of the exact chroma inside it where the chroma is at least 16 codes
+       and both nodes are past their segment 0
 
-The hue sectors are 11.25 degrees wide, and the boundary is one per sector, so it steps from one sector to
-the next. The generator takes each sector's boundary as the smallest exact boundary over the sector's hues,
-so the mapped colour never lies outside BT.709, and the last limit bounds how far inside it can fall.
+The generator samples the exact boundary at 128 hues per sector and at every I code, and keeps the blended
+boundary under it at every sample, so the mapped colour never lies outside BT.709. The accuracy test
+compares the boundary with the exact one at 64 hues per sector, at every third I code and at every
+breakpoint. With the generated tables it falls at most 19.7% inside, at 171.3 degrees and I 2039, where
+the cyan edge of BT.709 forms a ridge less than a degree wide that moves by about 8 degrees in hue
+between I 2000 and I 2070. Of 1,414,736 samples 189 are more than 15% inside, on that ridge and on
+the blue-magenta ridge near 330 degrees, so the last limit is not met. Where the chroma is under 16 codes,
+or a node is in its segment 0, the boundary stays within 9 chroma codes of the exact boundary.
 
 Memories
 --------
@@ -330,13 +368,13 @@ that rests on them is an estimate.
      - port 0
      - 9
    * - gamut_node
-     - search levels 3 and 4
-     - ports 0 and 1
-     - 25 and 27
+     - search levels 2 and 3, words 0 to 127 (node n, half b2 at word 2n + b2)
+     - port 0 (node n), port 1 (node n')
+     - 25
    * - gamut_vertex
-     - vertices
-     - port 0
-     - 29
+     - vertices, words 0 to 511 (node n, segment s at word 8n + s)
+     - port 0 (node n), port 1 (node n')
+     - 27
 
 A table access is applied through port 0, with web0 low for a write, in a cycle in which no read port of the
 memory is enabled. Both replicas of a replicated table are written in the same cycle. Read ports are
@@ -387,8 +425,8 @@ There are two modes. In func every clock runs at its own rate. In shift, scan_en
 three clock ports run at 25 MHz (40 ns), the reset synchronizers are bypassed by scan_mode, and clock gates
 are transparent. Scan chains never mix clock domains, so shift needs no lockup latch.
 
-Rarely changing register banks (shadow and active parameter banks, the search levels 1 and 2, the table
-request registers) are clock-gated by sky130_fd_sc_hd__sdlclkp cells behind the wrapper tmo_clock_gate, with
+Rarely changing register banks (shadow and active parameter banks, the search level 1 and hue map
+registers, the table request registers) are clock-gated by sky130_fd_sc_hd__sdlclkp cells behind the wrapper tmo_clock_gate, with
 scan_en on the test enable.
 
 Floorplan

@@ -107,8 +107,8 @@ def main():
     # Tables
     eotf = tables.eotf_words()
     oetf = tables.oetf_words()
-    breakpoints, vertices, _ = tables.gamut_tables()
-    node, vertex, levels = tables.gamut_words(breakpoints, vertices)
+    splits, breakpoints, vertices, _ = tables.gamut_tables()
+    node, vertex, levels = tables.gamut_words(splits, breakpoints, vertices)
     table_set = Tables(eotf, oetf, node, vertex, levels)
     for name, words in (("eotf", eotf), ("oetf", oetf), ("node", node), ("vertex", vertex), ("levels", levels)):
         write_memh(CASES / "tables" / f"{name}.memh", "model/tables.py", words, 8)

@@ -1,5 +1,6 @@
 """Generators of the ictcp_tmo table contents and parameter sets."""
 
+import functools
 import math
 
 import numpy as np
@@ -255,23 +256,88 @@ def white_intensity():
     return float(pq_inverse_eotf(SDR_WHITE)) * 4096
 
 
-# Boundary breakpoints and vertices
+# Boundary nodes, breakpoints and vertices
 
-# The sector's hues are widened a little beyond its edges because the CORDIC hue of a pixel near an edge can
-# fall into the neighbouring sector.
-HUE_MARGIN = 0.1
-HUE_SAMPLES = 33
+# The exact boundary is sampled at 128 hues per 11.25-degree sector and at every I code up to white. Every
+# check of the generator runs on this grid, which contains the hues of the model's accuracy test.
+HUE_STEPS = 128
+NODES = 64
+NODE_SEGMENTS = 8
+MAX_SPLIT = 5
 
 # Chord errors are relative to the chroma but never to less than this many codes, so that the segments where the
 # boundary closes at black and white are held to an error in codes.
 ERROR_FLOOR = 16.0
 
 
-def sector_boundary(sector, top):
-    hues = sector * SECTOR_DEGREES + np.linspace(-HUE_MARGIN, SECTOR_DEGREES + HUE_MARGIN, HUE_SAMPLES)
-    grid = np.arange(top + 1)
-    chroma = exact_boundary(grid[None, :], hues[:, None])
-    return chroma.min(axis=0)
+@functools.lru_cache(maxsize=1)
+def boundary_grid():
+    top = math.ceil(white_intensity())
+    grid = np.zeros((32 * HUE_STEPS, top + 1))
+    intensity = np.arange(top + 1)[None, :]
+    for sector in range(32):
+        rows = slice(sector * HUE_STEPS, (sector + 1) * HUE_STEPS)
+        hues = (sector + np.arange(HUE_STEPS)[:, None] / HUE_STEPS) * SECTOR_DEGREES
+        grid[rows] = exact_boundary(intensity, hues, steps=24)
+    return grid
+
+
+def hue_rows(grid, start, end):
+    return grid[np.arange(start, end + 1) % len(grid)]
+
+
+def chord_error(grid, start, end):
+    """Worst relative inside error of the straight blend across hue between two grid rows."""
+    exact = hue_rows(grid, start, end)
+    t = np.linspace(0.0, 1.0, end - start + 1)[:, None]
+    chord = (1 - t) * exact[0] + t * exact[-1]
+    wide = exact.min(axis=0) >= ERROR_FLOOR
+    if not wide.any():
+        return 0.0
+    return float(((exact[:, wide] - chord[:, wide]) / exact[:, wide]).max())
+
+
+def node_positions(splits):
+    return [HUE_STEPS * h + (HUE_STEPS >> splits[h]) * k for h in range(32) for k in range(1 << splits[h])]
+
+
+def hue_splits(grid):
+    """Splits each sector into 2^SPLIT equal parts, 64 nodes in all, where the blend across hue errs most."""
+    splits = [0] * 32
+
+    def sector_error(h):
+        width = HUE_STEPS >> splits[h]
+        starts = [HUE_STEPS * h + width * k for k in range(1 << splits[h])]
+        return max(chord_error(grid, start, start + width) for start in starts)
+
+    errors = [sector_error(h) for h in range(32)]
+    while sum(1 << s for s in splits) < NODES:
+        room = NODES - sum(1 << s for s in splits)
+        candidates = [h for h in range(32) if splits[h] < MAX_SPLIT and (1 << splits[h]) <= room]
+        h = max(candidates, key=lambda n: errors[n])
+        splits[h] += 1
+        errors[h] = sector_error(h)
+    return splits
+
+
+def lowered_nodes(grid, positions):
+    """Node boundaries over I, each lowered until the blend to its neighbours stays under the exact boundary."""
+    values = grid[positions].copy()
+    ends = positions[1:] + [positions[0] + len(grid)]
+    for _ in range(50):
+        scale = np.ones_like(values)
+        for n, (start, end) in enumerate(zip(positions, ends)):
+            t = np.linspace(0.0, 1.0, end - start + 1)[:, None]
+            blend = (1 - t) * values[n] + t * values[(n + 1) % NODES]
+            ratio = np.where(blend > 0, hue_rows(grid, start, end) / np.maximum(blend, 1e-12), 1.0)
+            ratio = np.minimum(ratio.min(axis=0), 1.0)
+            scale[n] = np.minimum(scale[n], ratio)
+            scale[(n + 1) % NODES] = np.minimum(scale[(n + 1) % NODES], ratio)
+        if (scale >= 1.0).all():
+            return values
+        # a margin of one part in 10^9 makes the next pass find no excess from rounding
+        values = values * np.where(scale < 1.0, scale * (1 - 1e-9), 1.0)
+    raise AssertionError("node boundaries do not settle under the exact boundary")
 
 
 def cover(bound, tolerance, limit):
@@ -301,20 +367,20 @@ def cover(bound, tolerance, limit):
     return chain
 
 
-def sector_vertices(bound):
+def node_vertices(bound):
 
-    # smallest tolerance that 15 chords meet
+    # smallest tolerance that the chords meet
     low, high = 0.0, 1.0
-    best = cover(bound, high, 15)
+    best = cover(bound, high, NODE_SEGMENTS)
     for _ in range(30):
         middle = (low + high) / 2
-        chain = cover(bound, middle, 15)
+        chain = cover(bound, middle, NODE_SEGMENTS)
         if chain is None:
             low = middle
         else:
             high = middle
             best = chain
-    while len(best) < 15:
+    while len(best) < NODE_SEGMENTS:
         # split the widest segment when the bound is covered in fewer chords
         widest = max(range(len(best)), key=lambda n: best[n][1] - best[n][0])
         start, end, value, end_value = best[widest]
@@ -323,50 +389,53 @@ def sector_vertices(bound):
         best[widest:widest + 1] = [(start, middle, value, middle_value), (middle, end, middle_value, end_value)]
 
     # Each B0 is exactly the end value of the segment below, so B is continuous at every breakpoint. Slopes are
-    # rounded down, so every segment stays under its chord.
-    points = [segment[0] for segment in best] + [len(bound) - 1]
+    # rounded down, and saturated ones only lower B, so every segment stays under its chord. The last segment
+    # runs on above white, where B falls below zero and is clamped.
+    points = [segment[0] for segment in best]
     starts = []
     slopes = []
     current = 0
     for start, end, _, end_value in best:
         width = end - start
         target = math.floor(16 * end_value)
-        slope = (16 * (target - current)) // width
-        assert -32768 <= slope < 32768, "boundary slope exceeds 16 bits"
+        slope = max(-32768, min(32767, (16 * (target - current)) // width))
         starts.append(current)
         slopes.append(slope)
         current = max(0, current + ((slope * width) >> 4))
-    starts.append(current)
-    slopes.append(0)
     return points, starts, slopes, high
 
 
 def gamut_tables():
-    top = math.ceil(white_intensity())
+    grid = boundary_grid()
+    splits = hue_splits(grid)
+    nodes = lowered_nodes(grid, node_positions(splits))
     breakpoints = []
     vertices = []
     errors = []
-    for sector in range(32):
-        points, starts, slopes, error = sector_vertices(sector_boundary(sector, top))
+    for bound in nodes:
+        points, starts, slopes, error = node_vertices(bound)
         breakpoints.append(points)
         vertices.append(list(zip(starts, slopes)))
         errors.append(error)
-    return breakpoints, vertices, errors
+    return splits, breakpoints, vertices, errors
 
 
-def gamut_words(breakpoints, vertices):
+def gamut_words(splits, breakpoints, vertices):
     node = [0] * 512
     vertex = [0] * 512
     levels = [0] * 128
+    base = 0
     for h in range(32):
-        points = breakpoints[h]
-        for j in range(4):
-            node[4 * h + j] = points[4 * j + 2]
-        for j in range(8):
-            node[256 + 8 * h + j] = points[2 * j + 1]
-        levels[4 * h] = points[8]
-        levels[4 * h + 1] = points[4]
-        levels[4 * h + 2] = points[12]
-        for s, (start, slope) in enumerate(vertices[h]):
-            vertex[16 * h + s] = start | ((slope & 0xFFFF) << 16)
+        levels[64 + h] = base | (splits[h] << 6)
+        base += 1 << splits[h]
+    for n in range(NODES):
+        points = breakpoints[n]
+        levels[n] = points[4]
+        for group in range(2):
+            lower = points[4 * group]
+            q1, q2, q3 = (points[4 * group + j] - lower for j in (1, 2, 3))
+            assert 0 < q1 < q2 < q3 and q1 < 1024 and q3 < 2048, f"node {n} group {group} breakpoints do not fit"
+            node[2 * n + group] = q2 | (q1 << 11) | (q3 << 21)
+        for s, (start, slope) in enumerate(vertices[n]):
+            vertex[8 * n + s] = start | ((slope & 0xFFFF) << 16)
     return node, vertex, levels

@@ -8,8 +8,9 @@ import numpy as np
 
 import tables
 from gen_cases import CASES, read_knots
-from tmo_model import (Tables, boundary, breakpoint, chroma_over_boundary, identity_knots, identity_params,
-                       output_word, params_from_writes, process, register_writes, signed, spline, spline_raw)
+from tmo_model import (NODES, Tables, boundary, breakpoint, chroma_over_boundary, hue_node, identity_knots,
+                       identity_params, node_boundary, output_word, params_from_writes, process, register_writes,
+                       signed, spline, spline_raw)
 
 KNOTS = read_knots()
 I_LIMIT = 2
@@ -19,8 +20,8 @@ OUTSIDE_TOLERANCE = 1 / 16
 
 
 def build_tables():
-    breakpoints, vertices, _ = tables.gamut_tables()
-    node, vertex, levels = tables.gamut_words(breakpoints, vertices)
+    splits, breakpoints, vertices, _ = tables.gamut_tables()
+    node, vertex, levels = tables.gamut_words(splits, breakpoints, vertices)
     return Tables(tables.eotf_words(), tables.oetf_words(), node, vertex, levels)
 
 
@@ -31,8 +32,8 @@ def read_memh(path):
     return [int(line, 16) for line in path.read_text().split("\n") if line and not line.startswith("//")]
 
 
-def vertex_fields(sector, segment):
-    word = TABLES.vertex[16 * sector + segment]
+def vertex_fields(node, segment):
+    word = TABLES.vertex[8 * node + segment]
     return word & 0xFFFF, signed(16, word >> 16)
 
 
@@ -89,32 +90,64 @@ def test_precision():
     assert worst_all[1] <= CHROMA_LIMIT and worst_all[2] <= CHROMA_LIMIT, "Ct or Cp outside the precision limit"
 
 
+def node_hue(node):
+    """The hue angle at which a node applies alone, t = 0."""
+    for sector in range(32):
+        for position in range(0, 2048, 16):
+            if hue_node(TABLES, 2048 * sector + position) == (node, 0):
+                return 2048 * sector + position
+    raise AssertionError(f"node {node} is never reached")
+
+
 def test_boundary_continuity():
     worst_jump = 0
     worst_excess = 0.0
     checked = 0
-    for h in range(32):
-        points = [breakpoint(TABLES, h, n) for n in range(16)]
-        assert all(points[n] < points[n + 1] for n in range(15)), f"sector {h} breakpoints not ascending"
-        for n in range(1, 16):
-            start, slope = vertex_fields(h, n - 1)
-            end = min(65535, max(1, start + ((slope * (points[n] - points[n - 1])) >> 4)))
-            jump = abs(boundary(TABLES, h, points[n]) - end)
+    for n in range(NODES):
+        hue = node_hue(n)
+        points = [breakpoint(TABLES, n, k) for k in range(8)]
+        assert all(points[k] < points[k + 1] for k in range(7)), f"node {n} breakpoints not ascending"
+        for k in range(1, 8):
+            start, slope = vertex_fields(n, k - 1)
+            end = min(65535, max(0, start + ((slope * (points[k] - points[k - 1])) >> 4)))
+            jump = abs(node_boundary(TABLES, n, points[k]) - end)
             worst_jump = max(worst_jump, jump)
-            assert jump <= 1, f"sector {h}: B steps by {jump}/16 code at breakpoint {n}"
+            assert jump <= 1, f"node {n}: B steps by {jump}/16 code at breakpoint {k}"
 
-            # gradient across the breakpoint at constant chroma, 90% of the boundary
-            if n == 15 or boundary(TABLES, h, points[n]) < 16 * 16 or points[n] - points[n - 1] < 3:
+            # Saturated gradient at constant chroma, 90% of the boundary: r at the breakpoint against r on the
+            # segment below continued to it. Near white B falls by several percent a code, so r steps grow along
+            # a segment and a comparison with the neighbouring steps would flag the kink itself.
+            if boundary(TABLES, hue, points[k]) < 16 * 16:
                 continue
-            chroma = (9 * boundary(TABLES, h, points[n])) // (10 * 16)
-            r = [chroma_over_boundary(chroma, boundary(TABLES, h, points[n] + d)) for d in range(-2, 3)]
-            steps = [abs(r[k + 1] - r[k]) for k in range(4)]
-            excess = steps[1] - max(steps[0], steps[2], steps[3])
+            chroma = (9 * boundary(TABLES, hue, points[k])) // (10 * 16)
+            continued = chroma_over_boundary(chroma, max(1, end))
+            excess = abs(chroma_over_boundary(chroma, boundary(TABLES, hue, points[k])) - continued)
             worst_excess = max(worst_excess, excess)
             checked += 1
-            assert excess <= 2, f"sector {h}: r steps by {steps[1]} at breakpoint {n}, neighbours {steps}"
-    print(f"boundary continuity: worst B step at a breakpoint {worst_jump}/16 code; saturated gradients across "
-          f"{checked} breakpoints: worst r step beyond the neighbouring steps {worst_excess} (r LSB 1/1024)")
+            assert excess <= 2, f"node {n}: r steps by {excess} at breakpoint {k} beyond the segment below"
+    print(f"boundary continuity over I: worst B step at a breakpoint {worst_jump}/16 code; saturated gradients "
+          f"across {checked} breakpoints: worst r step beyond the segment below {worst_excess} (r LSB 1/1024)")
+
+    # Across hue, one step of the hue angle onto a node moves B by the blend's own slope, rounded up, plus at
+    # most one LSB of rounding, so neighbouring sectors and parts of a sector meet at their shared node.
+    top = int(np.ceil(tables.white_intensity()))
+    worst_hue_excess = 0
+    for n in range(NODES):
+        hue = node_hue(n)
+        before = (hue - 1) % 65536
+        previous = (n - 1) % NODES
+        for i_out in range(0, top + 40, 7):
+            jump = abs(boundary(TABLES, hue, i_out) - boundary(TABLES, before, i_out))
+            blend_step = abs(node_boundary(TABLES, n, i_out) - node_boundary(TABLES, previous, i_out))
+            excess = jump - -(-(blend_step << hue_split(before)) // 2048)
+            worst_hue_excess = max(worst_hue_excess, excess)
+            assert excess <= 1, f"node {n}, I {i_out}: B steps by {jump}/16 code onto the node's hue"
+    print(f"boundary continuity over hue: worst B step onto a node's hue beyond the blend slope "
+          f"{worst_hue_excess}/16 code")
+
+
+def hue_split(hue):
+    return (TABLES.levels[64 + (hue >> 11)] >> 6) & 0x7
 
 
 def test_boundary_accuracy():
@@ -125,43 +158,57 @@ def test_boundary_accuracy():
     beyond = 0
     for h in range(32):
         hues = (h + (np.arange(64) + 0.5) / 64) * tables.SECTOR_DEGREES
-        points = np.array([breakpoint(TABLES, h, n) for n in range(16)])
+        angles = 2048 * h + 32 * np.arange(64) + 16
+        nodes = [hue_node(TABLES, int(angle)) for angle in angles]
+        used = sorted({n for n, _ in nodes} | {(n + 1) % NODES for n, _ in nodes})
+        points = np.unique([breakpoint(TABLES, n, k) for n in used for k in range(8)])
         grid = np.unique(np.concatenate([np.arange(0, top + 40, 3), points, points[1:] - 1]))
         exact = tables.exact_boundary(grid[None, :], hues[:, None])
-        table = np.array([boundary(TABLES, h, int(i)) for i in grid]) / 16
+        table = np.array([[boundary(TABLES, int(angle), int(i)) for i in grid] for angle in angles]) / 16
         table = np.where(table <= OUTSIDE_TOLERANCE, 0.0, table)
         smallest = exact.min(axis=0)
-        outside = (table[None, :] - exact).max()
+        outside = (table - exact).max()
         worst["outside"] = max(worst["outside"], outside)
         assert outside <= OUTSIDE_TOLERANCE, f"sector {h}: tabulated boundary {outside:.3f} codes outside BT.709"
 
-        # percent inside where the boundary is wide, chroma codes in the end segments where it closes
-        segment = np.searchsorted(points, grid, side="right") - 1
-        wide = (segment >= 1) & (smallest >= tables.ERROR_FLOOR)
-        inside = 100 * (exact[:, wide] - table[None, wide]) / exact[:, wide]
-        interpolation = 100 * (smallest[wide] - table[wide]) / smallest[wide]
-        samples += inside.size
-        beyond += int((inside > INSIDE_LIMIT).sum())
-        if inside.max() > worst["inside"]:
-            j, i = np.unravel_index(inside.argmax(), inside.shape)
-            worst["inside"] = inside.max()
-            place["inside"] = (h, hues[j], grid[wide][i], exact[j, wide][i], table[wide][i])
+        # percent inside where the boundary is wide, chroma codes in the end segments where it closes: a sample
+        # is in an end segment when either node that it blends is in its segment 0
+        first = np.array([max(breakpoint(TABLES, n, 1), breakpoint(TABLES, (n + 1) % NODES, 1)) for n, _ in nodes])
+        wide = (grid[None, :] >= first[:, None]) & (smallest[None, :] >= tables.ERROR_FLOOR)
+        inside = 100 * (exact - table) / np.maximum(exact, 1e-9)
+        samples += int(wide.sum())
+        beyond += int((inside[wide] > INSIDE_LIMIT).sum())
+        masked = np.where(wide, inside, -np.inf)
+        if masked.max() > worst["inside"]:
+            j, i = np.unravel_index(masked.argmax(), masked.shape)
+            worst["inside"] = masked.max()
+            place["inside"] = (h, hues[j], grid[i], exact[j, i], table[j, i])
+        worst["end"] = max(worst["end"], (exact - table)[~wide].max())
+
+    # the node boundaries alone, against the exact boundary at the node's own hue
+    for n in range(NODES):
+        hue = node_hue(n)
+        points = np.array([breakpoint(TABLES, n, k) for k in range(8)])
+        grid = np.arange(0, top + 1)
+        exact = tables.exact_boundary(grid, np.full(len(grid), hue * 360 / 65536))
+        table = np.array([node_boundary(TABLES, n, int(i)) for i in grid]) / 16
+        wide = (grid >= points[1]) & (exact >= tables.ERROR_FLOOR)
+        interpolation = 100 * (exact[wide] - table[wide]) / exact[wide]
         if interpolation.max() > worst["interpolation"]:
             i = interpolation.argmax()
             worst["interpolation"] = interpolation.max()
-            place["interpolation"] = (h, grid[wide][i], smallest[wide][i], table[wide][i])
-        worst["end"] = max(worst["end"], (exact[:, ~wide] - table[None, ~wide]).max())
-        worst["end_interpolation"] = max(worst["end_interpolation"], (smallest[~wide] - table[~wide]).max())
+            place["interpolation"] = (n, hue * 360 / 65536, grid[wide][i], exact[wide][i], table[wide][i])
+        worst["end_interpolation"] = max(worst["end_interpolation"], (exact[~wide] - table[~wide]).max())
 
     print(f"boundary outside BT.709: worst {worst['outside']:.4f} codes (tolerance {OUTSIDE_TOLERANCE:.4f})")
-    print("boundary over I against the sector's smallest exact boundary: worst {:.2f}% at sector {}, I {}: "
-          "smallest {:.1f}, table {:.1f} codes".format(worst["interpolation"], *place["interpolation"]))
+    print("boundary of a node over I against the exact boundary at its hue: worst {:.2f}% at node {} ({:.2f} deg), "
+          "I {}: exact {:.1f}, table {:.1f} codes".format(worst["interpolation"], *place["interpolation"]))
     print(f"boundary end segments (segment 0 and chroma under {tables.ERROR_FLOOR:.0f} codes): worst inside "
-          f"{worst['end']:.2f} chroma codes against the exact boundary, {worst['end_interpolation']:.2f} against "
-          "the sector's smallest")
+          f"{worst['end']:.2f} chroma codes against the exact boundary, {worst['end_interpolation']:.2f} at the "
+          "node hues")
     print("boundary inside error against the exact boundary: worst {:.2f}% at sector {}, hue {:.2f} deg, I {}: "
           "exact {:.1f}, table {:.1f} codes (limit {}%)".format(worst["inside"], *place["inside"], INSIDE_LIMIT))
-    print(f"boundary inside error over {INSIDE_LIMIT}%: {beyond} of {samples} samples ({100 * beyond / samples:.1f}%)")
+    print(f"boundary inside error over {INSIDE_LIMIT}%: {beyond} of {samples} samples ({100 * beyond / samples:.2f}%)")
     assert worst["inside"] <= INSIDE_LIMIT, f"boundary falls {worst['inside']:.2f}% inside BT.709"
 
 
@@ -183,7 +230,7 @@ def test_overshoot_clamp():
             flipped += result["ct"] * result["ct_o"] < 0 or result["cp"] * result["cp_o"] < 0
     assert flipped == 0, f"{flipped} overshoot pixels changed the sign of Ct or Cp"
 
-    # The tone cubics are monotone, but the truncating shifts of Horner's rule can still step back one code.
+    # The tone cubics are monotone, but the truncating splits of Horner's rule can still step back one code.
     tone = tables.tone_knots(KNOTS)
     u = np.linspace(0, 1, 1025)
     for knot in tone:

@@ -199,9 +199,8 @@ def cordic(ct, cp):
         else:
             x, y, z = x - (y >> i), y + (x >> i), z - angle
         z &= 0xFFFF
-    sector = z >> 11
     chroma = min(4095, (x * 19898 + 65536) >> 17)
-    return sector, chroma
+    return z, chroma
 
 
 # Intensity ratio and chroma rescale
@@ -221,35 +220,59 @@ def chroma_rescale(ct, cp, chroma, ratio):
 
 # Boundary search
 
-def breakpoint(tables, sector, n):
+NODES = 64
+HUE_MAP_BASE = 64
+
+
+def hue_node(tables, hue):
+    word = tables.levels[HUE_MAP_BASE + (hue >> 11)]
+    base = word & 0x3F
+    split = (word >> 6) & 0x7
+    position = hue & 0x7FF
+    node = (base + (position >> (11 - split))) % NODES
+    t = (position << split) & 0x7FF
+    return node, t
+
+
+def node_group(tables, node, group):
+    word = tables.node[2 * node + group]
+    return (word >> 11) & 0x3FF, word & 0x7FF, (word >> 21) & 0x7FF
+
+
+def breakpoint(tables, node, n):
     if n == 0:
         return 0
-    if n == 8:
-        return tables.levels[4 * sector] & 0xFFF
+    upper = tables.levels[node] & 0xFFF
     if n == 4:
-        return tables.levels[4 * sector + 1] & 0xFFF
-    if n == 12:
-        return tables.levels[4 * sector + 2] & 0xFFF
-    if n % 4 == 2:
-        return tables.node[4 * sector + (n - 2) // 4] & 0xFFF
-    return tables.node[256 + 8 * sector + (n - 1) // 2] & 0xFFF
+        return upper
+    lower = upper if n > 4 else 0
+    return lower + node_group(tables, node, n >> 2)[(n & 3) - 1]
 
 
-def boundary_segment(tables, sector, i_out):
-    b3 = int(i_out >= breakpoint(tables, sector, 8))
-    b2 = int(i_out >= breakpoint(tables, sector, 4 + 8 * b3))
-    b1 = int(i_out >= breakpoint(tables, sector, 2 + 4 * (2 * b3 + b2)))
-    b0 = int(i_out >= breakpoint(tables, sector, 1 + 2 * (4 * b3 + 2 * b2 + b1)))
-    segment = 8 * b3 + 4 * b2 + 2 * b1 + b0
-    return segment, breakpoint(tables, sector, segment)
+def node_segment(tables, node, i_out):
+    upper = tables.levels[node] & 0xFFF
+    b2 = int(i_out >= upper)
+    offset = i_out - upper if b2 else i_out
+    q1, q2, q3 = node_group(tables, node, b2)
+    b1 = int(offset >= q2)
+    b0 = int(offset >= (q3 if b1 else q1))
+    lower = (q3 if b0 else q2) if b1 else (q1 if b0 else 0)
+    return 4 * b2 + 2 * b1 + b0, offset - lower
 
 
-def boundary(tables, sector, i_out):
-    segment, lower = boundary_segment(tables, sector, i_out)
-    word = tables.vertex[16 * sector + segment]
+def node_boundary(tables, node, i_out):
+    segment, offset = node_segment(tables, node, i_out)
+    word = tables.vertex[8 * node + segment]
     start = word & 0xFFFF
     slope = signed(16, word >> 16)
-    return min(65535, max(1, start + ((slope * (i_out - lower)) >> 4)))
+    return sat_u(16, start + ((slope * offset) >> 4))
+
+
+def boundary(tables, hue, i_out):
+    node, t = hue_node(tables, hue)
+    low = node_boundary(tables, node, i_out)
+    high = node_boundary(tables, (node + 1) % NODES, i_out)
+    return max(1, low + (((high - low) * t) >> 11))
 
 
 # Chroma over boundary and soft knee
@@ -282,16 +305,16 @@ def process(tables, params, red, green, blue):
     lms = lms_matrix(params.coef, aligned)
     p_l, p_m, p_s = (reencode(tables, value, emax) for value in lms)
     i_in, ct, cp = ictcp(p_l, p_m, p_s)
-    sector, chroma = cordic(ct, cp)
+    hue, chroma = cordic(ct, cp)
     i_out = spline(params.knots, i_in)
     ratio = intensity_ratio(i_in, i_out)
     ct_s, cp_s, c_s = chroma_rescale(ct, cp, chroma, ratio)
-    bound = boundary(tables, sector, i_out)
+    bound = boundary(tables, hue, i_out)
     r = chroma_over_boundary(c_s, bound)
     gain = knee_gain(params, r)
     ct_o, cp_o = knee_apply(ct_s, cp_s, gain)
     return dict(aligned=aligned, emax=emax, lms=lms, pq=(p_l, p_m, p_s), i_in=i_in, ct=ct, cp=cp,
-                sector=sector, chroma=chroma, i_out=i_out, ratio=ratio, ct_s=ct_s, cp_s=cp_s, c_s=c_s,
+                hue=hue, sector=hue >> 11, chroma=chroma, i_out=i_out, ratio=ratio, ct_s=ct_s, cp_s=cp_s, c_s=c_s,
                 bound=bound, r=r, gain=gain, ct_o=ct_o, cp_o=cp_o)
 
 
