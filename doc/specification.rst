@@ -213,6 +213,16 @@ the pixel's hue, the next node n', and the hue fraction t between them::
     n' = (n + 1) mod 64
     t  = (f << SPLIT(h)) mod 2048              t / 2048 runs 0 to 1 from node n to node n'
 
+The same two formulas hold for every SPLIT value from 0 to 7. The generator writes 0 to 5. SPLIT 6 and 7
+divide a sector into 64 and 128 parts, and with SPLIT 7 the node index wraps, so such a map cannot add up
+to 64 nodes. The shift f >> (11 - SPLIT) therefore runs over 4 to 11 places.
+
+The hue map and the level-1 breakpoints are registers without reset, like the table contents, and the data
+path uses the map as written, with no check. Software must load a consistent set (hue map, level-1
+breakpoints, node and vertex words) before the first frame. With any other map, for example one that was
+never loaded and reads as zero, every sector blends nodes 0 and 1, B steps at the sector edges, and the
+mapped colours can lie outside BT.709.
+
 Each node n has breakpoints Q(n, 1) to Q(n, 7) in I codes, ascending, with Q(n, 0) = 0, which split I into
 8 segments. Both nodes are searched at once, each with three compares. The first reads a register, and
 the other two are resolved together from one node word, which holds the three breakpoints of the half
@@ -240,14 +250,41 @@ closes to zero at black and white, which an interpolated reciprocal of B cannot 
 each segment must equal the end value of the segment below it, and the generator rounds each slope down
 so that a segment stays under its chord. Blending across hue makes B continuous in hue too, because a node
 is shared by the parts on both sides of it. Near white the last segment of a node runs on with a negative
-slope, so B(n) clamps to zero above SDR white (I about 2081), B takes its floor of 1/16 code there, r
-saturates, and any chroma gets the last knee gain G_16.
+slope, so B(n) clamps to zero above SDR white (I about 2081) and B takes its floor of 1/16 code. Every
+nonzero chroma then saturates r at 4095, so the output chroma is C_s g(4095) / 32768 rather
+than zero. With the tone knee of the test cases (START 819, SHIFT 0) g(4095) is 0.249 and j never passes
+12, and with SHIFT 1 g(4095) is G_16 = 0.357. The knee's last gain G_16 applies only where
+(r - START) << SHIFT reaches 4096, which with r at most 4095 takes SHIFT 1 or more.
 
 The exact boundary is convex in hue along a face of the gamut, so a straight blend between two nodes on
 one face would pass outside it. The generator therefore lowers the node boundaries, before fitting the
-segments, until the blend stays under the exact boundary at every sampled hue between them. It places
-the parts where a straight blend errs most, which is near the cusps that the cyan and blue-magenta edges
-of BT.709 form close to white and black.
+segments, until the blend stays under its target at every sampled hue between them. It places the parts
+where a straight blend errs most, which is near the cusps that the cyan and blue-magenta edges of BT.709
+form close to white and black.
+
+The target is not the exact boundary at the sampled hue but its minimum over the hues that the CORDIC can
+report as that hue. Over every 12-bit Ct and Cp, z differs from the true hue by at most the amounts below,
+which the generator measures with the model's CORDIC. For each sampled hue and I it takes the smallest
+window that covers the error at the chroma of the window's own minimum, on a hue grid of 4 units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Chroma of the pixel, codes
+     - Largest hue error, units of 2 pi / 65536
+   * - 16 and more
+     - 425.1 (2.34 degrees)
+   * - 64 and more
+     - 136.5
+   * - 256 and more
+     - 38.4 (0.21 degrees)
+   * - 1024 and more
+     - 12.8
+
+The window is set by the pixel's chroma before the chroma rescale, while the pixel meets the boundary
+with C_s. Where the spline raises I (ratio above 1), a pixel at the boundary has a smaller unscaled chroma
+and a larger hue error than the window allows for, so the guarantee below holds for ratios up to 1.
 
 **Chroma over boundary.** ::
 
@@ -264,6 +301,14 @@ of BT.709 form close to white and black.
 
 g has 15 fraction bits. START is in units of r, and each of the 16 gain segments is 256 >> SHIFT units of r
 wide. G_0 should be 32768 for a continuous gain.
+
+The gain is interpolated linearly, so g(r) r bulges between two knots even where it stays at or under 1 at
+the knots. With the gains rounded to nearest from a compression curve, the tone knee's output chroma
+reached 1.0069 B (r 1469). The generator therefore lowers each far knot gain until g(r) (r + 1) <= 2^25
+holds at every r of the segment, and the output chroma then stays at or under B, apart from rounding to
+half a code, wherever r is below 4095 and below the last knot. Above the last knot the gain is held at
+G_16, so the output chroma rises with C_s and passes B for r above 2^25 / G_16 (2868 for the knee with
+SHIFT 1 in the test cases, and 1.43 B at r 4095).
 
 **Output.** vid_out_tdata = {Cp_o, Ct_o, I_out}.
 
@@ -326,13 +371,18 @@ every input code 0 to 1023 on grey and on each primary, with the tables that the
        and both nodes are past their segment 0
 
 The generator samples the exact boundary at 128 hues per sector and at every I code, and keeps the blended
-boundary under it at every sample, so the mapped colour never lies outside BT.709. The accuracy test
-compares the boundary with the exact one at 64 hues per sector, at every third I code and at every
-breakpoint. With the generated tables it falls at most 19.7% inside, at 171.3 degrees and I 2039, where
-the cyan edge of BT.709 forms a ridge less than a degree wide that moves by about 8 degrees in hue
-between I 2000 and I 2070. Of 1,414,736 samples 189 are more than 15% inside, on that ridge and on
-the blue-magenta ridge near 330 degrees, so the last limit is not met. Where the chroma is under 16 codes,
-or a node is in its segment 0, the boundary stays within 9 chroma codes of the exact boundary.
+boundary under its minimum over the CORDIC's hue error at every sample. The accuracy test places integer
+Ct and Cp at and one code beyond the exact boundary of 64 hues per sector, at every third I code and at
+every breakpoint, runs them through the CORDIC, and compares B at the CORDIC's hue with the exact boundary
+at the pixel's own hue. None of the 2,273,721 test pixels whose chroma is at least that exact boundary is
+given a B outside it. Pixels of lower chroma carry larger hue errors and may see a B up to 2.1 codes above
+the exact boundary at their hue. That is harmless, because with gains of at most 32768 the knee does not
+raise chroma. The boundary falls at most 37.5% inside, at 163.8 degrees and I 2076 (exact 30.0, table
+18.8 codes), and 53,898 of 4,293,144 pixels (1.26%) are more than 15% inside, so the last limit is not
+met. These pixels lie on the cyan ridge (sectors 12 to 18) and the blue-magenta ridge (sectors 28 to 30),
+and three quarters of them have a chroma of 256 codes or more. There the hue window of 38 units (0.21
+degrees) on each side cuts the top off a ridge that is less than a degree wide. Where the chroma is under
+16 codes, or a node is in its segment 0, the boundary stays within 11 chroma codes of the exact boundary.
 
 Memories
 --------

@@ -5,7 +5,7 @@ import math
 
 import numpy as np
 
-from tmo_model import BT2100_LMS, KNEE_POINTS, Knot, Params, identity_knots
+from tmo_model import BT2100_LMS, CORDIC_ANGLES, KNEE_POINTS, Knot, Params, identity_knots, knee_gain
 
 # BT.2100 PQ constants
 M1 = 2610 / 16384
@@ -171,6 +171,15 @@ def tone_knee(shift=0):
         r = (start + (256 >> shift) * j) / 1024
         compressed = limit + (1 - limit) * math.tanh((r - limit) / (1 - limit))
         gains.append(round(32768 * compressed / r))
+
+    # Lower the far gain of a segment until g(r) (r + 1) <= 2^25 along it, so that the interpolated gain never
+    # takes the output chroma past B while r resolves it. The product of two falling lines bulges between knots.
+    params = Params([], start, shift, gains)
+    for j in range(KNEE_POINTS - 1):
+        end = min(4095, start + ((256 * (j + 1)) >> shift))
+        for r in range(start + ((256 * j) >> shift) + 1, end + 1):
+            while knee_gain(params, r) * (r + 1) > 1 << 25:
+                gains[j + 1] -= 1
     return start, shift, gains
 
 
@@ -256,30 +265,85 @@ def white_intensity():
     return float(pq_inverse_eotf(SDR_WHITE)) * 4096
 
 
+# CORDIC hue error
+
+def cordic_array(ct, cp):
+    """The model's CORDIC on arrays of Ct and Cp, for the exhaustive error sweep."""
+    x = 4 * np.asarray(ct, dtype=np.int64)
+    y = 4 * np.asarray(cp, dtype=np.int64)
+    negative = x < 0
+    x = np.where(negative, -x, x)
+    y = np.where(negative, -y, y)
+    z = np.where(negative, 0x8000, 0).astype(np.int64)
+    for i, angle in enumerate(CORDIC_ANGLES):
+        up = y >= 0
+        x, y, z = (np.where(up, x + (y >> i), x - (y >> i)), np.where(up, y - (x >> i), y + (x >> i)),
+                   np.where(up, z + angle, z - angle) & 0xFFFF)
+    return z, np.minimum(4095, (x * 19898 + 65536) >> 17)
+
+
+@functools.lru_cache(maxsize=1)
+def hue_error_bound():
+    """Largest |z - true hue| in hue units over every 12-bit Ct, Cp whose chroma is at least c, indexed by c."""
+    cp = np.arange(-2048, 2048)
+    worst = np.zeros(2900)
+    for ct in range(-2048, 2048):
+        z, _ = cordic_array(np.full(4096, ct), cp)
+        true = np.arctan2(cp, ct) * 32768 / np.pi
+        error = np.abs((z - true + 32768) % 65536 - 32768)
+        np.maximum.at(worst, np.floor(np.hypot(ct, cp)).astype(int), error)
+    return np.maximum.accumulate(worst[::-1])[::-1]
+
+
 # Boundary nodes, breakpoints and vertices
 
-# The exact boundary is sampled at 128 hues per 11.25-degree sector and at every I code up to white. Every
-# check of the generator runs on this grid, which contains the hues of the model's accuracy test.
+# The generator works on a grid of 128 hues per 11.25-degree sector and every I code up to white, which contains
+# the hues of the model's accuracy test. Each grid value is the smallest exact boundary over the hues that the
+# CORDIC can report as the grid hue, which is sampled on a grid four times finer.
 HUE_STEPS = 128
+FINE_STEPS = 4
 NODES = 64
 NODE_SEGMENTS = 8
 MAX_SPLIT = 5
+
+# window half-widths in fine rows (4 hue units each), grown by at most 2k + 1 rows per step
+WINDOW_ROWS = list(range(33)) + list(range(36, 129, 4)) + [160, 192, 256, 320, 384, 448, 512]
 
 # Chord errors are relative to the chroma but never to less than this many codes, so that the segments where the
 # boundary closes at black and white are held to an error in codes.
 ERROR_FLOOR = 16.0
 
 
+def window_minimum(fine, bound):
+    """Smallest value over the hue window that the CORDIC error allows at the chroma of that smallest value."""
+    rows_z = 2048 // (HUE_STEPS * FINE_STEPS)
+    result = np.full(fine.shape, np.nan)
+    current = fine
+    previous = 0
+    for k in WINDOW_ROWS:
+        step = k - previous
+        if step:
+            current = np.minimum(current, np.minimum(np.roll(current, step, 0), np.roll(current, -step, 0)))
+        previous = k
+        chroma = np.minimum(np.floor(current).astype(int), len(bound) - 1)
+        settled = np.isnan(result) & (rows_z * k >= bound[chroma])
+        result[settled] = current[settled]
+
+    # wider windows only where the chroma is a few codes, so the smallest over every hue stands in
+    return np.where(np.isnan(result), fine.min(axis=0)[None, :], result)
+
+
 @functools.lru_cache(maxsize=1)
 def boundary_grid():
     top = math.ceil(white_intensity())
-    grid = np.zeros((32 * HUE_STEPS, top + 1))
+    steps = HUE_STEPS * FINE_STEPS
+    fine = np.zeros((32 * steps, top + 1))
     intensity = np.arange(top + 1)[None, :]
     for sector in range(32):
-        rows = slice(sector * HUE_STEPS, (sector + 1) * HUE_STEPS)
-        hues = (sector + np.arange(HUE_STEPS)[:, None] / HUE_STEPS) * SECTOR_DEGREES
-        grid[rows] = exact_boundary(intensity, hues, steps=24)
-    return grid
+        rows = slice(sector * steps, (sector + 1) * steps)
+        hues = (sector + np.arange(steps)[:, None] / steps) * SECTOR_DEGREES
+        fine[rows] = exact_boundary(intensity, hues, steps=24)
+    return window_minimum(fine, hue_error_bound())[::FINE_STEPS]
 
 
 def hue_rows(grid, start, end):
@@ -340,6 +404,20 @@ def lowered_nodes(grid, positions):
     raise AssertionError("node boundaries do not settle under the exact boundary")
 
 
+def segment_end_limit(chain, start):
+    """Last breakpoint that the next chord may end on, so that q1 to q3 of both node words fit their fields."""
+    if len(chain) < 3:
+        return (1023, 2046, 2047)[len(chain)]
+    if 4 <= len(chain) < 7:
+        return chain[3][1] + (1023, 2046, 2047)[len(chain) - 4]
+    return 1 << 20
+
+
+def breakpoints_fit(points):
+    fields = ((1, 0, 1024), (3, 0, 2048), (5, 4, 1024), (7, 4, 2048))
+    return all(points[k] - points[lower] < size for k, lower, size in fields if k < len(points))
+
+
 def cover(bound, tolerance, limit):
     """Greedy chain of chords under bound, each within tolerance, from I = 0 to the end of bound."""
     lower = bound - tolerance * np.maximum(bound, ERROR_FLOOR)
@@ -355,6 +433,7 @@ def cover(bound, tolerance, limit):
         lowest = np.maximum.accumulate((lower[start + 1:] - value) / span)
         feasible = np.nonzero(lowest <= highest)[0]
         reach = int(feasible[-1]) if len(feasible) else 0
+        reach = min(reach, segment_end_limit(chain, start) - start - 1)
         if start + reach + 1 < last:
             # a breakpoint below white must not go negative, or the chain would rise above the chord after it
             ends = highest[:reach + 1] * span[:reach + 1] + value
@@ -381,12 +460,18 @@ def node_vertices(bound):
             high = middle
             best = chain
     while len(best) < NODE_SEGMENTS:
-        # split the widest segment when the bound is covered in fewer chords
-        widest = max(range(len(best)), key=lambda n: best[n][1] - best[n][0])
-        start, end, value, end_value = best[widest]
-        middle = (start + end) // 2
-        middle_value = value + (end_value - value) * (middle - start) / (end - start)
-        best[widest:widest + 1] = [(start, middle, value, middle_value), (middle, end, middle_value, end_value)]
+        # split the widest segment that keeps the word fields when the bound is covered in fewer chords
+        for n in sorted(range(len(best)), key=lambda n: best[n][0] - best[n][1]):
+            start, end, value, end_value = best[n]
+            middle = (start + end) // 2
+            middle_value = value + (end_value - value) * (middle - start) / (end - start)
+            candidate = best[:n] + [(start, middle, value, middle_value), (middle, end, middle_value, end_value)]
+            candidate += best[n + 1:]
+            if breakpoints_fit([segment[0] for segment in candidate]):
+                best = candidate
+                break
+        else:
+            raise AssertionError("no split of a segment keeps the node word fields")
 
     # Each B0 is exactly the end value of the segment below, so B is continuous at every breakpoint. Slopes are
     # rounded down, and saturated ones only lower B, so every segment stays under its chord. The last segment

@@ -8,9 +8,9 @@ import numpy as np
 
 import tables
 from gen_cases import CASES, read_knots
-from tmo_model import (NODES, Tables, boundary, breakpoint, chroma_over_boundary, hue_node, identity_knots,
-                       identity_params, node_boundary, output_word, params_from_writes, process, register_writes,
-                       signed, spline, spline_raw)
+from tmo_model import (NODES, Params, Tables, boundary, breakpoint, chroma_over_boundary, cordic, hue_node,
+                       identity_knots, identity_params, knee_gain, node_boundary, output_word, params_from_writes,
+                       process, register_writes, signed, spline, spline_raw)
 
 KNOTS = read_knots()
 I_LIMIT = 2
@@ -150,40 +150,72 @@ def hue_split(hue):
     return (TABLES.levels[64 + (hue >> 11)] >> 6) & 0x7
 
 
+def test_cordic_hue_error():
+    sample = np.random.default_rng(1).integers(-2048, 2048, size=(20000, 2))
+    sample = np.concatenate([sample, [[-2048, -2048], [2047, 2047], [-2048, 0], [0, -2048], [-1003, 143]]])
+    arrays = tables.cordic_array(sample[:, 0], sample[:, 1])
+    assert all((int(arrays[0][k]), int(arrays[1][k])) == cordic(int(ct), int(cp))
+               for k, (ct, cp) in enumerate(sample)), "array CORDIC differs from the model's cordic()"
+    bound = tables.hue_error_bound()
+    print("CORDIC hue error over every 12-bit Ct, Cp, worst |z - hue| in hue units (65536 a turn) at chroma at "
+          "least " + ", ".join(f"{c}: {bound[c]:.2f}" for c in (16, 64, 256, 512, 1024, 2048)))
+    assert bound[256] < 48 and bound[1024] < 16, "CORDIC hue error larger than the generator was built for"
+
+
 def test_boundary_accuracy():
     top = int(np.ceil(tables.white_intensity()))
     worst = dict(outside=0.0, inside=0.0, interpolation=0.0, end=0.0, end_interpolation=0.0)
     place = {}
     samples = 0
     beyond = 0
+    checked = 0
     for h in range(32):
+        # Integer pixels at and just beyond the exact boundary of 64 hues a sector, each judged at its own hue
+        # with B from the hue that the CORDIC gives. Only a pixel whose chroma is at least the exact boundary at
+        # its hue can be mapped outside, because the knee never raises chroma.
         hues = (h + (np.arange(64) + 0.5) / 64) * tables.SECTOR_DEGREES
         angles = 2048 * h + 32 * np.arange(64) + 16
         nodes = [hue_node(TABLES, int(angle)) for angle in angles]
         used = sorted({n for n, _ in nodes} | {(n + 1) % NODES for n, _ in nodes})
         points = np.unique([breakpoint(TABLES, n, k) for n in used for k in range(8)])
         grid = np.unique(np.concatenate([np.arange(0, top + 40, 3), points, points[1:] - 1]))
-        exact = tables.exact_boundary(grid[None, :], hues[:, None])
-        table = np.array([[boundary(TABLES, int(angle), int(i)) for i in grid] for angle in angles]) / 16
-        table = np.where(table <= OUTSIDE_TOLERANCE, 0.0, table)
-        smallest = exact.min(axis=0)
-        outside = (table - exact).max()
-        worst["outside"] = max(worst["outside"], outside)
-        assert outside <= OUTSIDE_TOLERANCE, f"sector {h}: tabulated boundary {outside:.3f} codes outside BT.709"
+        at_hue = tables.exact_boundary(grid[None, :], hues[:, None])
+        smallest = at_hue.min(axis=0)
+        radians = np.radians(hues)[:, None]
+        for to_integer, extra in ((np.rint, 0.0), (np.trunc, 0.0), (np.rint, 1.0)):
+            ct = to_integer((at_hue + extra) * np.cos(radians)).astype(int)
+            cp = to_integer((at_hue + extra) * np.sin(radians)).astype(int)
+            intensity = np.broadcast_to(grid[None, :], ct.shape)
+            narrow = np.broadcast_to(smallest[None, :] < tables.ERROR_FLOOR, ct.shape)
+            keep = (ct != 0) | (cp != 0)
+            ct, cp, intensity, narrow = ct[keep], cp[keep], intensity[keep], narrow[keep]
+            z, _ = tables.cordic_array(ct, cp)
+            exact = tables.exact_boundary(intensity, np.degrees(np.arctan2(cp, ct)))
+            table = np.array([boundary(TABLES, int(angle), int(i)) for angle, i in zip(z, intensity)]) / 16
+            table = np.where(table <= OUTSIDE_TOLERANCE, 0.0, table)
+            beyond_boundary = np.hypot(ct, cp) >= exact
+            worst["any_pixel"] = max(worst.get("any_pixel", 0.0), (table - exact).max())
+            excess = np.where(beyond_boundary, table - exact, -np.inf)
+            checked += int(beyond_boundary.sum())
+            if excess.max() > worst["outside"]:
+                k = excess.argmax()
+                worst["outside"] = excess.max()
+                place["outside"] = (ct[k], cp[k], intensity[k], z[k], exact[k], table[k])
 
-        # percent inside where the boundary is wide, chroma codes in the end segments where it closes: a sample
-        # is in an end segment when either node that it blends is in its segment 0
-        first = np.array([max(breakpoint(TABLES, n, 1), breakpoint(TABLES, (n + 1) % NODES, 1)) for n, _ in nodes])
-        wide = (grid[None, :] >= first[:, None]) & (smallest[None, :] >= tables.ERROR_FLOOR)
-        inside = 100 * (exact - table) / np.maximum(exact, 1e-9)
-        samples += int(wide.sum())
-        beyond += int((inside[wide] > INSIDE_LIMIT).sum())
-        masked = np.where(wide, inside, -np.inf)
-        if masked.max() > worst["inside"]:
-            j, i = np.unravel_index(masked.argmax(), masked.shape)
-            worst["inside"] = masked.max()
-            place["inside"] = (h, hues[j], grid[i], exact[j, i], table[j, i])
-        worst["end"] = max(worst["end"], (exact - table)[~wide].max())
+            # percent inside where the boundary is wide, chroma codes in the end segments where it closes: a pixel
+            # is in an end segment when either node that it blends is in its segment 0
+            first = np.array([max(breakpoint(TABLES, n, 1), breakpoint(TABLES, (n + 1) % NODES, 1))
+                              for n, _ in (hue_node(TABLES, int(angle)) for angle in z)])
+            wide = (intensity >= first) & ~narrow & (exact >= tables.ERROR_FLOOR)
+            inside = 100 * (exact - table) / np.maximum(exact, 1e-9)
+            samples += int(wide.sum())
+            beyond += int((inside[wide] > INSIDE_LIMIT).sum())
+            masked = np.where(wide, inside, -np.inf)
+            if masked.max() > worst["inside"]:
+                k = masked.argmax()
+                worst["inside"] = masked.max()
+                place["inside"] = (h, np.degrees(np.arctan2(cp[k], ct[k])) % 360, intensity[k], exact[k], table[k])
+            worst["end"] = max(worst["end"], (exact - table)[~wide].max())
 
     # the node boundaries alone, against the exact boundary at the node's own hue
     for n in range(NODES):
@@ -200,7 +232,11 @@ def test_boundary_accuracy():
             place["interpolation"] = (n, hue * 360 / 65536, grid[wide][i], exact[wide][i], table[wide][i])
         worst["end_interpolation"] = max(worst["end_interpolation"], (exact[~wide] - table[~wide]).max())
 
-    print(f"boundary outside BT.709: worst {worst['outside']:.4f} codes (tolerance {OUTSIDE_TOLERANCE:.4f})")
+    print("boundary outside BT.709: worst {:.4f} codes (tolerance {:.4f}) at Ct {}, Cp {}, I {}, z {}: exact {:.2f}, "
+          "table {:.2f} codes, over {} pixels at or beyond the boundary".format(
+              worst["outside"], OUTSIDE_TOLERANCE, *place.get("outside", (0,) * 6), checked))
+    print(f"boundary over the exact boundary at any test pixel's own hue, inside pixels too: worst "
+          f"{worst['any_pixel']:.4f} codes")
     print("boundary of a node over I against the exact boundary at its hue: worst {:.2f}% at node {} ({:.2f} deg), "
           "I {}: exact {:.1f}, table {:.1f} codes".format(worst["interpolation"], *place["interpolation"]))
     print(f"boundary end segments (segment 0 and chroma under {tables.ERROR_FLOOR:.0f} codes): worst inside "
@@ -208,8 +244,43 @@ def test_boundary_accuracy():
           "node hues")
     print("boundary inside error against the exact boundary: worst {:.2f}% at sector {}, hue {:.2f} deg, I {}: "
           "exact {:.1f}, table {:.1f} codes (limit {}%)".format(worst["inside"], *place["inside"], INSIDE_LIMIT))
-    print(f"boundary inside error over {INSIDE_LIMIT}%: {beyond} of {samples} samples ({100 * beyond / samples:.2f}%)")
+    print(f"boundary inside error over {INSIDE_LIMIT}%: {beyond} of {samples} pixels ({100 * beyond / samples:.3f}%)")
+    assert worst["outside"] <= OUTSIDE_TOLERANCE, f"tabulated boundary {worst['outside']:.3f} codes outside BT.709"
     assert worst["inside"] <= INSIDE_LIMIT, f"boundary falls {worst['inside']:.2f}% inside BT.709"
+
+
+def test_hue_map_splits():
+    levels = list(TABLES.levels)
+    for split in range(8):
+        for base in (0, 37, 63):
+            levels[64 + 5] = base | (split << 6)
+            mapped = Tables(TABLES.eotf, TABLES.oetf, TABLES.node, TABLES.vertex, levels)
+            for f in range(2048):
+                part, fraction = divmod(f * 2 ** split, 2048)
+                assert hue_node(mapped, 2048 * 5 + f) == ((base + part) % 64, fraction), \
+                    f"SPLIT {split}, BASE {base}, f {f}: node or fraction differs from the rule"
+    print("hue map: node and fraction follow one rule for SPLIT 0 to 7")
+
+
+def test_breakpoint_fields():
+    # flat to near white and then closing fast, so that unconstrained chords would end past the word fields
+    intensity = np.arange(2083)
+    bound = np.where(intensity < 2070, 600.0 - 0.01 * intensity, 600.0 * (2082 - intensity) / 12)
+    points, _, _, _ = tables.node_vertices(bound)
+    print(f"breakpoints of a bound that closes only at white: {points}")
+    assert all(points[k] < points[k + 1] for k in range(7)), "breakpoints not ascending"
+    assert tables.breakpoints_fit(points), "breakpoints do not fit the node word fields"
+
+
+def test_knee_bound():
+    for name, params in tables.parameter_sets(KNOTS).items():
+        last = min(4095, params.knee_start + ((256 * 16) >> params.knee_shift))
+        ratios = [knee_gain(params, r) * (r + 1) / 2 ** 25 for r in range(params.knee_start + 1, last + 1)]
+        worst = max(ratios, default=0.0)
+        top = knee_gain(params, 4095)
+        print(f"knee {name}: worst g(r) (r + 1) up to r {last} is {worst:.6f}; g at r 4095 is {top / 32768:.4f}, "
+              f"so output chroma passes B for r above {min(4095, (1 << 25) // top)}")
+        assert worst <= 1, f"knee {name}: the gain takes the output chroma {worst:.4f} times past B"
 
 
 def test_overshoot_clamp():
@@ -293,8 +364,9 @@ def test_lms_saturation():
         assert patterns[lane] > 0, f"ramp.boost: {lane} never saturates alone"
 
 
-TESTS = [test_cases_current, test_identity_spline, test_precision, test_boundary_continuity,
-         test_boundary_accuracy, test_overshoot_clamp, test_dark_linearization, test_lms_saturation]
+TESTS = [test_cases_current, test_identity_spline, test_precision, test_cordic_hue_error, test_hue_map_splits,
+         test_boundary_continuity, test_boundary_accuracy, test_breakpoint_fields, test_knee_bound,
+         test_overshoot_clamp, test_dark_linearization, test_lms_saturation]
 
 
 def listed_misses():
