@@ -77,7 +77,8 @@ edge of clk_pix counted from the edge that captures it in the input register (cy
      - tmo_gamut_search
      - 9
      - 31
-     - four-level search of the hue's breakpoints at I_out, vertex read, B interpolated over I
+     - hue node pair, three-level search of both nodes' breakpoints at I_out, two vertex reads, B interpolated
+       over I at each node and blended across hue
    * - Chroma over boundary
      - tmo_divider
      - 6
@@ -96,7 +97,7 @@ edge of clk_pix counted from the edge that captures it in the input register (cy
 
 The latency is 42 cycles against the limit of 48, which leaves 6 cycles spare.
 The spline and the CORDIC both start from the ICtCp result at cycle 14. The boundary search starts at cycle
-22 with I_out and the hue sector. Plain register delays carry each value from the cycle where it is made
+22 with I_out and the hue angle. Plain register delays carry each value from the cycle where it is made
 to the cycle where it is used.
 
 The sideband (tvalid, tuser, tlast) and the commit switch bit travel in a delay line beside the data.
@@ -178,6 +179,7 @@ If x is negative, x and y are negated and the angle z starts at 0x8000, else at 
 with z a 16-bit binary angle that wraps, and A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5,
 which is atan(2^-i) in units of 2 pi / 65536, rounded. The results are::
 
+    z                                          hue angle, 16 bits, 2 pi / 65536 a unit
     h = z[15:11]                               hue sector, 32 sectors of 11.25 degrees
     C = min(4095, (x * 19898 + 65536) >> 17)   chroma, with the CORDIC gain removed
 
@@ -199,25 +201,90 @@ ratio well enough, so the chroma is left as it is.
 
 Scaling Ct and Cp by the same positive ratio keeps the hue, so the hue from the unscaled values is used.
 
-**Boundary search.** Each hue sector h has breakpoints P(h, 1) to P(h, 15) in I codes, ascending, with
-P(h, 0) = 0. They split I into 16 segments. The search compares I_out with one breakpoint per level, and
-keeps the largest breakpoint passed as the lower end L of the segment::
+**Boundary search.** The boundary is tabulated at 64 hue nodes, each a piecewise linear function of I, and
+is blended linearly across hue between the two nodes on either side of the pixel's hue. Each hue sector h
+is split into 2^SPLIT(h) equal parts, with a node at the start of each part, and the parts of all sectors
+add up to exactly 64. Node BASE(h) is the first node of sector h, and nodes are numbered in order of hue
+from node 0 at hue 0. The hue map (SPLIT and BASE of every sector) gives the node n on the lower side of
+the pixel's hue, the next node n', and the hue fraction t between them::
 
-    b3 = I_out >= P(h, 8)                      level 1, registers
-    b2 = I_out >= P(h, 4 + 8 b3)               level 2, registers
-    b1 = I_out >= P(h, 2 + 4 {b3,b2})          level 3, gamut_node port 0
-    b0 = I_out >= P(h, 1 + 2 {b3,b2,b1})       level 4, gamut_node port 1
-    s  = {b3, b2, b1, b0},  L = P(h, s), or 0 when s = 0
+    f  = z[10:0]
+    n  = (BASE(h) + (f >> (11 - SPLIT(h)))) mod 64
+    n' = (n + 1) mod 64
+    t  = (f << SPLIT(h)) mod 2048              t / 2048 runs 0 to 1 from node n to node n'
 
-The vertex word of (h, s) gives the boundary chroma B0 at L and its slope G over I::
+The same two formulas hold for every SPLIT value from 0 to 7. The generator writes 0 to 5. SPLIT 6 and 7
+divide a sector into 64 and 128 parts, and with SPLIT 7 the node index wraps, so such a map cannot add up
+to 64 nodes. The shift f >> (11 - SPLIT) therefore runs over 4 to 11 places.
 
-    B = min(65535, max(1, B0 + ((G * (I_out - L)) >> 4)))
+The hue map and the level-1 breakpoints are registers without reset, like the table contents, and the data
+path uses the map as written, with no check. Software must load a consistent set (hue map, level-1
+breakpoints, node and vertex words) before the first frame. With any other map, for example one that was
+never loaded and reads as zero, every sector blends nodes 0 and 1, B steps at the sector edges, and the
+mapped colours can lie outside BT.709.
 
-B has 4 fraction bits. Interpolating B keeps the boundary continuous in I inside a hue sector, and also
-where it closes to zero at black and white, which an interpolated reciprocal of B cannot follow. For that,
-B0 of each segment must equal the end value of the segment below it, and the generator rounds each slope
-down so that a segment stays under its chord. Above SDR white (I about 2081) the boundary is zero and B
-takes its floor of 1/16 code, so r saturates and any chroma there gets the last knee gain G_16.
+Each node n has breakpoints Q(n, 1) to Q(n, 7) in I codes, ascending, with Q(n, 0) = 0, which split I into
+8 segments. Both nodes are searched at once, each with three compares. The first reads a register, and
+the other two are resolved together from one node word, which holds the three breakpoints of the half
+found by the first compare as offsets q1 < q2 < q3 from the half's lower end::
+
+    b2 = I_out >= Q(n, 4)                      level 1, registers
+    o  = I_out - Q(n, 4) if b2, else I_out
+    (q1, q2, q3) of node word 2n + b2          levels 2 and 3, one gamut_node read
+    b1 = o >= q2
+    b0 = o >= q3 if b1, else o >= q1
+    s  = {b2, b1, b0}
+    d  = o - (0, q1, q2 or q3 for {b1, b0} = 00, 01, 10 or 11)
+
+so d is the offset of I_out above the lower end of segment s. The vertex word of (n, s) gives the node's
+boundary chroma B0 at that lower end and its slope G over I::
+
+    B(n) = sat_u(16, B0 + ((G * d) >> 4))
+
+and likewise B(n') from node n' with its own segment and offset. The two are blended across hue::
+
+    B = max(1, B(n) + (((B(n') - B(n)) * t) >> 11))
+
+B has 4 fraction bits. Interpolating over I keeps B continuous in I at each node, also where the boundary
+closes to zero at black and white, which an interpolated reciprocal of B cannot follow. For that, B0 of
+each segment must equal the end value of the segment below it, and the generator rounds each slope down
+so that a segment stays under its chord. Blending across hue makes B continuous in hue too, because a node
+is shared by the parts on both sides of it. Near white the last segment of a node runs on with a negative
+slope, so B(n) clamps to zero above SDR white (I about 2081) and B takes its floor of 1/16 code. Every
+nonzero chroma then saturates r at 4095, so the output chroma is C_s g(4095) / 32768 rather
+than zero. With the tone knee of the test cases (START 819, SHIFT 0) g(4095) is 0.249 and j never passes
+12, and with SHIFT 1 g(4095) is G_16 = 0.357. The knee's last gain G_16 applies only where
+(r - START) << SHIFT reaches 4096, which with r at most 4095 takes SHIFT 1 or more.
+
+The exact boundary is convex in hue along a face of the gamut, so a straight blend between two nodes on
+one face would pass outside it. The generator therefore lowers the node boundaries, before fitting the
+segments, until the blend stays under its target at every sampled hue between them. It places the parts
+where a straight blend errs most, which is near the cusps that the cyan and blue-magenta edges of BT.709
+form close to white and black.
+
+The target is not the exact boundary at the sampled hue but its minimum over the hues that the CORDIC can
+report as that hue. Over every 12-bit Ct and Cp, z differs from the true hue by at most the amounts below,
+which the generator measures with the model's CORDIC. For each sampled hue and I it takes the smallest
+window that covers the error at the chroma of the window's own minimum, on a hue grid of 4 units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Chroma of the pixel, codes
+     - Largest hue error, units of 2 pi / 65536
+   * - 16 and more
+     - 425.1 (2.34 degrees)
+   * - 64 and more
+     - 136.5
+   * - 256 and more
+     - 38.4 (0.21 degrees)
+   * - 1024 and more
+     - 12.8
+
+The window is set by the pixel's chroma before the chroma rescale, while the pixel meets the boundary
+with C_s. Where the spline raises I (ratio above 1), a pixel at the boundary has a smaller unscaled chroma
+and a larger hue error than the window allows for, so the guarantee below holds for ratios up to 1.
 
 **Chroma over boundary.** ::
 
@@ -234,6 +301,14 @@ takes its floor of 1/16 code, so r saturates and any chroma there gets the last 
 
 g has 15 fraction bits. START is in units of r, and each of the 16 gain segments is 256 >> SHIFT units of r
 wide. G_0 should be 32768 for a continuous gain.
+
+The gain is interpolated linearly, so g(r) r bulges between two knots even where it stays at or under 1 at
+the knots. With the gains rounded to nearest from a compression curve, the tone knee's output chroma
+reached 1.0069 B (r 1469). The generator therefore lowers each far knot gain until g(r) (r + 1) <= 2^25
+holds at every r of the segment, and the output chroma then stays at or under B, apart from rounding to
+half a code, wherever r is below 4095 and below the last knot. Above the last knot the gain is held at
+G_16, so the output chroma rises with C_s and passes B for r above 2^25 / G_16 (2868 for the knee with
+SHIFT 1 in the test cases, and 1.43 B at r 4095).
 
 **Output.** vid_out_tdata = {Cp_o, Ct_o, I_out}.
 
@@ -287,14 +362,27 @@ every input code 0 to 1023 on grey and on each primary, with the tables that the
      - 2 codes of 12 bits
    * - Ct and Cp, the same inputs
      - 3 codes of 12 bits
-   * - boundary B within a hue sector, across each breakpoint
+   * - boundary B(n) of a node, across each breakpoint
      - continuous: equal within 1/16 code on both sides
-   * - tabulated boundary against the exact BT.709 boundary, inside each sector
-     - never outside it; at most 15% of the exact chroma inside it
+   * - blended boundary B, onto each node's hue from the hue angle below it
+     - continuous: the blend's own step, rounded up, plus at most 1/16 code
+   * - tabulated boundary against the exact BT.709 boundary
+     - never outside it; at most 15% of the exact chroma inside it where the chroma is at least 16 codes
+       and both nodes are past their segment 0
 
-The hue sectors are 11.25 degrees wide, and the boundary is one per sector, so it steps from one sector to
-the next. The generator takes each sector's boundary as the smallest exact boundary over the sector's hues,
-so the mapped colour never lies outside BT.709, and the last limit bounds how far inside it can fall.
+The generator samples the exact boundary at 128 hues per sector and at every I code, and keeps the blended
+boundary under its minimum over the CORDIC's hue error at every sample. The accuracy test places integer
+Ct and Cp at and one code beyond the exact boundary of 64 hues per sector, at every third I code and at
+every breakpoint, runs them through the CORDIC, and compares B at the CORDIC's hue with the exact boundary
+at the pixel's own hue. None of the 2,273,721 test pixels whose chroma is at least that exact boundary is
+given a B outside it. Pixels of lower chroma carry larger hue errors and may see a B up to 2.1 codes above
+the exact boundary at their hue. That is harmless, because with gains of at most 32768 the knee does not
+raise chroma. The boundary falls at most 37.5% inside, at 163.8 degrees and I 2076 (exact 30.0, table
+18.8 codes), and 53,898 of 4,293,144 pixels (1.26%) are more than 15% inside, so the last limit is not
+met. These pixels lie on the cyan ridge (sectors 12 to 18) and the blue-magenta ridge (sectors 28 to 30),
+and three quarters of them have a chroma of 256 codes or more. There the hue window of 38 units (0.21
+degrees) on each side cuts the top off a ridge that is less than a degree wide. Where the chroma is under
+16 codes, or a node is in its segment 0, the boundary stays within 11 chroma codes of the exact boundary.
 
 Memories
 --------
@@ -330,13 +418,13 @@ that rests on them is an estimate.
      - port 0
      - 9
    * - gamut_node
-     - search levels 3 and 4
-     - ports 0 and 1
-     - 25 and 27
+     - search levels 2 and 3, words 0 to 127 (node n, half b2 at word 2n + b2)
+     - port 0 (node n), port 1 (node n')
+     - 25
    * - gamut_vertex
-     - vertices
-     - port 0
-     - 29
+     - vertices, words 0 to 511 (node n, segment s at word 8n + s)
+     - port 0 (node n), port 1 (node n')
+     - 27
 
 A table access is applied through port 0, with web0 low for a write, in a cycle in which no read port of the
 memory is enabled. Both replicas of a replicated table are written in the same cycle. Read ports are
@@ -387,8 +475,8 @@ There are two modes. In func every clock runs at its own rate. In shift, scan_en
 three clock ports run at 25 MHz (40 ns), the reset synchronizers are bypassed by scan_mode, and clock gates
 are transparent. Scan chains never mix clock domains, so shift needs no lockup latch.
 
-Rarely changing register banks (shadow and active parameter banks, the search levels 1 and 2, the table
-request registers) are clock-gated by sky130_fd_sc_hd__sdlclkp cells behind the wrapper tmo_clock_gate, with
+Rarely changing register banks (shadow and active parameter banks, the search level 1 and hue map
+registers, the table request registers) are clock-gated by sky130_fd_sc_hd__sdlclkp cells behind the wrapper tmo_clock_gate, with
 scan_en on the test enable.
 
 Floorplan

@@ -1,10 +1,11 @@
 """Generators of the ictcp_tmo table contents and parameter sets."""
 
+import functools
 import math
 
 import numpy as np
 
-from tmo_model import BT2100_LMS, KNEE_POINTS, Knot, Params, identity_knots
+from tmo_model import BT2100_LMS, CORDIC_ANGLES, KNEE_POINTS, Knot, Params, identity_knots, knee_gain
 
 # BT.2100 PQ constants
 M1 = 2610 / 16384
@@ -170,6 +171,15 @@ def tone_knee(shift=0):
         r = (start + (256 >> shift) * j) / 1024
         compressed = limit + (1 - limit) * math.tanh((r - limit) / (1 - limit))
         gains.append(round(32768 * compressed / r))
+
+    # Lower the far gain of a segment until g(r) (r + 1) <= 2^25 along it, so that the interpolated gain never
+    # takes the output chroma past B while r resolves it. The product of two falling lines bulges between knots.
+    params = Params([], start, shift, gains)
+    for j in range(KNEE_POINTS - 1):
+        end = min(4095, start + ((256 * (j + 1)) >> shift))
+        for r in range(start + ((256 * j) >> shift) + 1, end + 1):
+            while knee_gain(params, r) * (r + 1) > 1 << 25:
+                gains[j + 1] -= 1
     return start, shift, gains
 
 
@@ -255,23 +265,157 @@ def white_intensity():
     return float(pq_inverse_eotf(SDR_WHITE)) * 4096
 
 
-# Boundary breakpoints and vertices
+# CORDIC hue error
 
-# The sector's hues are widened a little beyond its edges because the CORDIC hue of a pixel near an edge can
-# fall into the neighbouring sector.
-HUE_MARGIN = 0.1
-HUE_SAMPLES = 33
+def cordic_array(ct, cp):
+    """The model's CORDIC on arrays of Ct and Cp, for the exhaustive error sweep."""
+    x = 4 * np.asarray(ct, dtype=np.int64)
+    y = 4 * np.asarray(cp, dtype=np.int64)
+    negative = x < 0
+    x = np.where(negative, -x, x)
+    y = np.where(negative, -y, y)
+    z = np.where(negative, 0x8000, 0).astype(np.int64)
+    for i, angle in enumerate(CORDIC_ANGLES):
+        up = y >= 0
+        x, y, z = (np.where(up, x + (y >> i), x - (y >> i)), np.where(up, y - (x >> i), y + (x >> i)),
+                   np.where(up, z + angle, z - angle) & 0xFFFF)
+    return z, np.minimum(4095, (x * 19898 + 65536) >> 17)
+
+
+@functools.lru_cache(maxsize=1)
+def hue_error_bound():
+    """Largest |z - true hue| in hue units over every 12-bit Ct, Cp whose chroma is at least c, indexed by c."""
+    cp = np.arange(-2048, 2048)
+    worst = np.zeros(2900)
+    for ct in range(-2048, 2048):
+        z, _ = cordic_array(np.full(4096, ct), cp)
+        true = np.arctan2(cp, ct) * 32768 / np.pi
+        error = np.abs((z - true + 32768) % 65536 - 32768)
+        np.maximum.at(worst, np.floor(np.hypot(ct, cp)).astype(int), error)
+    return np.maximum.accumulate(worst[::-1])[::-1]
+
+
+# Boundary nodes, breakpoints and vertices
+
+# The generator works on a grid of 128 hues per 11.25-degree sector and every I code up to white, which contains
+# the hues of the model's accuracy test. Each grid value is the smallest exact boundary over the hues that the
+# CORDIC can report as the grid hue, which is sampled on a grid four times finer.
+HUE_STEPS = 128
+FINE_STEPS = 4
+NODES = 64
+NODE_SEGMENTS = 8
+MAX_SPLIT = 5
+
+# window half-widths in fine rows (4 hue units each), grown by at most 2k + 1 rows per step
+WINDOW_ROWS = list(range(33)) + list(range(36, 129, 4)) + [160, 192, 256, 320, 384, 448, 512]
 
 # Chord errors are relative to the chroma but never to less than this many codes, so that the segments where the
 # boundary closes at black and white are held to an error in codes.
 ERROR_FLOOR = 16.0
 
 
-def sector_boundary(sector, top):
-    hues = sector * SECTOR_DEGREES + np.linspace(-HUE_MARGIN, SECTOR_DEGREES + HUE_MARGIN, HUE_SAMPLES)
-    grid = np.arange(top + 1)
-    chroma = exact_boundary(grid[None, :], hues[:, None])
-    return chroma.min(axis=0)
+def window_minimum(fine, bound):
+    """Smallest value over the hue window that the CORDIC error allows at the chroma of that smallest value."""
+    rows_z = 2048 // (HUE_STEPS * FINE_STEPS)
+    result = np.full(fine.shape, np.nan)
+    current = fine
+    previous = 0
+    for k in WINDOW_ROWS:
+        step = k - previous
+        if step:
+            current = np.minimum(current, np.minimum(np.roll(current, step, 0), np.roll(current, -step, 0)))
+        previous = k
+        chroma = np.minimum(np.floor(current).astype(int), len(bound) - 1)
+        settled = np.isnan(result) & (rows_z * k >= bound[chroma])
+        result[settled] = current[settled]
+
+    # wider windows only where the chroma is a few codes, so the smallest over every hue stands in
+    return np.where(np.isnan(result), fine.min(axis=0)[None, :], result)
+
+
+@functools.lru_cache(maxsize=1)
+def boundary_grid():
+    top = math.ceil(white_intensity())
+    steps = HUE_STEPS * FINE_STEPS
+    fine = np.zeros((32 * steps, top + 1))
+    intensity = np.arange(top + 1)[None, :]
+    for sector in range(32):
+        rows = slice(sector * steps, (sector + 1) * steps)
+        hues = (sector + np.arange(steps)[:, None] / steps) * SECTOR_DEGREES
+        fine[rows] = exact_boundary(intensity, hues, steps=24)
+    return window_minimum(fine, hue_error_bound())[::FINE_STEPS]
+
+
+def hue_rows(grid, start, end):
+    return grid[np.arange(start, end + 1) % len(grid)]
+
+
+def chord_error(grid, start, end):
+    """Worst relative inside error of the straight blend across hue between two grid rows."""
+    exact = hue_rows(grid, start, end)
+    t = np.linspace(0.0, 1.0, end - start + 1)[:, None]
+    chord = (1 - t) * exact[0] + t * exact[-1]
+    wide = exact.min(axis=0) >= ERROR_FLOOR
+    if not wide.any():
+        return 0.0
+    return float(((exact[:, wide] - chord[:, wide]) / exact[:, wide]).max())
+
+
+def node_positions(splits):
+    return [HUE_STEPS * h + (HUE_STEPS >> splits[h]) * k for h in range(32) for k in range(1 << splits[h])]
+
+
+def hue_splits(grid):
+    """Splits each sector into 2^SPLIT equal parts, 64 nodes in all, where the blend across hue errs most."""
+    splits = [0] * 32
+
+    def sector_error(h):
+        width = HUE_STEPS >> splits[h]
+        starts = [HUE_STEPS * h + width * k for k in range(1 << splits[h])]
+        return max(chord_error(grid, start, start + width) for start in starts)
+
+    errors = [sector_error(h) for h in range(32)]
+    while sum(1 << s for s in splits) < NODES:
+        room = NODES - sum(1 << s for s in splits)
+        candidates = [h for h in range(32) if splits[h] < MAX_SPLIT and (1 << splits[h]) <= room]
+        h = max(candidates, key=lambda n: errors[n])
+        splits[h] += 1
+        errors[h] = sector_error(h)
+    return splits
+
+
+def lowered_nodes(grid, positions):
+    """Node boundaries over I, each lowered until the blend to its neighbours stays under the exact boundary."""
+    values = grid[positions].copy()
+    ends = positions[1:] + [positions[0] + len(grid)]
+    for _ in range(50):
+        scale = np.ones_like(values)
+        for n, (start, end) in enumerate(zip(positions, ends)):
+            t = np.linspace(0.0, 1.0, end - start + 1)[:, None]
+            blend = (1 - t) * values[n] + t * values[(n + 1) % NODES]
+            ratio = np.where(blend > 0, hue_rows(grid, start, end) / np.maximum(blend, 1e-12), 1.0)
+            ratio = np.minimum(ratio.min(axis=0), 1.0)
+            scale[n] = np.minimum(scale[n], ratio)
+            scale[(n + 1) % NODES] = np.minimum(scale[(n + 1) % NODES], ratio)
+        if (scale >= 1.0).all():
+            return values
+        # a margin of one part in 10^9 makes the next pass find no excess from rounding
+        values = values * np.where(scale < 1.0, scale * (1 - 1e-9), 1.0)
+    raise AssertionError("node boundaries do not settle under the exact boundary")
+
+
+def segment_end_limit(chain, start):
+    """Last breakpoint that the next chord may end on, so that q1 to q3 of both node words fit their fields."""
+    if len(chain) < 3:
+        return (1023, 2046, 2047)[len(chain)]
+    if 4 <= len(chain) < 7:
+        return chain[3][1] + (1023, 2046, 2047)[len(chain) - 4]
+    return 1 << 20
+
+
+def breakpoints_fit(points):
+    fields = ((1, 0, 1024), (3, 0, 2048), (5, 4, 1024), (7, 4, 2048))
+    return all(points[k] - points[lower] < size for k, lower, size in fields if k < len(points))
 
 
 def cover(bound, tolerance, limit):
@@ -289,6 +433,7 @@ def cover(bound, tolerance, limit):
         lowest = np.maximum.accumulate((lower[start + 1:] - value) / span)
         feasible = np.nonzero(lowest <= highest)[0]
         reach = int(feasible[-1]) if len(feasible) else 0
+        reach = min(reach, segment_end_limit(chain, start) - start - 1)
         if start + reach + 1 < last:
             # a breakpoint below white must not go negative, or the chain would rise above the chord after it
             ends = highest[:reach + 1] * span[:reach + 1] + value
@@ -301,72 +446,81 @@ def cover(bound, tolerance, limit):
     return chain
 
 
-def sector_vertices(bound):
+def node_vertices(bound):
 
-    # smallest tolerance that 15 chords meet
+    # smallest tolerance that the chords meet
     low, high = 0.0, 1.0
-    best = cover(bound, high, 15)
+    best = cover(bound, high, NODE_SEGMENTS)
     for _ in range(30):
         middle = (low + high) / 2
-        chain = cover(bound, middle, 15)
+        chain = cover(bound, middle, NODE_SEGMENTS)
         if chain is None:
             low = middle
         else:
             high = middle
             best = chain
-    while len(best) < 15:
-        # split the widest segment when the bound is covered in fewer chords
-        widest = max(range(len(best)), key=lambda n: best[n][1] - best[n][0])
-        start, end, value, end_value = best[widest]
-        middle = (start + end) // 2
-        middle_value = value + (end_value - value) * (middle - start) / (end - start)
-        best[widest:widest + 1] = [(start, middle, value, middle_value), (middle, end, middle_value, end_value)]
+    while len(best) < NODE_SEGMENTS:
+        # split the widest segment that keeps the word fields when the bound is covered in fewer chords
+        for n in sorted(range(len(best)), key=lambda n: best[n][0] - best[n][1]):
+            start, end, value, end_value = best[n]
+            middle = (start + end) // 2
+            middle_value = value + (end_value - value) * (middle - start) / (end - start)
+            candidate = best[:n] + [(start, middle, value, middle_value), (middle, end, middle_value, end_value)]
+            candidate += best[n + 1:]
+            if breakpoints_fit([segment[0] for segment in candidate]):
+                best = candidate
+                break
+        else:
+            raise AssertionError("no split of a segment keeps the node word fields")
 
     # Each B0 is exactly the end value of the segment below, so B is continuous at every breakpoint. Slopes are
-    # rounded down, so every segment stays under its chord.
-    points = [segment[0] for segment in best] + [len(bound) - 1]
+    # rounded down, and saturated ones only lower B, so every segment stays under its chord. The last segment
+    # runs on above white, where B falls below zero and is clamped.
+    points = [segment[0] for segment in best]
     starts = []
     slopes = []
     current = 0
     for start, end, _, end_value in best:
         width = end - start
         target = math.floor(16 * end_value)
-        slope = (16 * (target - current)) // width
-        assert -32768 <= slope < 32768, "boundary slope exceeds 16 bits"
+        slope = max(-32768, min(32767, (16 * (target - current)) // width))
         starts.append(current)
         slopes.append(slope)
         current = max(0, current + ((slope * width) >> 4))
-    starts.append(current)
-    slopes.append(0)
     return points, starts, slopes, high
 
 
 def gamut_tables():
-    top = math.ceil(white_intensity())
+    grid = boundary_grid()
+    splits = hue_splits(grid)
+    nodes = lowered_nodes(grid, node_positions(splits))
     breakpoints = []
     vertices = []
     errors = []
-    for sector in range(32):
-        points, starts, slopes, error = sector_vertices(sector_boundary(sector, top))
+    for bound in nodes:
+        points, starts, slopes, error = node_vertices(bound)
         breakpoints.append(points)
         vertices.append(list(zip(starts, slopes)))
         errors.append(error)
-    return breakpoints, vertices, errors
+    return splits, breakpoints, vertices, errors
 
 
-def gamut_words(breakpoints, vertices):
+def gamut_words(splits, breakpoints, vertices):
     node = [0] * 512
     vertex = [0] * 512
     levels = [0] * 128
+    base = 0
     for h in range(32):
-        points = breakpoints[h]
-        for j in range(4):
-            node[4 * h + j] = points[4 * j + 2]
-        for j in range(8):
-            node[256 + 8 * h + j] = points[2 * j + 1]
-        levels[4 * h] = points[8]
-        levels[4 * h + 1] = points[4]
-        levels[4 * h + 2] = points[12]
-        for s, (start, slope) in enumerate(vertices[h]):
-            vertex[16 * h + s] = start | ((slope & 0xFFFF) << 16)
+        levels[64 + h] = base | (splits[h] << 6)
+        base += 1 << splits[h]
+    for n in range(NODES):
+        points = breakpoints[n]
+        levels[n] = points[4]
+        for group in range(2):
+            lower = points[4 * group]
+            q1, q2, q3 = (points[4 * group + j] - lower for j in (1, 2, 3))
+            assert 0 < q1 < q2 < q3 and q1 < 1024 and q3 < 2048, f"node {n} group {group} breakpoints do not fit"
+            node[2 * n + group] = q2 | (q1 << 11) | (q3 << 21)
+        for s, (start, slope) in enumerate(vertices[n]):
+            vertex[8 * n + s] = start | ((slope & 0xFFFF) << 16)
     return node, vertex, levels
