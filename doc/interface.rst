@@ -322,8 +322,8 @@ apb_pslverr high and changes nothing. TABLE_ADDR can be written at any time, bec
 uses the held copy. A TABLE_ADDR write with select 7 ends with apb_pslverr high and changes nothing.
 
 The access is applied in the pixel domain in the first cycle in which no valid pixel is reading the
-selected memory. The search-level registers (select 6) are never read by a memory port, so an access to
-them is applied as soon as it arrives. Horizontal blanking gives such cycles on every line. While valid pixels arrive in every
+selected memory. The level-1 and hue-map registers (select 6) are never read by a memory port, so an access
+to them is applied as soon as it arrives. Horizontal blanking gives such cycles on every line. While valid pixels arrive in every
 cycle the access waits, and TABLE_BUSY stays 1. TABLE_BUSY falls within five clk_apb cycles after the
 access has been applied, and for a read TABLE_RDATA then holds the word.
 
@@ -352,7 +352,7 @@ access has been applied, and for a read TABLE_RDATA then holds the word.
      - oetf_a and oetf_b, same cycle
      - oetf_b
    * - 4
-     - boundary search levels 3 and 4
+     - boundary node words
      - gamut_node
      - gamut_node
    * - 5
@@ -360,7 +360,7 @@ access has been applied, and for a read TABLE_RDATA then holds the word.
      - gamut_vertex
      - gamut_vertex
    * - 6
-     - boundary search levels 1 and 2
+     - boundary level 1 and hue map
      - registers, address [6:0]
      - registers
    * - 7
@@ -386,27 +386,41 @@ Table words
      - segment index i
      - [15:0] value V of the segment start, PQ value x 65536; [31:16] slope S, the rise in V across the
        segment, unsigned
-   * - levels 3 and 4
-     - 4h + j, j = 0..3
-     - [11:0] breakpoint P(h, 4j+2)
-   * -
-     - 256 + 8h + j, j = 0..7
-     - [11:0] breakpoint P(h, 2j+1)
+   * - node words
+     - 2n + g, g = 0, 1
+     - offsets above Q(n, 4g), unsigned: [10:0] q2 of Q(n, 4g+2), [20:11] q1 of Q(n, 4g+1), [31:21] q3 of
+       Q(n, 4g+3). Words 128 to 511 are not read by the data path
    * - vertices
-     - 16h + s
-     - [15:0] boundary chroma B0 at the lower breakpoint of segment s, unsigned, 4 fraction bits;
-       [31:16] slope of B over I, signed, 8 fraction bits
-   * - levels 1 and 2
-     - 4h + j, j = 0..2
-     - [11:0] P(h, 8), P(h, 4) and P(h, 12) for j = 0, 1 and 2. j = 3 reads as zero and ignores writes
+     - 8n + s
+     - [15:0] boundary chroma B0 of node n at the lower breakpoint of segment s, unsigned, 4 fraction
+       bits; [31:16] slope of B over I, signed, 8 fraction bits
+   * - level 1
+     - n
+     - [11:0] Q(n, 4)
+   * - hue map
+     - 64 + h
+     - [5:0] BASE(h), the first node of sector h; [8:6] SPLIT(h), the sector is split into 2^SPLIT(h)
+       parts
+   * -
+     - 96 to 127
+     - read as zero, writes are ignored
 
-h is the hue sector (0 to 31) and P(h, n) is breakpoint n of that hue in I codes. The linearization
-generator stores each entry with its mantissa normalized to 1024..2047 where the exponent allows, and the
+n is the hue node (0 to 63), h the hue sector (0 to 31) and Q(n, k) breakpoint k of node n in I codes, with
+Q(n, 0) = 0. The specification (Boundary search) gives how the data path uses them. The linearization
+generator stores each entry with its mantissa normalized to 1024..2047 where the exponent allows. The
 vertex generator makes B0 of each segment equal the end value of the segment below, so that the boundary is
-continuous within a hue sector. Unused word bits are
-ignored on write, and on read they return what was last written for the memories and zero for the
-registers. The unused addresses of the gamut_node memory can be written and read back but are never read by
-the data path.
+continuous over I at each node.
+
+The hue map is used as written, with no check. Software must load it together with matching node and
+vertex tables before the first frame that uses them. For the nodes to follow each other in hue, the sum of
+2^SPLIT(h) over all sectors must be exactly 64, and BASE(h) must be the sum of 2^SPLIT over the sectors
+below h. SPLIT 6 and 7 are not produced by the generator but are accepted, and follow the same formula as
+the other values. The level-1 and hue-map registers have no reset. They hold unknown values until written,
+and keep their values through either reset, as the tables in the memories do.
+
+Unused word bits are ignored on write, and on read they return what was last written for the memories and
+zero for the registers. The unused addresses of the gamut_node memory can be written and read back but are
+never read by the data path.
 
 When requests meet
 ------------------
