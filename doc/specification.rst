@@ -496,7 +496,7 @@ alone can move the count by half.
 
                       north: fs_wr_in, fs_credit_out, clk_fs
      +-----------+-----------------------------+------------+
-     |  eotf_a   |                             |gamut_vertex|
+     |  eotf_a   |                             |  oetf_b    |
      +-----------+        central band         +------------+
    vid_in   W1   |                             |    E1    vid_out
      +-----------+                             +------------+
@@ -504,7 +504,7 @@ alone can move the count by half.
      +-----------+    on the centre line       +------------+
      |    W2     |                             |    E2      |
      +-----------+                             +------------+
-     |  oetf_a   |                             |  oetf_b    |
+     |  oetf_a   |                             |gamut_vertex|
      +-----------+-----------------------------+------------+
      |   south channel                                      |
      +------------------------------------------------------+
@@ -513,8 +513,12 @@ alone can move the count by half.
 Each macro column stands flush with the north core edge and 10 um off the west or east core edge, with a
 hard placement blockage in that gap, so that the pins on the outer macro edges stay reachable. The macros
 are turned so that the port-0 data and control edges face the channel or band that reads them: the west
-column is mirrored (MY) so that its control edges face the band, gamut_vertex and gamut_node stand as drawn,
-and oetf_b is flipped (MX) so that its port 0 faces E2.
+column is mirrored (MY) so that its control edges face the band. Both gamut macros read on both ports, so they
+take the two east slots with a channel on each side: gamut_node stands as drawn, with port 0 facing E2 and the
+port-1 data facing E1, and gamut_vertex is flipped (MX), with port 0 and the port-1 address facing E2 and the
+port-1 data facing the south channel. oetf_b reads port 0 only, so it takes the top slot under the core's north
+edge, as drawn, with port 0 facing E1. In the first floorplan gamut_vertex stood in the top slot and read port 0
+only; its port-1 data would face the core edge, where no cell can stand (design review G-2).
 
 The outline was derived from the placement-closure netlist at the chosen KNOTS (14):
 
@@ -550,8 +554,8 @@ The plan put the RGB-to-LMS matrix and the search levels into the channels, so t
 band through its mouth on many nets, and the table read-back multiplexer reads every port-0 output of the
 macros, so a capture register in a channel doubles the nets at its mouth. The channels therefore hold only the
 logic that talks to their own macro edges (the input register and the linearization addresses in W1, the
-re-encode lanes in W2, E2 and the south channel west of the corridor, the vertex path and the output register
-in E1), and the band starts at 64.6% at the floorplan and routes. The frame-store corridor, 120 um wide on the
+re-encode lanes in W2, E1 and the south channel west of the corridor, the node port-1 capture and the output
+register in E1, and the registers that address both vertex ports in E2), and the band starts at 64.6% at the floorplan and routes. The frame-store corridor, 120 um wide on the
 centre line, holds the bus stages: the first bus stage and the second credit stage fenced at the north edge,
 the second bus stage and the first credit stage at the south edge.
 

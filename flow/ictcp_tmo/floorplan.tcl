@@ -78,13 +78,18 @@ proc macro_box {wrapper} {
   return [list [dict get $macro x] [dict get $macro y] [dict get $macro x1] [dict get $macro y1]]
 }
 
-# Channel boxes
-lassign [macro_box u_eotf_a] - west_a_y0 west_x1 -
-lassign [macro_box u_eotf_b] - west_b_y0 - west_b_y1
-lassign [macro_box u_oetf_a] - west_c_y0 - west_c_y1
-lassign [macro_box u_gamut_vertex] east_x0 east_a_y0 - -
-lassign [macro_box u_gamut_node] - east_b_y0 - east_b_y1
-lassign [macro_box u_oetf_b] - east_c_y0 - east_c_y1
+# Channel boxes, from the macros' slots a, b and c, north to south in each column
+foreach {side column} $macro_columns {
+  foreach {wrapper orient} $column slot {a b c} {
+    dict set slot_boxes $side $slot [macro_box $wrapper]
+  }
+}
+lassign [dict get $slot_boxes west a] - west_a_y0 west_x1 -
+lassign [dict get $slot_boxes west b] - west_b_y0 - west_b_y1
+lassign [dict get $slot_boxes west c] - west_c_y0 - west_c_y1
+lassign [dict get $slot_boxes east a] east_x0 east_a_y0 - -
+lassign [dict get $slot_boxes east b] - east_b_y0 - east_b_y1
+lassign [dict get $slot_boxes east c] - east_c_y0 - east_c_y1
 set channels [dict create \
   W1 [list $core_x0 [expr {$west_b_y1 + $macro_halo}] [expr {$west_x1 + $macro_halo}] [expr {$west_a_y0 - $macro_halo}]] \
   W2 [list $core_x0 [expr {$west_c_y1 + $macro_halo}] [expr {$west_x1 + $macro_halo}] [expr {$west_b_y0 - $macro_halo}]] \
@@ -160,15 +165,19 @@ proc member_area {insts swap_flops} {
   return [expr {[cell_area $insts] + [scan_area_increase $swapped]}]
 }
 
-# Each region is its channel. The south one stops at the corridor fence: nothing east of it reads a macro
-# edge, and the central band needs that room (the band at 66% overflowed without it).
+# Each region is its channel. The south channel is cut in three: S west of the corridor fence, SE under the
+# east column, where the vertex port-1 data leaves its macro, and the part under the band between them, which
+# the band needs (the band at 66% overflowed without it). Band logic placed under the east column stands at a
+# dead end: the macros and the keep-out at the core edge leave no room for repeaters on its way north, and
+# flip-flops there drove 950 um of wire to the east channels at 2 ns of slew.
 lassign [dict get $channels S] - south_y0 - south_y1
 set region_boxes [dict create \
   W1 [list [dict get $channels W1]] \
   W2 [list [dict get $channels W2]] \
   E1 [list [dict get $channels E1]] \
   E2 [list [dict get $channels E2]] \
-  S [list [list $core_x0 $south_y0 [expr {$corridor_x0 - $macro_halo}] $south_y1]]]
+  S [list [list $core_x0 $south_y0 [expr {$corridor_x0 - $macro_halo}] $south_y1]] \
+  SE [list [list [expr {$east_x0 - $macro_halo}] $south_y0 $core_x1 $south_y1]]]
 
 set region_lines {}
 set region_overfull {}

@@ -35,15 +35,18 @@ set gcell_pitch 6.9
 set macro_top_offset 1.1
 set macro_top_window {0.8 1.5}
 
-# Macro columns, north to south, with the orientation that turns each read port to its logic
+# Macro columns, north to south, with the orientation that turns each read port to its logic. Both gamut
+# macros read on both ports, so they take the two east slots with a channel on each side, and oetf_b, which
+# reads port 0 only, takes the top slot under the core's north edge.
 set macro_columns {
   west {u_eotf_a MY u_eotf_b MY u_oetf_a MY}
-  east {u_gamut_vertex R0 u_gamut_node R0 u_oetf_b MX}
+  east {u_oetf_b R0 u_gamut_node R0 u_gamut_vertex MX}
 }
 
 # Logic kept beside the macro edges it reads, one channel a region, so that no region's nets cross a macro.
 # Every net of a channel passes its mouth, so a channel holds only the video registers, its port-1
-# captures and the re-encode lanes with their captures (S, W2, E2), whose 16-bit results alone leave.
+# captures, the re-encode lanes with their captures (S, W2, E1), whose 16-bit results alone leave, and in E2
+# the node and half registers that address both vertex ports there.
 # Other port-0 reads are captured in the band: the table read-back multiplexer there reads the same pins,
 # and a capture in the channel made each bit cross the mouth twice. Arithmetic stays in the band, because
 # a divider or the linearization alignment in a channel overflowed its mouth.
@@ -72,14 +75,21 @@ set region_members {
   }
   E1 {
     u_video_out
-    {u_gamut_search level4_breakpoint_q}
-  }
-  E2 {
+    {u_gamut_search node_p1_word_q}
     {u_pq_oetf entry_s_q3}
     {u_pq_oetf fraction_s_q3}
     {u_pq_oetf rise_s_q4}
     {u_pq_oetf start_s_q4}
     {u_pq_oetf p_s_q5}
+  }
+  SE {
+    {u_gamut_search vertex_p1_word_q}
+  }
+  E2 {
+    {u_gamut_search capture_node_q}
+    {u_gamut_search capture_half_q}
+    {u_gamut_search capture_next_node_q}
+    {u_gamut_search capture_next_half_q}
   }
 }
 set region_density 0.60
