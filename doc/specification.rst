@@ -57,7 +57,8 @@ edge of clk_pix counted from the edge that captures it in the input register (cy
      - tmo_cordic
      - 8
      - 22
-     - vectoring CORDIC on Ct and Cp, in parallel with the spline
+     - vectoring CORDIC on Ct and Cp in parallel with the spline, 14 iterations at two a cycle, then the
+       gain multiply
    * - Intensity spline
      - tmo_spline
      - 8
@@ -96,9 +97,12 @@ edge of clk_pix counted from the edge that captures it in the input register (cy
      - tdata and sideband
 
 The latency is 42 cycles against the limit of 48, which leaves 6 cycles spare.
-The spline and the CORDIC both start from the ICtCp result at cycle 14. The boundary search starts at cycle
-22 with I_out and the hue angle. Plain register delays carry each value from the cycle where it is made
-to the cycle where it is used.
+The spline and the CORDIC both start from the ICtCp result at cycle 14. The CORDIC's 14 iterations take 7
+cycles, two a cycle, so z is final at cycle 21 and is registered once more. The eighth cycle multiplies x by
+the gain constant and rounds it to C. The chroma rescale reads C only at cycle 30, so the multiply can be
+split over two cycles if it misses timing, with one delay register fewer after it. The boundary search starts
+at cycle 22 with I_out and the hue angle. Plain register delays carry each value from the cycle where it is
+made to the cycle where it is used.
 
 The sideband (tvalid, tuser, tlast) and the commit switch bit travel in a delay line beside the data.
 Memories are read only for valid pixels, and data registers carry no reset. The output register forces
@@ -170,18 +174,25 @@ R_k is 2^20 over the segment width, so a segment must be at least 16 codes wide.
 stay within 22 signed bits for any 20-bit coefficients. The clamp keeps I_out within 0..4095 where legal
 knots overshoot, because a negative I_out would turn the hue by 180 degrees through the ratio.
 
-**Hue and chroma.** The CORDIC starts from x = 4 Ct and y = 4 Cp in 16 signed bits, with two fraction bits.
-If x is negative, x and y are negated and the angle z starts at 0x8000, else at 0. Then for i = 0 to 11::
+**Hue and chroma.** The CORDIC starts from x = Ct << 6 and y = Cp << 6, with six fraction bits.
+If x is negative, x and y are negated and the angle z starts at 0x8000, else at 0. Then for i = 0 to 13::
 
     y >= 0:  x' = x + (y >> i),  y' = y - (x >> i),  z' = z + A_i
     y <  0:  x' = x - (y >> i),  y' = y + (x >> i),  z' = z - A_i
 
 with z a 16-bit binary angle that wraps, and A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5,
-which is atan(2^-i) in units of 2 pi / 65536, rounded. The results are::
+3, 1, which is atan(2^-i) in units of 2 pi / 65536, rounded. After the sign change x is never negative and
+stays below 2^19 (305,249 at most). y needs 19 signed bits before iteration 0, 18 after iterations 0 and 1,
+17 after 2, 16 after 3 and 4, and one bit fewer after each later iteration, down to 7 after iteration 13.
+These ranges hold for every 12-bit Ct and Cp, so no sum wraps. The results are::
 
     z                                          hue angle, 16 bits, 2 pi / 65536 a unit
     h = z[15:11]                               hue sector, 32 sectors of 11.25 degrees
-    C = min(4095, (x * 19898 + 65536) >> 17)   chroma, with the CORDIC gain removed
+    C = min(4095, (x * 19898 + 2^20) >> 21)    chroma, with the CORDIC gain removed
+
+The constant 19898 is 2^15 over the gain of the 14 iterations (1.64676), rounded. The product has 34 bits,
+and C never exceeds 2896, so the clamp does not act. C lies within one code of sqrt(Ct^2 + Cp^2) for every
+12-bit Ct and Cp.
 
 Sector 0 starts on the positive Ct axis and the sectors advance towards positive Cp.
 
@@ -274,13 +285,13 @@ window that covers the error at the chroma of the window's own minimum, on a hue
    * - Chroma of the pixel, codes
      - Largest hue error, units of 2 pi / 65536
    * - 16 and more
-     - 425.1 (2.34 degrees)
+     - 25.3 (0.14 degrees)
    * - 64 and more
-     - 136.5
+     - 9.2
    * - 256 and more
-     - 38.4 (0.21 degrees)
+     - 4.3 (0.023 degrees)
    * - 1024 and more
-     - 12.8
+     - 4.0
 
 The window is set by the pixel's chroma before the chroma rescale, while the pixel meets the boundary
 with C_s. Where the spline raises I (ratio above 1), a pixel at the boundary has a smaller unscaled chroma
@@ -371,18 +382,19 @@ every input code 0 to 1023 on grey and on each primary, with the tables that the
        and both nodes are past their segment 0
 
 The generator samples the exact boundary at 128 hues per sector and at every I code, and keeps the blended
-boundary under its minimum over the CORDIC's hue error at every sample. The accuracy test places integer
-Ct and Cp at and one code beyond the exact boundary of 64 hues per sector, at every third I code and at
-every breakpoint, runs them through the CORDIC, and compares B at the CORDIC's hue with the exact boundary
-at the pixel's own hue. None of the 2,273,721 test pixels whose chroma is at least that exact boundary is
-given a B outside it. Pixels of lower chroma carry larger hue errors and may see a B up to 2.1 codes above
-the exact boundary at their hue. That is harmless, because with gains of at most 32768 the knee does not
-raise chroma. The boundary falls at most 37.5% inside, at 163.8 degrees and I 2076 (exact 30.0, table
-18.8 codes), and 53,898 of 4,293,144 pixels (1.26%) are more than 15% inside, so the last limit is not
-met. These pixels lie on the cyan ridge (sectors 12 to 18) and the blue-magenta ridge (sectors 28 to 30),
-and three quarters of them have a chroma of 256 codes or more. There the hue window of 38 units (0.21
-degrees) on each side cuts the top off a ridge that is less than a degree wide. Where the chroma is under
-16 codes, or a node is in its segment 0, the boundary stays within 11 chroma codes of the exact boundary.
+boundary under its minimum over the CORDIC's hue error at every sample. The accuracy test places integer Ct
+and Cp at and one code beyond the exact boundary of 64 hues per sector, at every third I code and at every
+breakpoint, runs them through the CORDIC, and compares B at the CORDIC's hue with the exact boundary at the
+pixel's own hue. None of the 2,274,329 test pixels whose chroma is at least that exact boundary is given a B
+outside it. The test pixels of lower chroma are not given a B above the exact boundary at their own hue
+either. Such a B would be harmless, because with gains of at most 32768 the knee does not raise chroma. The
+boundary falls at most 19.1% inside, at 171.3 degrees and I 2039 (exact 947.0, table 765.8 codes), and 8,607
+of 4,279,852 pixels (0.20%) are more than 15% inside, so the last limit is not met. These pixels lie on the
+cyan ridge (sectors 13 to 17) and the blue-magenta ridge (sectors 29 and 30), and nearly three quarters of
+them have a chroma of 256 codes or more. There the hue window is a few units wide, and the error comes from the
+ridges themselves. They are less than a degree wide near white, and a straight blend between two nodes, with
+the lowering that keeps it inside and 8 segments over I, cannot follow them. Where the chroma is under 16
+codes, or a node is in its segment 0, the boundary stays within 7.8 chroma codes of the exact boundary.
 
 Memories
 --------

@@ -269,8 +269,8 @@ def white_intensity():
 
 def cordic_array(ct, cp):
     """The model's CORDIC on arrays of Ct and Cp, for the exhaustive error sweep."""
-    x = 4 * np.asarray(ct, dtype=np.int64)
-    y = 4 * np.asarray(cp, dtype=np.int64)
+    x = np.asarray(ct, dtype=np.int64) << 6
+    y = np.asarray(cp, dtype=np.int64) << 6
     negative = x < 0
     x = np.where(negative, -x, x)
     y = np.where(negative, -y, y)
@@ -279,7 +279,7 @@ def cordic_array(ct, cp):
         up = y >= 0
         x, y, z = (np.where(up, x + (y >> i), x - (y >> i)), np.where(up, y - (x >> i), y + (x >> i)),
                    np.where(up, z + angle, z - angle) & 0xFFFF)
-    return z, np.minimum(4095, (x * 19898 + 65536) >> 17)
+    return z, np.minimum(4095, (x * 19898 + (1 << 20)) >> 21)
 
 
 @functools.lru_cache(maxsize=1)

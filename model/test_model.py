@@ -161,6 +161,14 @@ def test_cordic_hue_error():
           "least " + ", ".join(f"{c}: {bound[c]:.2f}" for c in (16, 64, 256, 512, 1024, 2048)))
     assert bound[256] < 48 and bound[1024] < 16, "CORDIC hue error larger than the generator was built for"
 
+    cp = np.arange(-2048, 2048)
+    worst = 0.0
+    for ct in range(-2048, 2048):
+        _, chroma = tables.cordic_array(np.full(4096, ct), cp)
+        worst = max(worst, float(np.abs(chroma - np.hypot(ct, cp)).max()))
+    print(f"CORDIC chroma over every 12-bit Ct, Cp: worst |C - sqrt(Ct^2 + Cp^2)| {worst:.3f} codes (limit 1)")
+    assert worst < 1, "CORDIC chroma more than one code from the vector's magnitude"
+
 
 def test_boundary_accuracy():
     top = int(np.ceil(tables.white_intensity()))

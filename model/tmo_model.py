@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
+CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1)
 BT2100_LMS = (6752, 8584, 1048, 2732, 11804, 1848, 396, 1236, 14752)
 KNEE_POINTS = 17
 
@@ -188,8 +188,8 @@ def spline(knots, i_in):
 # Hue and chroma
 
 def cordic(ct, cp):
-    x = 4 * ct
-    y = 4 * cp
+    x = ct << 6
+    y = cp << 6
     z = 0
     if x < 0:
         x, y, z = -x, -y, 0x8000
@@ -199,7 +199,7 @@ def cordic(ct, cp):
         else:
             x, y, z = x - (y >> i), y + (x >> i), z - angle
         z &= 0xFFFF
-    chroma = min(4095, (x * 19898 + 65536) >> 17)
+    chroma = min(4095, (x * 19898 + (1 << 20)) >> 21)
     return z, chroma
 
 
