@@ -70,6 +70,7 @@
       "+test=gradient",
       "+test=commit",
       "+test=tables",
+      "+test=hue_map",
       "+test=apb",
       "+test=reset_pix",
       "+test=reset_apb",
