@@ -155,3 +155,76 @@ Second review
        kit's own ss-to-tt and ff-to-tt ratio on comparable cells, and times the macro with them and the 10%
        derate on top. Those figures remain estimates.
      - technology set-up (ratios in its report); timing at the slow corner in the trial placement run
+
+Third review: boundary lookup by hue nodes
+------------------------------------------
+
+The boundary lookup was changed after RTL freeze, because the tabulated boundary fell up to 75.7% inside
+BT.709 near the cusps close to white. The change (64 hue nodes, each searched over 8 segments in I, blended
+across hue) was reviewed once, before its RTL, by a reader who had no part in it and got only the requirements,
+the specification with the change and the statement of the change with its model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - Pixel Ct -1003, Cp 143 at I 2037: the CORDIC's hue is 0.03 degrees off, and B (820.5 codes) lies 9.0
+       codes outside the exact boundary at the pixel's true hue (811.5). The generator had sampled only
+       exact hues.
+     - serious
+     - The generator keeps the blend under the smallest exact boundary over the CORDIC's hue-error window,
+       measured over every Ct, Cp. To keep that window narrow the CORDIC has 6 fraction bits and 14
+       iterations (error 4.3 units of 2 pi / 65536 at chroma 256, against 38.4 before). The same pixel now
+       gets B 755.1. The inside figure is 19.14% worst, 0.201% of pixels beyond 15%.
+     - model tests of the CORDIC's hue error and of the boundary on integer pixels through the CORDIC
+       (nothing outside over 2,274,329 pixels at or beyond the boundary); the 15% limit stays a listed miss
+   * - G-2
+     - gamut_vertex in the top slot of the east column would read port 1 on the north core edge, where no
+       cell can stand: dout1[31] needs at least 530 um of wire, over the 27.56 fF limit of the pin.
+     - serious
+     - gamut_vertex moves to the bottom slot (flipped, MX) and oetf_b, which reads port 0 only, to the top,
+       so every port in use faces a channel.
+     - floorplan check; sign-off electrical checks, run 07
+   * - G-3
+     - With the tone knee (START 819, SHIFT 0) the interpolated gain takes the output chroma to 1.0069 B at
+       r 1469, while the specification said the mapped colour never leaves BT.709.
+     - minor
+     - The generator lowers each far knot gain until g(r) (r + 1) <= 2^25 over the segment (worst now
+       0.999995). The specification states the bound and the region above the last knot, where G_16 holds.
+     - model test of the knee bound
+   * - G-4
+     - Above SDR white the specification said any chroma gets G_16; with START 819 and SHIFT 0 the gain stops
+       at segment 12, so the output chroma is about C_s / 4.
+     - minor
+     - The text gives g(4095) for both knees of the test cases (0.249 and 0.357).
+     - model test of the knee bound (g at r 4095)
+   * - G-5
+     - SPLIT 6 and 7 fit the 3-bit field, but their outcome was not specified.
+     - minor
+     - One rule holds for all eight values: n = (BASE + (f >> (11 - SPLIT))) mod 64, t = (f << SPLIT) mod
+       2048.
+     - model test of the hue map; bench run ``test=hue_map`` (SPLIT 0 to 7)
+   * - G-6
+     - A hue map that does not match the node tables (all zero after power-up, for example) makes every
+       sector blend nodes 0 and 1.
+     - minor
+     - The specification and interface state that the hue map and the level-1 registers have no reset, are
+       used as written, and must be loaded with the tables before the first frame.
+     - bench run ``test=hue_map`` (maps other than the generated one, and the registers through a reset)
+   * - G-7
+     - The q3 field of the first half holds breakpoints below 2048, while breakpoints run to 2081; a fit
+       with Q(n, 3) at 2048 or more would stop the generator.
+     - minor
+     - The field limits are constraints of the fit.
+     - model test of the breakpoint fields
+   * - G-8
+     - The estimated growth of 2,000 to 2,500 cells puts the frozen outline above 46% utilization.
+     - minor
+     - The outline stays frozen and utilization follows the netlist (specification, Floorplan).
+     - floorplan report, run 07

@@ -498,7 +498,7 @@ The die is a rectangle of 1983.98 x 1525.92 um (1.3:1), with the core of 1860.70
 It was sized in the placement-closure run (run 02) at 46% utilization, where utilization is the standard-cell
 area (scan flip-flops in) over the core area outside the macros, and that netlist gave 46.01%. Since RTL freeze
 the die and core are fixed figures of the floorplan settings, so utilization follows the netlist, and the
-floorplan check still holds it to 46% +- 1 point at the floorplan. The six macros take 1.707 mm2.
+floorplan check holds the layout to that outline and reports the utilization. The six macros take 1.707 mm2.
 
 The block is planned at about 38,000 placed cells (38,125 at placement in run 05). The sign-off size check
 judges the synthesized netlist against a ceiling of 76,000 cells, twice the plan, because synthesis settings

@@ -21,7 +21,7 @@ def flow_settings(setup):
     script = (
         'source [lindex $argv 0]\n'
         'foreach name {sram_master macro_columns macro_edge_gap macro_halo channel_min target_utilization '
-        'utilization_window aspect_ratio gcell_pitch macro_top_window pin_interfaces signal_layers '
+        'die_area core_area aspect_ratio gcell_pitch macro_top_window pin_interfaces signal_layers '
         'filler_pattern pdk_ref} {\n'
         '  puts [list $name [string map [list "\\n" { }] [set $name]]]\n'
         '}\n')
@@ -173,13 +173,18 @@ def check(arguments):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     free_area = core_area - len(macros) * macro_width * macro_height
     utilization = cell_area / free_area
+    # The outline was sized at the starting utilization and is frozen since, so utilization follows the netlist
+    # and the outline must be the frozen one
     target = float(settings['target_utilization'])
-    window = float(settings['utilization_window'])
-    notes.append(f'utilization {100 * utilization:.2f}% at the floorplan (target {100 * target:.0f}% +- {100 * window:.0f})')
-    if abs(utilization - target) > window:
-        failures.append(f'utilization {100 * utilization:.2f}% outside {100 * (target - window):.0f}..{100 * (target + window):.0f}%')
-
+    notes.append(f'utilization {100 * utilization:.2f}% at the floorplan, in the outline frozen at {100 * target:.0f}%')
     die = layout['die']
+    frozen_die = [float(value) for value in tcl_list(settings['die_area'])]
+    frozen_core = [float(value) for value in tcl_list(settings['core_area'])]
+    if any(abs(a - b) > 0.005 for a, b in zip(die, frozen_die)):
+        failures.append(f'die {die} differs from the frozen outline {frozen_die}')
+    if any(abs(a - b) > 0.005 for a, b in zip(core, frozen_core)):
+        failures.append(f'core {[round(value, 2) for value in core]} differs from the frozen core {frozen_core}')
+
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     notes.append(f'die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, aspect {aspect:.3f}')
     if abs(aspect - float(settings['aspect_ratio'])) > 0.02:

@@ -349,7 +349,7 @@ set plan [dict create \
   core [list $core_x0 $core_y0 $core_x1 $core_y1] \
   netlist_area $netlist_area scan_area_increase $scan_increase cell_area $cell_area_scan \
   macro_area $macro_area utilization $utilization \
-  target_utilization $target_utilization utilization_window $utilization_window aspect_ratio $aspect_ratio \
+  target_utilization $target_utilization aspect_ratio $aspect_ratio \
   channel_height $channel_height south_channel $south_channel macro_halo $macro_halo macro_edge_gap $macro_edge_gap \
   gcell_pitch $gcell_pitch macro_top_window $macro_top_window corridor [list $corridor_x0 $corridor_x1] \
   signal_layers {met1 met2 met3 met4} supply_layers {met1 met4 met5}]

@@ -21,7 +21,6 @@ set sync_first_stage_patterns {*sync_stage1_q*}
 set die_area {0 0 1983.98 1525.92}
 set core_area {61.64 27.20 1922.34 1498.72}
 set target_utilization 0.46
-set utilization_window 0.01
 set aspect_ratio 1.3
 set macro_edge_gap 10.0
 set macro_halo 4.0
