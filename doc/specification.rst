@@ -57,7 +57,8 @@ edge of clk_pix counted from the edge that captures it in the input register (cy
      - tmo_cordic
      - 8
      - 22
-     - vectoring CORDIC on Ct and Cp, in parallel with the spline
+     - vectoring CORDIC on Ct and Cp in parallel with the spline, 14 iterations at two a cycle, then the
+       gain multiply
    * - Intensity spline
      - tmo_spline
      - 8
@@ -96,9 +97,12 @@ edge of clk_pix counted from the edge that captures it in the input register (cy
      - tdata and sideband
 
 The latency is 42 cycles against the limit of 48, which leaves 6 cycles spare.
-The spline and the CORDIC both start from the ICtCp result at cycle 14. The boundary search starts at cycle
-22 with I_out and the hue angle. Plain register delays carry each value from the cycle where it is made
-to the cycle where it is used.
+The spline and the CORDIC both start from the ICtCp result at cycle 14. The CORDIC's 14 iterations take 7
+cycles, two a cycle, so z is final at cycle 21 and is registered once more. The eighth cycle multiplies x by
+the gain constant and rounds it to C. The chroma rescale reads C only at cycle 30, so the multiply can be
+split over two cycles if it misses timing, with one delay register fewer after it. The boundary search starts
+at cycle 22 with I_out and the hue angle. Plain register delays carry each value from the cycle where it is
+made to the cycle where it is used.
 
 The sideband (tvalid, tuser, tlast) and the commit switch bit travel in a delay line beside the data.
 Memories are read only for valid pixels, and data registers carry no reset. The output register forces
@@ -170,18 +174,25 @@ R_k is 2^20 over the segment width, so a segment must be at least 16 codes wide.
 stay within 22 signed bits for any 20-bit coefficients. The clamp keeps I_out within 0..4095 where legal
 knots overshoot, because a negative I_out would turn the hue by 180 degrees through the ratio.
 
-**Hue and chroma.** The CORDIC starts from x = 4 Ct and y = 4 Cp in 16 signed bits, with two fraction bits.
-If x is negative, x and y are negated and the angle z starts at 0x8000, else at 0. Then for i = 0 to 11::
+**Hue and chroma.** The CORDIC starts from x = Ct << 6 and y = Cp << 6, with six fraction bits.
+If x is negative, x and y are negated and the angle z starts at 0x8000, else at 0. Then for i = 0 to 13::
 
     y >= 0:  x' = x + (y >> i),  y' = y - (x >> i),  z' = z + A_i
     y <  0:  x' = x - (y >> i),  y' = y + (x >> i),  z' = z - A_i
 
 with z a 16-bit binary angle that wraps, and A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5,
-which is atan(2^-i) in units of 2 pi / 65536, rounded. The results are::
+3, 1, which is atan(2^-i) in units of 2 pi / 65536, rounded. After the sign change x is never negative and
+stays below 2^19 (305,249 at most). y needs 19 signed bits before iteration 0, 18 after iterations 0 and 1,
+17 after 2, 16 after 3 and 4, and one bit fewer after each later iteration, down to 7 after iteration 13.
+These ranges hold for every 12-bit Ct and Cp, so no sum wraps. The results are::
 
     z                                          hue angle, 16 bits, 2 pi / 65536 a unit
     h = z[15:11]                               hue sector, 32 sectors of 11.25 degrees
-    C = min(4095, (x * 19898 + 65536) >> 17)   chroma, with the CORDIC gain removed
+    C = min(4095, (x * 19898 + 2^20) >> 21)    chroma, with the CORDIC gain removed
+
+The constant 19898 is 2^15 over the gain of the 14 iterations (1.64676), rounded. The product has 34 bits,
+and C never exceeds 2896, so the clamp does not act. C lies within one code of sqrt(Ct^2 + Cp^2) for every
+12-bit Ct and Cp.
 
 Sector 0 starts on the positive Ct axis and the sectors advance towards positive Cp.
 
@@ -213,6 +224,16 @@ the pixel's hue, the next node n', and the hue fraction t between them::
     n' = (n + 1) mod 64
     t  = (f << SPLIT(h)) mod 2048              t / 2048 runs 0 to 1 from node n to node n'
 
+The same two formulas hold for every SPLIT value from 0 to 7. The generator writes 0 to 5. SPLIT 6 and 7
+divide a sector into 64 and 128 parts, and with SPLIT 7 the node index wraps, so such a map cannot add up
+to 64 nodes. The shift f >> (11 - SPLIT) therefore runs over 4 to 11 places.
+
+The hue map and the level-1 breakpoints are registers without reset, like the table contents, and the data
+path uses the map as written, with no check. Software must load a consistent set (hue map, level-1
+breakpoints, node and vertex words) before the first frame. With any other map, for example one that was
+never loaded and reads as zero, every sector blends nodes 0 and 1, B steps at the sector edges, and the
+mapped colours can lie outside BT.709.
+
 Each node n has breakpoints Q(n, 1) to Q(n, 7) in I codes, ascending, with Q(n, 0) = 0, which split I into
 8 segments. Both nodes are searched at once, each with three compares. The first reads a register, and
 the other two are resolved together from one node word, which holds the three breakpoints of the half
@@ -240,14 +261,41 @@ closes to zero at black and white, which an interpolated reciprocal of B cannot 
 each segment must equal the end value of the segment below it, and the generator rounds each slope down
 so that a segment stays under its chord. Blending across hue makes B continuous in hue too, because a node
 is shared by the parts on both sides of it. Near white the last segment of a node runs on with a negative
-slope, so B(n) clamps to zero above SDR white (I about 2081), B takes its floor of 1/16 code there, r
-saturates, and any chroma gets the last knee gain G_16.
+slope, so B(n) clamps to zero above SDR white (I about 2081) and B takes its floor of 1/16 code. Every
+nonzero chroma then saturates r at 4095, so the output chroma is C_s g(4095) / 32768 rather
+than zero. With the tone knee of the test cases (START 819, SHIFT 0) g(4095) is 0.249 and j never passes
+12, and with SHIFT 1 g(4095) is G_16 = 0.357. The knee's last gain G_16 applies only where
+(r - START) << SHIFT reaches 4096, which with r at most 4095 takes SHIFT 1 or more.
 
 The exact boundary is convex in hue along a face of the gamut, so a straight blend between two nodes on
 one face would pass outside it. The generator therefore lowers the node boundaries, before fitting the
-segments, until the blend stays under the exact boundary at every sampled hue between them. It places
-the parts where a straight blend errs most, which is near the cusps that the cyan and blue-magenta edges
-of BT.709 form close to white and black.
+segments, until the blend stays under its target at every sampled hue between them. It places the parts
+where a straight blend errs most, which is near the cusps that the cyan and blue-magenta edges of BT.709
+form close to white and black.
+
+The target is not the exact boundary at the sampled hue but its minimum over the hues that the CORDIC can
+report as that hue. Over every 12-bit Ct and Cp, z differs from the true hue by at most the amounts below,
+which the generator measures with the model's CORDIC. For each sampled hue and I it takes the smallest
+window that covers the error at the chroma of the window's own minimum, on a hue grid of 4 units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Chroma of the pixel, codes
+     - Largest hue error, units of 2 pi / 65536
+   * - 16 and more
+     - 25.3 (0.14 degrees)
+   * - 64 and more
+     - 9.2
+   * - 256 and more
+     - 4.3 (0.023 degrees)
+   * - 1024 and more
+     - 4.0
+
+The window is set by the pixel's chroma before the chroma rescale, while the pixel meets the boundary
+with C_s. Where the spline raises I (ratio above 1), a pixel at the boundary has a smaller unscaled chroma
+and a larger hue error than the window allows for, so the guarantee below holds for ratios up to 1.
 
 **Chroma over boundary.** ::
 
@@ -264,6 +312,14 @@ of BT.709 form close to white and black.
 
 g has 15 fraction bits. START is in units of r, and each of the 16 gain segments is 256 >> SHIFT units of r
 wide. G_0 should be 32768 for a continuous gain.
+
+The gain is interpolated linearly, so g(r) r bulges between two knots even where it stays at or under 1 at
+the knots. With the gains rounded to nearest from a compression curve, the tone knee's output chroma
+reached 1.0069 B (r 1469). The generator therefore lowers each far knot gain until g(r) (r + 1) <= 2^25
+holds at every r of the segment, and the output chroma then stays at or under B, apart from rounding to
+half a code, wherever r is below 4095 and below the last knot. Above the last knot the gain is held at
+G_16, so the output chroma rises with C_s and passes B for r above 2^25 / G_16 (2868 for the knee with
+SHIFT 1 in the test cases, and 1.43 B at r 4095).
 
 **Output.** vid_out_tdata = {Cp_o, Ct_o, I_out}.
 
@@ -326,13 +382,19 @@ every input code 0 to 1023 on grey and on each primary, with the tables that the
        and both nodes are past their segment 0
 
 The generator samples the exact boundary at 128 hues per sector and at every I code, and keeps the blended
-boundary under it at every sample, so the mapped colour never lies outside BT.709. The accuracy test
-compares the boundary with the exact one at 64 hues per sector, at every third I code and at every
-breakpoint. With the generated tables it falls at most 19.7% inside, at 171.3 degrees and I 2039, where
-the cyan edge of BT.709 forms a ridge less than a degree wide that moves by about 8 degrees in hue
-between I 2000 and I 2070. Of 1,414,736 samples 189 are more than 15% inside, on that ridge and on
-the blue-magenta ridge near 330 degrees, so the last limit is not met. Where the chroma is under 16 codes,
-or a node is in its segment 0, the boundary stays within 9 chroma codes of the exact boundary.
+boundary under its minimum over the CORDIC's hue error at every sample. The accuracy test places integer Ct
+and Cp at and one code beyond the exact boundary of 64 hues per sector, at every third I code and at every
+breakpoint, runs them through the CORDIC, and compares B at the CORDIC's hue with the exact boundary at the
+pixel's own hue. None of the 2,274,329 test pixels whose chroma is at least that exact boundary is given a B
+outside it. The test pixels of lower chroma are not given a B above the exact boundary at their own hue
+either. Such a B would be harmless, because with gains of at most 32768 the knee does not raise chroma. The
+boundary falls at most 19.1% inside, at 171.3 degrees and I 2039 (exact 947.0, table 765.8 codes), and 8,607
+of 4,279,852 pixels (0.20%) are more than 15% inside, so the last limit is not met. These pixels lie on the
+cyan ridge (sectors 13 to 17) and the blue-magenta ridge (sectors 29 and 30), and nearly three quarters of
+them have a chroma of 256 codes or more. There the hue window is a few units wide, and the error comes from the
+ridges themselves. They are less than a degree wide near white, and a straight blend between two nodes, with
+the lowering that keeps it inside and 8 segments over I, cannot follow them. Where the chroma is under 16
+codes, or a node is in its segment 0, the boundary stays within 7.8 chroma codes of the exact boundary.
 
 Memories
 --------
