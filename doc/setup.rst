@@ -65,8 +65,8 @@ them, and one group is never used:
      - Balanced clock cells are kept for the tree, so that data nets do not take them.
 
 Everything else is the logic list. flow/platform.tcl names the cells that the stages place themselves:
-clkbuf_4, clkbuf_8 and clkbuf_16 for the tree (clkbuf_16 at the root), buf_8 for port and macro-input
-repeaters, buf_4 for SRAM outputs, diode_2, conb_1 for ties (placed with one site of padding on each side,
+clkbuf_4, clkbuf_8 and clkbuf_16 for the tree (clkbuf_16 at the root), buf_8 for the repeaters at ports,
+macro pins and weak drivers, diode_2, conb_1 for ties (placed with one site of padding on each side,
 because it breaks npc.2 beside some cells), tapvpwrvgnd_1 and the fill cells. It also swaps and2_0 for
 and2_1 after placement, because and2_0 beside some cells in the next row breaks npc.2.
 
@@ -159,6 +159,11 @@ The flow holds the pixel clock to a setup margin at three stages, written in the
 global routes, done a second time when hold repair and the new routes take the clock under it). Hold is
 repaired with 0.05 ns at the fast corner, and the ECO on the extracted layout repairs setup with 0.1 ns.
 ``make stage-margins`` reads the three stage reports and fails under any margin.
+
+The fitted RC is right on the total, but single nets scatter around it (a tenth of the signal nets are over
+26% more in the extraction than in the estimate), so the repairs before routing keep slew and load 20% under
+their limits. Without that margin a build came to the ECO with 23 pins over their load limit, mostly SRAM data
+outputs, whose limit is 27.6 fF, and repairing them on the extracted layout cost 0.87 ns of setup.
 
 A new block
 -----------

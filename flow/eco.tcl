@@ -48,8 +48,9 @@ proc limit_lines {report_file} {
   return $lines
 }
 
-# repair_design leaves macro outputs over their own load limit (SRAM dout pins drive long wires to the
-# central band), so each gets a buffer just outside the macro edge of its pin
+# SRAM outputs that the extraction finds over their 27.6 fF load limit (dout pins drive long wires to the
+# central band) get a buf_8 just outside the macro edge of the pin, ahead of repair_design: left to it, the
+# repair strung buf_1 cells along the read-back nets and cost 0.87 ns of setup on one build
 proc buffer_macro_outputs {} {
   sta::redirect_string_begin
   report_check_types -max_capacitance -violators
@@ -69,9 +70,48 @@ proc buffer_macro_outputs {} {
     set iterm [$inst findITerm $pin]
     set location [outside_macro $inst $iterm]
     set label "[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_$count"
-    insert_buffer -buffer_cell $::small_buffer_master -net [get_nets [[$iterm getNet] getName]] \
+    insert_buffer -buffer_cell $::repeater_master -net [get_nets [[$iterm getNet] getName]] \
       -location [lmap value $location {microns $value}] -buffer_name macro_out_$label -net_name macro_out_$label
     join_region_at [[$iterm getNet] getITerms] $location
+    incr count
+  }
+  return $count
+}
+
+# A cell output over its slew or load limit on the extracted wires drives a long wire, and repair_design put
+# its buffers at the far end, where the next extraction found the same fault: a flip-flop of the M
+# re-encode lane drove 0.21 pF at 3.1 ns from beside eotf_b to the oetf_a address pins through three rounds.
+# A buf_8 beside the driver takes the wire, ahead of repair_design.
+proc buffer_weak_drivers {} {
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach check {-max_slew -max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {![regexp {^\s*(\S+)/(\S+)\s.*\(VIOLATED\)} $line -> instance pin]} {
+        continue
+      }
+      set inst [$block findInst $instance]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend drivers [list $inst $iterm]
+      }
+    }
+  }
+  set count 0
+  foreach item [lsort -unique $drivers] {
+    lassign $item inst iterm
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] - x y
+    set label [regsub -all {[^A-Za-z0-9_]} [$net getName] _]
+    insert_buffer -buffer_cell $::repeater_master -net [get_nets [$net getName]] \
+      -location [list [microns $x] [microns $y]] -buffer_name drive_$label -net_name drive_$label
+    join_region_at [[$iterm getNet] getITerms] [list $x $y]
     incr count
   }
   return $count
@@ -149,8 +189,9 @@ proc eco_round {round report_dir first} {
   }
 
   global_route -start_incremental
-  repair_design
   buffer_macro_outputs
+  set weak_drivers [buffer_weak_drivers]
+  repair_design
   set antenna_pins [file join $report_dir antenna_pins.txt]
   if {$first && [file exists $antenna_pins]} {
     lassign [antenna_fixes $antenna_pins] antenna_buffers antenna_gate_buffers
@@ -182,7 +223,7 @@ proc eco_round {round report_dir first} {
       }
     }
   }
-  lappend lines "round $round: cells added, resized or moved: $changed, nets rerouted: [dict size $touched]"
+  lappend lines "round $round: drivers buffered: $weak_drivers, cells added, resized or moved: $changed, nets rerouted: [dict size $touched]"
   if {$changed == 0} {
     global_route -end_incremental
     return [list 0 $lines]

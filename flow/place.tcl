@@ -28,7 +28,7 @@ set start [clock seconds]
 buffer_outer_macro_inputs
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $estimate_limit_margin -cap_margin $estimate_limit_margin
 set_case_analysis 0 [get_ports scan_en]
 adopt_new_cells
 detailed_placement

@@ -321,3 +321,36 @@ proc buffer_outer_macro_inputs {} {
   utl::report "outer macro inputs: $buffered buffered in a channel, $tied tied there"
   return [list $buffered $tied]
 }
+
+# A point 6 um outside the macro edge nearest to the pin
+proc outside_macro {inst iterm} {
+  lassign [$iterm getAvgXY] - x y
+  set box [$inst getBBox]
+  set step [dbu 6.0]
+  set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
+    0 { set x [expr {[$box xMin] - $step}] }
+    1 { set x [expr {[$box xMax] + $step}] }
+    2 { set y [expr {[$box yMin] - $step}] }
+    3 { set y [expr {[$box yMax] + $step}] }
+  }
+  return [list $x $y]
+}
+
+# The channels beside the macros are exclusive regions, which a new cell has to join to stay there
+proc join_region_at {iterms location} {
+  lassign $location x y
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    foreach region [[ord::get_db_block] getRegions] {
+      foreach box [$region getBoundaries] {
+        if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+          $region addInst $inst
+        }
+      }
+    }
+  }
+}

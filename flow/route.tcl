@@ -46,7 +46,7 @@ lappend lines "antenna repair ([elapsed $start] s)"
 # with scan_en free for the shift paths
 set start [clock seconds]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $estimate_limit_margin -cap_margin $estimate_limit_margin
 repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $hold_cells

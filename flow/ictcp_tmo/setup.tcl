@@ -149,6 +149,11 @@ set mouth_keep 60.0
 # An outer-edge macro input gets a buffer in a channel where that is this much nearer than its driver
 set outer_input_gain 200.0
 
+# The fitted RC is right on the total, but a tenth of the nets come out over 26% more in the extraction, so
+# the repairs before routing keep slew and load this far (in percent) under their limits. Without it, one
+# build came to the ECO with 23 pins over their load limit, and their repair cost 0.87 ns of setup.
+set estimate_limit_margin 20
+
 # Stage margins on the pixel clock after the tree and the global route, and the hold margin of every repair
 set cts_setup_margin 0.5
 set route_setup_margin 0.25
