@@ -12,9 +12,81 @@ edge. The frame-store write bus enters on the north edge and leaves on the south
 with its credit return the other way. APB, scan, clk_apb and rst_apb_n are on the south edge, clk_pix and
 rst_pix_n on the west edge, clk_fs on the north edge.
 
+The die is 1983.98 x 1525.92 um. Coordinates below are in um from its lower-left corner; the LEF abstract gives
+every pin's shape.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 18 32
+
+   * - Edge
+     - Pins
+     - Stretch
+     - Layers
+   * - west
+     - vid_in_tdata[29:0], vid_in_tvalid, vid_in_tuser, vid_in_tlast, clk_pix, rst_pix_n (35)
+     - y 1003.02 to 1074.18
+     - met3
+   * - east
+     - vid_out_tdata[35:0], vid_out_tvalid, vid_out_tuser, vid_out_tlast (39)
+     - y 1003.02 to 1074.18
+     - met3
+   * - north
+     - fs_wr_in[143:0], fs_credit_out[7:0], clk_fs (153)
+     - x 931.99 to 1051.99
+     - met2 and met4
+   * - south
+     - fs_wr_out[143:0], fs_credit_in[7:0] (152)
+     - x 931.99 to 1051.99
+     - met2 and met4
+   * - south
+     - apb_*, clk_apb, rst_apb_n (83)
+     - x 768.86 to 921.99
+     - met2 and met4
+   * - south
+     - scan_in[7:0], scan_out[7:0], scan_en, scan_mode (18)
+     - x 1061.99 to 1215.12
+     - met2 and met4
+
+The frame-store pins on the north and south edges take the same stretch of the block's centre line, so the
+chip's bus passes straight through.
+
+Power
+-----
+
+The block has one supply pair, VPWR and VGND at 1.8 V, which also feeds the SRAMs (their vccd1 and vssd1).
 Signals use met1 to met4 only. met5 carries east-west supply straps of 3.2 um on the chip's 180 um pitch, and
-these straps are the block's VPWR and VGND pins. The chip's met5 grid must line up with them. The block's static
-IR-drop limit of 3% per rail is its own share, so the chip's grid adds its drop on top.
+these straps are the block's VPWR and VGND pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Net
+     - Strap centres (y)
+     - Extent (x)
+   * - VGND
+     - 49.7 + 180 k, k = 0 to 8 (49.7 to 1489.7)
+     - 61.64 to 1922.34
+   * - VPWR
+     - 139.7 + 180 k, k = 0 to 7 (139.7 to 1399.7)
+     - 61.64 to 1922.34
+   * - VGND
+     - 535.5 and 1018.3, over the channels between the macros
+     - 61.64 to 769.64 and 1203.24 to 1922.34
+   * - VPWR
+     - 39.1, over the south channel
+     - 61.64 to 824.04 and 1148.84 to 1922.34
+
+The chip's met5 grid must line up with the full-width straps, at the same 180 um pitch and offset. The
+block's static IR-drop limit of 3% per rail is its own share, so the chip's grid adds its drop on top.
+
+Keep-outs and routing over the block
+------------------------------------
+
+The LEF abstract blocks li1 and met1 to met4 over the whole block, and leaves met5 free apart from the strap
+pins. The chip routes nothing over the block: met5 is the top layer of the kit, and its tracks there are the
+supply straps. A chip-level fill or a met5 grid must keep the block's met5 spacing rules to the straps.
 
 Clocks and resets
 -----------------
@@ -103,10 +175,28 @@ Note that OpenSTA 3.1.0 stops the clock at the integrated clock gates (sky130_fd
 is held at 1, so in the shift mode it leaves the 1152 scan inputs behind the gated registers unconstrained, with
 either SDC. The flow's own timer clocks them.
 
+Estimates
+---------
+
+The SRAM macros have only a typical timing view. The flow and the sign-off time them at ss and ff with that
+view scaled by the standard cells' own corner ratios (1.816 slow, 0.676 fast) and a 10% derate on top, so every
+figure that includes a macro read, write or clock pin is an estimate: the read paths, the table access, and the
+Liberty models' arcs through them.
+
+Open items
+----------
+
+These stand in signoff/pending with their figures and causes:
+
+- The gamut boundary falls up to 19.1% inside BT.709, against the specification's 15%, on two ridges of the
+  BT.709 boundary near white and near black (0.2% of the test pixels beyond 15%). Nothing lies outside.
+
 Software
 --------
 
 After rst_pix_n the block passes video through the plain BT.2100 conversion, and the memories hold no tables.
-Software loads the five tables through the table access and writes every shadow register, then writes COMMIT.
+Software loads the five tables and the boundary registers (level-1 breakpoints and hue map) through the table
+access and writes every shadow register, then writes COMMIT. The hue map and the level-1 registers keep their
+values through either reset, and the data path uses them as written, so they must be loaded with the tables.
 The first frame that starts after the commit arrives is mapped with the new set. Tables have no second bank,
 so they should be loaded in vertical blanking or before video starts.
