@@ -5,8 +5,9 @@ route's reserve.
 The trial global route at placement keeps a share of each layer's tracks in reserve for what comes later.
 This check reads the route guides of two global routes on full track capacity, one of the placed design
 and one after the tree and the repairs on the global routes, adds up the guide length of each routing
-layer inside the central band, and holds each layer's reserve in the flow settings to at least the share
-of the later demand that the growth needs: g / (1 + g) for a growth g.
+direction inside the central band, and holds the reserve of each layer in the flow settings to at least the
+share of the later demand that its direction's growth needs: g / (1 + g) for a growth g. The growth is
+taken by direction, because the router moves demand freely between the layers of one direction.
 """
 
 import argparse
@@ -75,11 +76,14 @@ def main():
     parser.add_argument("--plan", required=True, help="plan.tcl of the floorplan")
     parser.add_argument("--settings", default="flow/ictcp_tmo/setup.tcl")
     parser.add_argument("--reserve", default="route_adjustments", help="setting of the trial route's reserve")
+    parser.add_argument("--directions", default="met1:h met2:v met3:h met4:v",
+                        help="preferred direction of each routing layer, as layer:h or layer:v")
     parser.add_argument("--dbu", type=int, default=1000)
     parser.add_argument("--gcell", type=float, default=6.9, help="gcell pitch in um")
     args = parser.parse_args()
 
     try:
+        directions = dict(item.split(":") for item in args.directions.split())
         x0, x1 = read_band(args.plan)
         reserve = read_reserve(args.settings, args.reserve)
         gcell = args.gcell * args.dbu
@@ -90,21 +94,28 @@ def main():
         return 1
 
     print(f"central band x {x0:.2f} to {x1:.2f} um; guide length in gcells of {args.gcell} um")
-    print(f"{'layer':6} {'placed':>9} {'routed':>9} {'growth':>8} {'needs':>6} {'reserve':>8}")
+    print(f"{'layer':6} {'dir':>3} {'placed':>9} {'routed':>9} {'growth':>8} {'needs':>6} {'reserve':>8}")
     failures = []
+    totals = {}
+    for layer, direction in directions.items():
+        before, after = totals.get(direction, (0.0, 0.0))
+        totals[direction] = (before + placed.get(layer, 0.0), after + routed.get(layer, 0.0))
     for layer in sorted(reserve):
-        before = placed.get(layer, 0.0)
-        after = routed.get(layer, 0.0)
+        if layer not in directions:
+            failures.append(f"{layer}: no routing direction given")
+            continue
+        before, after = totals[directions[layer]]
         if before <= 0.0:
-            failures.append(f"{layer}: no placed demand in the band")
+            failures.append(f"{layer}: no placed demand in the band on its direction")
             continue
         growth = after / before - 1.0
         needed = max(growth, 0.0) / (1.0 + max(growth, 0.0))
         status = "ok" if reserve[layer] >= needed else "SHORT"
-        print(f"{layer:6} {before:9.0f} {after:9.0f} {100 * growth:+7.1f}% {needed:6.3f} {reserve[layer]:8.3f}  {status}")
+        print(f"{layer:6} {directions[layer]:>3} {placed.get(layer, 0.0):9.0f} {routed.get(layer, 0.0):9.0f} "
+              f"{100 * growth:+7.1f}% {needed:6.3f} {reserve[layer]:8.3f}  {status}")
         if status != "ok":
             failures.append(f"{layer}: reserve {reserve[layer]:.3f} under the {needed:.3f} that a growth of "
-                            f"{100 * growth:+.1f}% needs")
+                            f"{100 * growth:+.1f}% on its direction needs")
     for layer in sorted(set(placed) - set(reserve) - {"li1"}):
         failures.append(f"{layer}: routed in the band but has no reserve")
     if failures:

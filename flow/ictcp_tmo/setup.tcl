@@ -135,11 +135,12 @@ set place_margin_clock clk_pix
 set place_hold_margin 0.0
 
 # Trial global route. Each layer keeps in reserve the share of its later demand that the clock tree and the
-# repairs up to the global route add in the central band, as scripts/route_growth.py measures it (make
-# route-growth), rounded up to 5%: met1 +39%, met2 +8%, met3 +22% and met4 +11% needed 0.28, 0.08, 0.18 and
-# 0.10. The reserve taken from a small block's flow before (0.45, 0.35, 0.1, 0.1) kept too much of met2 and
-# too little of met3.
-set route_adjustments {met1 0.3 met2 0.1 met3 0.2 met4 0.1}
+# repairs up to the global route add in the central band on the layer's direction, as scripts/route_growth.py
+# measures it (make route-growth), rounded up to 5%. On the layout with the node-blend boundary lookup and
+# the fitted RC, horizontal demand grew by 19% and vertical demand by 11%, which need 0.16 and 0.10. Taken
+# layer by layer, met4 grew by 43% while met2 lost 1%, because the router moved vertical demand up a layer,
+# and a reserve of 0.35 on met4 then overflowed the trial by 156 router cells where the real route had none.
+set route_adjustments {met1 0.2 met2 0.1 met3 0.2 met4 0.1}
 
 # Every net between a channel and the band passes the channel's mouth. A repeater that stands this close
 # to the band end of a channel stays out of it, so that the mouth keeps its tracks: adopted there, the
