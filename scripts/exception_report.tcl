@@ -57,7 +57,7 @@ set sdc_file [required_env EXCEPTION_SDC]
 require_file $sdc_file
 source $sdc_file
 
-# Path search helpers
+# Path search procedures
 set path_limit 1000000
 
 proc endpoint_names {} {
