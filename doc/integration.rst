@@ -95,7 +95,8 @@ clk_pix (78.75 MHz), clk_fs (100 MHz) and clk_apb (50 MHz) are mutually asynchro
 The port budgets of the SDC (video in 5.7 ns, video out 5.1 ns, frame-store bus 5.0 ns each way, APB 11 ns) are
 counted from the mean clock arrival at the block's port registers, so the chip's clock tree should deliver
 each clock to the block's pin with the latency that its own registers at the other end see. The block's own
-insertion delay to its port registers, from the signed-off layout (run record 05), is:
+insertion delay to its port registers on the layout of release 1.0 (run record 08), midway between the early
+and late arrival with the 5% on-chip variation, is:
 
 .. list-table::
    :header-rows: 1
@@ -104,22 +105,22 @@ insertion delay to its port registers, from the signed-off layout (run record 05
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-     - widest spread from the mean, ss
    * - clk_pix
-     - 3.83 ns
-     - 2.13 ns
-     - 1.40 ns
-     - 0.31 ns
-   * - clk_fs
-     - 2.13 ns
-     - 1.20 ns
-     - 0.79 ns
-     - 0.04 ns
-   * - clk_apb
-     - 2.32 ns
+     - 3.54 ns
+     - 1.94 ns
      - 1.27 ns
-     - 0.83 ns
-     - 0.08 ns
+   * - clk_fs
+     - 2.05 ns
+     - 1.15 ns
+     - 0.76 ns
+   * - clk_apb
+     - 2.39 ns
+     - 1.30 ns
+     - 0.85 ns
+
+The port registers' arrivals lie within 0.18 ns of these means (the sign-off's port skew). The hand-off SDC of
+each corner gives the early arrival as the ports' minimum delay, and the late arrival plus the budget as
+their maximum delay.
 
 rst_pix_n and rst_apb_n may be asserted asynchronously, alone or together, and must be held low for at least
 1.0 us with clk_pix and clk_apb running. The frame-store stages have no reset: after power-up the chip must hold

@@ -567,7 +567,10 @@ band through its mouth on many nets, and the table read-back multiplexer reads e
 macros, so a capture register in a channel doubles the nets at its mouth. The channels therefore hold only the
 logic that talks to their own macro edges (the input register and the linearization addresses in W1, the
 re-encode lanes in W2, E1 and the south channel west of the corridor, the node port-1 capture and the output
-register in E1, and the registers that address both vertex ports in E2), and the band starts at 64.6% at the floorplan and routes. The frame-store corridor, 120 um wide on the
+register in E1, and the registers that address both vertex ports in E2), and the band starts at 67.4% at the
+floorplan with the boundary lookup by hue nodes (64.6% before it) and routes. The south channel under the east
+column is a region of its own for the vertex port-1 capture: band logic placed there stands at a dead end,
+with the macros and the core-edge keep-out between it and the east channels. The frame-store corridor, 120 um wide on the
 centre line, holds the bus stages: the first bus stage and the second credit stage fenced at the north edge,
 the second bus stage and the first credit stage at the south edge.
 
@@ -592,3 +595,17 @@ grid joins the met4 supply pins of each SRAM to met5.
 
 The static IR-drop limit is 3% per rail with 6 mW for each SRAM, 36 mW for the six beside the logic's own
 power from the workload.
+
+Layout estimates and stage margins
+----------------------------------
+
+The requirements' RC correlation compares the estimate of the layout before routing with the extraction of
+the routed layout. The estimate that counts is the global-route estimate after the route stage's repairs,
+because that is the last one that the flow repairs timing on before detailed routing; the placement estimate,
+which takes its wire values from the same table, is reported beside it. Both limits apply to the closing
+layout: total wire capacitance within 5%, and the 100 worst setup slacks within 3% of the period. The per-layer
+values were fitted on this block (the technology set-up note gives them with their derivation).
+
+The stage margins on clk_pix are 0.8 ns after placement, 0.5 ns after the clock tree and 0.25 ns after global
+route, each the setup margin of that stage's repair and a limit of its report. The repairs before routing
+also keep slew and load 20% under their limits, because single nets scatter around the fitted estimate.

@@ -118,3 +118,66 @@ record of each run gives its causes and what followed.
      - 0
      - 542,680
      - 06
+   * - new boundary lookup, east column reordered
+     - GDS
+     - +0.161
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - not read
+     - 07
+   * - with the south-east region
+     - GDS
+     - +0.105
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - not read
+     - 07
+   * - finer CORDIC
+     - GDS
+     - -0.375
+     - -1.218
+     - not read
+     - 0
+     - 0
+     - not read
+     - 07
+   * - SRAM outputs buffered at placement (not kept)
+     - GDS
+     - -0.230
+     - -1.511
+     - not read
+     - 0
+     - 0
+     - not read
+     - 07
+   * - repairs 20% under limits, ECO order
+     - GDS
+     - +0.351
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - not read
+     - 07
+   * - weak drivers buffered in the ECO (closing layout)
+     - GDS
+     - +0.351
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 574,770
+     - 07
+   * - release 1.0, make signoff on a clean checkout, recorded
+     - GDS, sign-off pass
+     - +0.418
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 574,771
+     - 08

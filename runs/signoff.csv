@@ -1,22 +1,24 @@
 name,figure,value
-ictcp_tmo,bench_checks,50011
+ictcp_tmo,bench_checks,47213
 ictcp_tmo,bench_commit_offsets_covered,56
-ictcp_tmo,bench_cycles,53052
-ictcp_tmo,bench_frame_store_cycles,67363
+ictcp_tmo,bench_cycles,48645
+ictcp_tmo,bench_frame_store_cycles,61767
+ictcp_tmo,bench_hue_map_0_changed_pixels,465
+ictcp_tmo,bench_hue_map_1_changed_pixels,475
 ictcp_tmo,bench_latency_cycles,42
 ictcp_tmo,bench_output_pixels,16384
 ictcp_tmo,bench_pixels_per_kcycle,1000
 ictcp_tmo,bench_workload_pixels,16384
-ictcp_tmo,cell_area_um2,542679
+ictcp_tmo,cell_area_um2,574771
 ictcp_tmo,core_area_um2,2.73806e+06
 ictcp_tmo,die_area_um2,3.02739e+06
-ictcp_tmo,excepted_endpoints,17002
+ictcp_tmo,excepted_endpoints,16802
 ictcp_tmo,exceptions,10
-ictcp_tmo,hold_slack_ns,0.067795
+ictcp_tmo,hold_slack_ns,0.069504
 ictcp_tmo,max_delays_ns,52.698
 ictcp_tmo,period_ns,12.698
-ictcp_tmo,power_mw,115.646
-ictcp_tmo,setup_slack_ns,0.753133
-ictcp_tmo,synth_cells,35130
-ictcp_tmo,timed_endpoints,43294
-ictcp_tmo,wire_length_um,2.65876e+06
+ictcp_tmo,power_mw,121.154
+ictcp_tmo,setup_slack_ns,0.417918
+ictcp_tmo,synth_cells,38285
+ictcp_tmo,timed_endpoints,43983
+ictcp_tmo,wire_length_um,2.81051e+06

@@ -16,10 +16,10 @@ in doc/pictures/.
 
 ## Release
 
-Release 1.0 is commit RELEASE_COMMIT. `make signoff SIGNOFF_FLAGS=--record` ran once on a clean checkout of
+Release 1.0 is commit df39847 (df398476117a5c5d658ef5f8d4853c7d00daccd2). `make signoff SIGNOFF_FLAGS=--record` ran once on a clean checkout of
 it, with build/ linked to an empty folder, and its record is runs/08-release-1.0.rst and runs/signoff.csv.
 The technology set-up that it signed off with has the content checksum in runs/setup.sha256
-(SETUP_SUM). Every figure below comes from that run unless the table names another.
+(56b97937a6142d9c...). Every figure below comes from that run unless the table names another.
 
 **The block is not signed off in the requirements' sense.** The sign-off command gave SIGNOFF PASS and every
 project check passed, but one limit of the specification is still missed: the gamut boundary lies up to
@@ -33,7 +33,7 @@ reviewed before its RTL (doc/design_review.rst, third review) and is recorded in
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | make signoff, runs/08 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, both modes, every corner | make signoff, runs/08 |
 | Project checks | all pass | floorplan, scan flush, four-state reset, RC correlation, stage margins, route growth, exception report, views | make signoff, runs/08 |
 | Throughput | 1 pixel per clock | 1000 pixels per 1000 cycles | bench run workload, runs/08 |
 | Latency | constant, at most 48 clocks | 42 in every run | bench, all ten runs, runs/08 |
@@ -51,7 +51,7 @@ reviewed before its RTL (doc/design_review.rst, third review) and is recorded in
 | Mapping precision | 2 codes of I, 3 of Ct and Cp | 1.0, 1.15 and 1.66 codes | model test |
 | Boundary inside BT.709 | at most 15% | 19.1% | model test, open |
 | Coverage | 90% of lines and branches | 100% and 99.6% | sign-off coverage, runs/08 |
-| Mutants | 85% of 30, 70% of 20 in control | MUTANTS | sign-off mutants, runs/08 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% | sign-off mutants, runs/08 |
 | Power at tt_025C_1v80 | reported | 121.2 mW on the workload | sign-off, runs/08 |
 
 The SRAM timing at the slow and fast corners rests on the kit's typical view scaled by the standard cells'
@@ -73,7 +73,7 @@ Open, with its figure and cause in signoff/pending:
   degree wide and moves by about 8 degrees in hue over I, which no fixed set of hue nodes follows. Six lookup
   designs were worked in the model (runs/07); the built one, 64 hue nodes blended across hue, is the best.
 
-Known weaknesses, not mended: three mutants survive the bench (reasons in runs/07 and runs/05); the gated
+Known weaknesses, not mended: two mutants survive the bench, argued equivalent in runs/05; the gated
 shadow-register pattern is written out for each group of the APB register file, and the commit and table
 handshake ends repeat one toggle-and-synchronizer structure, where shared modules could serve; the bench
 takes most of its 40 s budget under sign-off load.
