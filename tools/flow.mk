@@ -72,6 +72,42 @@ cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
   tail -n 15 run.log; echo "equivalence exit $$status"; test $$status -eq 0
 endef
 
+# Equivalence of the placed netlist and the synthesized one, register by register: both keep every register
+# under its name, so the proof pairs them one to one and needs no search.
+NETLIST_EQUIV_WALL_S ?= 900
+
+define run_netlist_equivalence
+test -n "$(realpath $(BUILD))"
+rm -rf $(NETLIST_EQUIV_DIR) && mkdir -p $(NETLIST_EQUIV_DIR)/in
+cp $(LIB_SS) $(SRAM_LIB_SS) $(NETLIST_EQUIV_DIR)/in/
+$(GATESYN) ref --top $(TOP) --lib $(LIB_SS) --lib $(SRAM_LIB_SS) --remove-port scan_out \
+  -o $(NETLIST_EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(NETLIST_EQUIV_DIR)/ref.log 2>&1 \
+  || { tail -n 30 $(NETLIST_EQUIV_DIR)/ref.log; exit 1; }
+$(PYTHON) scripts/strip_ports.py $(SYNTH_NETLIST) $(NETLIST_EQUIV_DIR)/in/synth.v scan_out
+$(PYTHON) scripts/strip_ports.py $(PLACED_NETLIST) $(NETLIST_EQUIV_DIR)/in/net.v scan_out
+{ echo "input_paths:"; \
+  echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(TOP)'"; \
+  echo "verilog_design2_top: '$(TOP)'"; \
+  echo "liberty_files: ['in/$(notdir $(LIB_SS))', 'in/$(notdir $(SRAM_LIB_SS))']"; \
+  echo "mode: replace"; \
+  echo "registers: paired"; \
+  echo "golden_x: free"; \
+  echo "clock: [clk_pix, clk_fs, clk_apb]"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "reset: {rst_pix_n: 0, rst_apb_n: 0}"; \
+  echo "reset_cycles: $(EQUIV_RESET_CYCLES)"; \
+  echo "ignored_cells: [$(subst $(space),$(comma) ,$(EQUIV_IGNORED))]"; \
+  echo "threads: $(THREADS)"; \
+  echo "budget_wall_s: $(NETLIST_EQUIV_WALL_S)"; \
+  echo "report_json: 'report.json'"; \
+  echo "log_file: 'equiv.log'"; } > $(NETLIST_EQUIV_DIR)/job.yaml
+cd $(NETLIST_EQUIV_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+  tail -n 3 run.log; echo "equivalence exit $$status"; test $$status -eq 0
+endef
+
 # Layout tool for the project's own checks, on their own thread budget
 CHECK_THREADS ?= 2
 PNR_CHECKS = PNR_THREADS=$(CHECK_THREADS) $(LAYPNR) -no_init -no_splash -exit -threads $(CHECK_THREADS)
