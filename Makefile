@@ -127,10 +127,10 @@ $(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST)
 PLACED_NETLIST ?= $(BUILD)/place/$(TOP).v
 PLACED_DEF ?= $(BUILD)/place/$(TOP).def
 
-# Equivalence of the placed netlist and the RTL, in two steps: the RTL against the synthesized netlist, and
-# the synthesized netlist against the placed one, register by register. The equivalence tool did not settle
-# the first step for the RTL with the boundary lookup by hue nodes within an hour (tools/README.rst), so CI
-# takes the sign-off command's RTL check for that step and keeps the tool's proof of the second.
+# Equivalence of the placed netlist and the RTL. The equivalence tool proves the placed netlist against the
+# synthesized one register by register, but did not settle the RTL against a netlist of the boundary lookup
+# by hue nodes within an hour (tools/README.rst), so CI also runs the sign-off command's RTL check on the
+# placed layout, and make equiv-rtl keeps the tool's proof against the RTL for a run outside CI.
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 EQUIV_NETLIST := $(SYNTH_NETLIST)
 NETLIST_EQUIV_DIR = $(realpath $(BUILD))/equiv_netlist
@@ -142,8 +142,8 @@ equiv-rtl: $(SYNTH_NETLIST)
 equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	$(run_netlist_equivalence)
 
-rtl-check: $(SYNTH_NETLIST)
-	signoff run signoff/$(TOP).toml --only rtl -j $(THREADS) --out $(RTL_CHECK_DIR)
+rtl-check: $(PLACED_DEF) $(SYNTH_NETLIST)
+	signoff run signoff/$(TOP).toml --only rtl -j $(THREADS) -D layout_def=$(PLACED_DEF) --out $(RTL_CHECK_DIR)
 
 # Early sign-off: constraints and taps of the placed layout
 early: $(PLACED_DEF)

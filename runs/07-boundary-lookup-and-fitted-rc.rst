@@ -118,6 +118,15 @@ extraction gives no split by layer. A refit on a layout rebuilt with the fitted 
 most 1.1% per layer, so the table was kept. The placement estimate, which takes its wire RC from the same
 table, is reported beside the compared one: -7.40% on the layout of record 08.
 
+Flow files apart from the block's own
+-------------------------------------
+
+Before these changes the stage scripts were split from the block's own files (flow/ictcp_tmo/ for the setup,
+floorplan with regions and fences, clock-tree and ECO settings; flow/platform.tcl for the kit's cells). The
+layout of record 05 was rebuilt from the floorplan with the split scripts and 8 threads: the DEF of every stage
+came out byte-identical (final sha256 fc77b1e6...), and the GDS had the same cells and shapes (KLayout's layout
+comparison); its bytes differed only in the header dates, which the merge no longer writes.
+
 Trial layouts
 -------------
 

@@ -2,9 +2,13 @@ include = "signoff/ictcp_tmo.limits.toml"
 design = "design.json"
 patience = 3
 
+# The layout is the final one; CI points the RTL check at the placed one with -D layout_def=...
+[vars]
+layout_def = "build/final/ictcp_tmo.def"
+
 [files]
 synth = "build/synth/ictcp_tmo.v"
-def = "build/final/ictcp_tmo.def"
+def = "${layout_def}"
 gds = "build/final/ictcp_tmo.gds"
 
 [[mode]]

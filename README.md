@@ -86,7 +86,7 @@ Netgen), the team's synthesis, place-and-route, simulation and equivalence tools
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model test, `signoff run --only lock,design,bench,mutants,coverage`, the bench in the team's simulator, the flow through placement, the floorplan check and its self-test, the placed netlist proved against the synthesized one, the sign-off's RTL check of the synthesized netlist, and `signoff run --early` on the placed DEF |
+| `make ci` | the test command: model test, `signoff run --only lock,design,bench,mutants,coverage`, the bench in the team's simulator, the flow through placement, the floorplan check and its self-test, the placed netlist proved against the synthesized one, the sign-off's RTL check of the placed netlist, and `signoff run --early` on the placed DEF |
 | `make place` | technology set-up, synthesis, floorplan, power grid, scan swap and placement |
 | `make handoff` | the hand-off views in build/handoff from the final database, checked against one another |
 | `make signoff` | the whole flow to GDS and the hand-off views, the full `signoff run`, the set-up checksum and the project's own checks; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv and runs/setup.sha256 |
