@@ -1,11 +1,16 @@
 Release 1.0: make signoff on a clean checkout
 ============================================
 
-Release 1.0 is commit df39847. It was cloned into a new folder, build/ was linked to an empty folder, and
+Release 1.0 is commit 1aed198. It was cloned into a new folder, build/ was linked to an empty folder, and
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10`` ran once, with the Makefile's default of 8 threads.
 Make built the technology set-up, synthesis, the layout from the floorplan to GDS with both ECO passes, the
 hand-off views with their checks, the whole sign-off with ``--record``, the set-up checksum and the project's
-own checks. It took 43 minutes and ended with exit status 0.
+own checks. It took 40 minutes and ended with exit status 0. The runs/signoff.csv and runs/setup.sha256 that it wrote are byte-identical to those of the run on df39847.
+
+The same command had passed on commit df39847, with the same layout and figures, but CI failed there: the
+equivalence tool did not settle the RTL against the placed netlist within its hour (tools/README.rst). CI now
+proves the placed netlist against the synthesized one with that tool and runs the sign-off command's RTL check
+on the placed layout, and the release moved to the commit with that change; the design files did not change.
 
 The final DEF (sha256 f565c4f2...) and GDS (sha256 1affdda1...) are byte-identical to those of the last trial
 layout of record 07, which was built from the same files in another folder.
@@ -85,5 +90,5 @@ at ss, tt and ff.
 Not run
 -------
 
-CI's equivalence of the placed netlist was run on a separate clean clone; its outcome is in the README. The
-models were not timed at a chip level, and the shift mode has no model.
+CI ran on a separate clean clone of the release commit and passed in 18 minutes. The models were not
+timed at a chip level, and the shift mode has no model.

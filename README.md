@@ -16,7 +16,7 @@ in doc/pictures/.
 
 ## Release
 
-Release 1.0 is commit df39847 (df398476117a5c5d658ef5f8d4853c7d00daccd2). `make signoff SIGNOFF_FLAGS=--record` ran once on a clean checkout of
+Release 1.0 is commit 1aed198 (1aed19827d72619b895a05fc295309f499d9321e). `make signoff SIGNOFF_FLAGS=--record` ran once on a clean checkout of
 it, with build/ linked to an empty folder, and its record is runs/08-release-1.0.rst and runs/signoff.csv.
 The technology set-up that it signed off with has the content checksum in runs/setup.sha256
 (56b97937a6142d9c...). Every figure below comes from that run unless the table names another.
@@ -73,7 +73,10 @@ Open, with its figure and cause in signoff/pending:
   degree wide and moves by about 8 degrees in hue over I, which no fixed set of hue nodes follows. Six lookup
   designs were worked in the model (runs/07); the built one, 64 hue nodes blended across hue, is the best.
 
-Known weaknesses, not mended: two mutants survive the bench, argued equivalent in runs/05; the gated
+Known weaknesses, not mended: the equivalence tool does not settle the RTL against the netlist of the
+boundary lookup within its hour, so CI's comparison of the placed netlist with the RTL is the sign-off
+command's RTL check, which leaves 658 of 30,618 compare points to random simulation (tools/README.rst); two
+mutants survive the bench, argued equivalent in runs/05; the gated
 shadow-register pattern is written out for each group of the APB register file, and the commit and table
 handshake ends repeat one toggle-and-synchronizer structure, where shared modules could serve; the bench
 takes most of its 40 s budget under sign-off load.
