@@ -16,10 +16,11 @@ in doc/pictures/.
 
 ## Release
 
-Release 1.0 is commit 1aed198 (1aed19827d72619b895a05fc295309f499d9321e). `make signoff SIGNOFF_FLAGS=--record` ran once on a clean checkout of
-it, with build/ linked to an empty folder, and its record is runs/08-release-1.0.rst and runs/signoff.csv.
-The technology set-up that it signed off with has the content checksum in runs/setup.sha256
-(56b97937a6142d9c...). Every figure below comes from that run unless the table names another.
+Release 1.0 is commit 1aed198 (1aed19827d72619b895a05fc295309f499d9321e). `make signoff
+SIGNOFF_FLAGS=--record` ran once on a clean checkout of it, with build/ linked to an empty folder, and its
+record is runs/08-release-1.0.rst and runs/signoff.csv. The technology set-up that it signed off with has the
+content checksum in runs/setup.sha256 (56b97937a6142d9c...). CI passed on the same commit. Every figure below
+comes from that run unless the table names another.
 
 **The block is not signed off in the requirements' sense.** The sign-off command gave SIGNOFF PASS and every
 project check passed, but one limit of the specification is still missed: the gamut boundary lies up to
