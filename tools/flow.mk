@@ -36,6 +36,14 @@ EQUIV_WALL_S ?= 3600
 EQUIV_RESET_CYCLES ?= 8
 EQUIV_IGNORED := sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__diode_2
 
+# Job keys that both equivalence runs share, after their input_paths; $(1) is the run's wall-clock budget
+equivalence_job_keys = echo "verilog_design1_top: '$(TOP)'"; echo "verilog_design2_top: '$(TOP)'"; \
+  echo "liberty_files: ['in/$(notdir $(LIB_SS))', 'in/$(notdir $(SRAM_LIB_SS))']"; echo "mode: replace"; \
+  echo "clock: [clk_pix, clk_fs, clk_apb]"; echo "control_rule: off"; echo "constants: {scan_en: 0}"; \
+  echo "reset: {rst_pix_n: 0, rst_apb_n: 0}"; echo "reset_cycles: $(EQUIV_RESET_CYCLES)"; \
+  echo "ignored_cells: [$(subst $(space),$(comma) ,$(EQUIV_IGNORED))]"; echo "threads: $(THREADS)"; \
+  echo "budget_wall_s: $(1)"; echo "report_json: 'report.json'"; echo "log_file: 'equiv.log'"
+
 define run_equivalence
 test -n "$(realpath $(BUILD))"
 rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
@@ -51,23 +59,10 @@ if [ -s $(EQUIV_DIR)/x_findings.txt ]; then echo "golden_x: dont_care, because t
 { echo "input_paths:"; \
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-  echo "verilog_design1_top: '$(TOP)'"; \
-  echo "verilog_design2_top: '$(TOP)'"; \
-  echo "liberty_files: ['in/$(notdir $(LIB_SS))', 'in/$(notdir $(SRAM_LIB_SS))']"; \
-  echo "mode: replace"; \
+  $(call equivalence_job_keys,$(EQUIV_WALL_S)); \
   echo "golden_x: $$(cat $(EQUIV_DIR)/golden_x)"; \
   echo "coarse_cells: true"; \
-  echo "clock: [clk_pix, clk_fs, clk_apb]"; \
-  echo "control_rule: off"; \
-  echo "constants: {scan_en: 0}"; \
-  echo "reset: {rst_pix_n: 0, rst_apb_n: 0}"; \
-  echo "reset_cycles: $(EQUIV_RESET_CYCLES)"; \
-  echo "ignored_cells: [$(subst $(space),$(comma) ,$(EQUIV_IGNORED))]"; \
-  echo "hints: ['in/stages']"; \
-  echo "threads: $(THREADS)"; \
-  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
-  echo "report_json: 'report.json'"; \
-  echo "log_file: 'equiv.log'"; } > $(EQUIV_DIR)/job.yaml
+  echo "hints: ['in/stages']"; } > $(EQUIV_DIR)/job.yaml
 cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
   tail -n 15 run.log; echo "equivalence exit $$status"; test $$status -eq 0
 endef
@@ -88,22 +83,9 @@ $(PYTHON) scripts/strip_ports.py $(PLACED_NETLIST) $(NETLIST_EQUIV_DIR)/in/net.v
 { echo "input_paths:"; \
   echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-  echo "verilog_design1_top: '$(TOP)'"; \
-  echo "verilog_design2_top: '$(TOP)'"; \
-  echo "liberty_files: ['in/$(notdir $(LIB_SS))', 'in/$(notdir $(SRAM_LIB_SS))']"; \
-  echo "mode: replace"; \
+  $(call equivalence_job_keys,$(NETLIST_EQUIV_WALL_S)); \
   echo "registers: paired"; \
-  echo "golden_x: free"; \
-  echo "clock: [clk_pix, clk_fs, clk_apb]"; \
-  echo "control_rule: off"; \
-  echo "constants: {scan_en: 0}"; \
-  echo "reset: {rst_pix_n: 0, rst_apb_n: 0}"; \
-  echo "reset_cycles: $(EQUIV_RESET_CYCLES)"; \
-  echo "ignored_cells: [$(subst $(space),$(comma) ,$(EQUIV_IGNORED))]"; \
-  echo "threads: $(THREADS)"; \
-  echo "budget_wall_s: $(NETLIST_EQUIV_WALL_S)"; \
-  echo "report_json: 'report.json'"; \
-  echo "log_file: 'equiv.log'"; } > $(NETLIST_EQUIV_DIR)/job.yaml
+  echo "golden_x: free"; } > $(NETLIST_EQUIV_DIR)/job.yaml
 cd $(NETLIST_EQUIV_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
   tail -n 3 run.log; echo "equivalence exit $$status"; test $$status -eq 0
 endef
