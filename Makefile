@@ -19,7 +19,7 @@ space := $(empty) $(empty)
 comma := ,
 
 .DELETE_ON_ERROR:
-.PHONY: all tech synth equiv equiv-rtl rtl-check early bench-sim ci FORCE
+.PHONY: all tech synth equiv equiv-final equiv-selftest rtl-check early bench-sim ci FORCE
 all: place
 
 # Kit views
@@ -112,7 +112,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 
 # Layout: floorplan, power grid, scan, placement
 # The project's own checks that make signoff runs after the sign-off command
-OWN_CHECKS := check-floorplan scan-flush reset-xcheck rc-correlation stage-margins route-growth exception-report
+OWN_CHECKS := equiv-final check-floorplan scan-flush reset-xcheck rc-correlation stage-margins route-growth \
+  exception-report
 
 include $(LAYOUT_MK)
 include flow/backend.mk
@@ -127,21 +128,33 @@ $(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST)
 PLACED_NETLIST ?= $(BUILD)/place/$(TOP).v
 PLACED_DEF ?= $(BUILD)/place/$(TOP).def
 
-# Equivalence of the placed netlist and the RTL. The equivalence tool proves the placed netlist against the
-# synthesized one register by register, but did not settle the RTL against a netlist of the boundary lookup
-# by hue nodes within an hour (tools/README.rst), so CI also runs the sign-off command's RTL check on the
-# placed layout, and make equiv-rtl keeps the tool's proof against the RTL for a run outside CI.
-EQUIV_DIR = $(realpath $(BUILD))/equiv
-EQUIV_NETLIST := $(SYNTH_NETLIST)
-NETLIST_EQUIV_DIR = $(realpath $(BUILD))/equiv_netlist
+# Equivalence of the flow's netlists and the RTL: CI proves the placed netlist, make signoff the final one.
+# The self-test proves a copy of the placed netlist with one gate changed, and passes only on a difference
+# with its trace.
+FINAL_NETLIST := $(BUILD)/final/$(TOP).v
+EQUIV_PLACE_DIR = $(realpath $(BUILD))/equiv_place
+EQUIV_FINAL_DIR = $(realpath $(BUILD))/equiv_final
+EQUIV_SELFTEST_DIR = $(realpath $(BUILD))/equiv_selftest
+EQUIV_SELFTEST_CELLS := sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nor2_1 u_lms_matrix.
 RTL_CHECK_DIR := $(BUILD)/signoff_rtl
 
-equiv-rtl: $(SYNTH_NETLIST)
-	$(run_equivalence)
+equiv: $(PLACED_NETLIST)
+	$(call run_equivalence,$(PLACED_NETLIST),$(EQUIV_PLACE_DIR))
+	test "$$(cat $(EQUIV_PLACE_DIR)/status)" -eq 0
 
-equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
-	$(run_netlist_equivalence)
+equiv-final: $(FINAL_NETLIST)
+	$(call run_equivalence,$(FINAL_NETLIST),$(EQUIV_FINAL_DIR))
+	test "$$(cat $(EQUIV_FINAL_DIR)/status)" -eq 0
 
+equiv-selftest: $(PLACED_NETLIST)
+	mkdir -p $(BUILD)/equiv_selftest_netlist
+	$(PYTHON) scripts/swap_cell.py $(PLACED_NETLIST) $(BUILD)/equiv_selftest_netlist/$(TOP).v $(EQUIV_SELFTEST_CELLS)
+	$(call run_equivalence,$(BUILD)/equiv_selftest_netlist/$(TOP).v,$(EQUIV_SELFTEST_DIR))
+	test "$$(cat $(EQUIV_SELFTEST_DIR)/status)" -eq 1 && test -s $(EQUIV_SELFTEST_DIR)/difference.vcd
+	grep -h -m 3 -i 'differ' $(EQUIV_SELFTEST_DIR)/run.log
+	@echo "self-test passed: the changed netlist was refused with a trace"
+
+# The sign-off command's RTL check on the placed layout, for a look between layouts
 rtl-check: $(PLACED_DEF) $(SYNTH_NETLIST)
 	signoff run signoff/$(TOP).toml --only rtl -j $(THREADS) -D layout_def=$(PLACED_DEF) --out $(RTL_CHECK_DIR)
 
@@ -164,6 +177,5 @@ ci:
 	$(MAKE) bench-sim
 	$(MAKE) place
 	$(MAKE) check-floorplan check-floorplan-selftest
-	$(MAKE) equiv
-	$(MAKE) rtl-check
+	$(MAKE) equiv equiv-selftest
 	$(MAKE) early

@@ -2,7 +2,7 @@ include = "signoff/ictcp_tmo.limits.toml"
 design = "design.json"
 patience = 3
 
-# The layout is the final one; CI points the RTL check at the placed one with -D layout_def=...
+# The layout is the final one; make rtl-check points the RTL check at the placed one with -D layout_def=...
 [vars]
 layout_def = "build/final/ictcp_tmo.def"
 
