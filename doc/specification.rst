@@ -267,6 +267,14 @@ than zero. With the tone knee of the test cases (START 819, SHIFT 0) g(4095) is 
 12, and with SHIFT 1 g(4095) is G_16 = 0.357. The knee's last gain G_16 applies only where
 (r - START) << SHIFT reaches 4096, which with r at most 4095 takes SHIFT 1 or more.
 
+The requirements describe a four-level binary search of the hue's boundary. The built lookup departs from
+that: it searches three levels (one in registers, two resolved from one node word) over 8 segments at each
+of 64 hue nodes. The 512-word vertex macro holds 64 nodes of 8 segments, and four levels of 16 segments
+would leave 32 nodes. On the grid of the model study in run 07, the blend of 32 nodes at free hues over 16
+segments fell up to 31.4% inside BT.709 (0.73% of the samples beyond 15%), and the built design 19.67%
+(0.013%). The model test of the built design, with the CORDIC's hue error allowed for, gives 19.14% (0.201% of
+the test pixels beyond 15%). Neither design meets the 15% limit, which stays open.
+
 The exact boundary is convex in hue along a face of the gamut, so a straight blend between two nodes on
 one face would pass outside it. The generator therefore lowers the node boundaries, before fitting the
 segments, until the blend stays under its target at every sampled hue between them. It places the parts
@@ -500,9 +508,12 @@ area (scan flip-flops in) over the core area outside the macros, and that netlis
 the die and core are fixed figures of the floorplan settings, so utilization follows the netlist, and the
 floorplan check holds the layout to that outline and reports the utilization. The six macros take 1.707 mm2.
 
-The block is planned at about 38,000 placed cells (38,125 at placement in run 05). The sign-off size check
-judges the synthesized netlist against a ceiling of 76,000 cells, twice the plan, because synthesis settings
-alone can move the count by half.
+The requirements plan the block at about 38,000 cells, and it had 38,125 placed cells at RTL freeze (run 05).
+As built, at KNOTS 14, it has 41,373 placed cells (run 09), about 3,250 more. The boundary lookup by hue nodes
+and its longer CORDIC (run 07) took synthesis from 35,130 to 38,285 cells, and the register changes that the
+equivalence proof needed (run 09) brought it to 37,930. KNOTS stays at 14. The sign-off size check judges the
+synthesized netlist against a ceiling of 76,000 cells, twice the plan, because synthesis settings alone can
+move the count by half.
 
 .. code-block:: text
 
