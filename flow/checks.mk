@@ -202,6 +202,7 @@ EXCEPTION_DEF ?= $(BUILD)/final/$(TOP).def
 EXCEPTION_LEFS ?= $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 EXCEPTION_LIBS ?= $(LIB_SS) $(SRAM_LIB_SS)
 EXCEPTION_MODES ?= func shift
+EXCEPTION_PHYSICAL ?= sky130_fd_sc_hd__diode_2
 EXCEPTION_DIR := $(CHECKS_DIR)/exceptions
 EXCEPTION_BAD_SDC := tests/cases/constraints/unmatched.sdc
 
@@ -209,7 +210,7 @@ EXCEPTION_BAD_SDC := tests/cases/constraints/unmatched.sdc
 define exception_report
 rm -rf $(3) && mkdir -p $(3) && \
 { EXCEPTION_OUT=$(3) EXCEPTION_DEF=$(4) EXCEPTION_LEFS="$(EXCEPTION_LEFS)" EXCEPTION_LIBS="$(EXCEPTION_LIBS)" \
-  EXCEPTION_SDC=$(2) timeout $(CHECK_TIMEOUT_S) $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit \
+  EXCEPTION_PHYSICAL="$(EXCEPTION_PHYSICAL)" EXCEPTION_SDC=$(2) timeout $(CHECK_TIMEOUT_S) $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit \
   scripts/exception_report.tcl > $(3)/run.log 2>&1 \
   || { tail -n 5 $(3)/run.log; echo "EXCEPTION REPORT FAIL: the timer run stopped"; false; }; } && \
 $(PYTHON) scripts/exception_report.py --dir $(3) --mode $(1) > $(3)/report.txt

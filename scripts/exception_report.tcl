@@ -60,10 +60,21 @@ source $sdc_file
 # Path search procedures
 set path_limit 1000000
 
+# The pin of an antenna diode has no check, but the timer lists it as an endpoint wherever the net is
+# timed; on a gated clock net it then leaves the timing with the clock gate's enable, outside the fanout
+# that the check follows from a constant.
+set physical_cells [expr {[info exists ::env(EXCEPTION_PHYSICAL)] ? $::env(EXCEPTION_PHYSICAL) : ""}]
+
+proc physical_pin {pin} {
+  return [expr {![$pin is_top_level_port] && [get_property [$pin instance] ref_name] in $::physical_cells}]
+}
+
 proc endpoint_names {} {
   set names {}
   foreach pin [sta::endpoints] {
-    dict set names [get_full_name $pin] 1
+    if {![physical_pin $pin]} {
+      dict set names [get_full_name $pin] 1
+    }
   }
   return $names
 }
@@ -127,6 +138,7 @@ proc matching_ends {filter_list sides} {
     foreach side $sides {
       foreach path_end [find_timing_paths {*}$filters -path_delay $side -unconstrained \
                           -group_path_count $::path_limit -endpoint_path_count 1] {
+        if {[physical_pin [$path_end pin]]} continue
         set name [get_full_name [$path_end pin]]
         dict lappend found $name [list [$path_end is_path_delay] [$path_end is_unconstrained]]
       }
@@ -276,7 +288,7 @@ close $effect
 set delayed {}
 foreach side {max min} {
   foreach path_end [find_timing_paths -path_delay $side -group_path_count $path_limit -endpoint_path_count 1] {
-    if {[$path_end is_path_delay]} {
+    if {[$path_end is_path_delay] && ![physical_pin [$path_end pin]]} {
       dict set delayed [get_full_name [$path_end pin]] 1
     }
   }
