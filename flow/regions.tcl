@@ -109,7 +109,9 @@ proc iterm_channel {channels iterm} {
   return ""
 }
 
-# Adds the cells of the last step to the channels that they serve. A cell joins a channel
+# Adds the cells of the last step to the channels that they serve. Buffers and inverters of the synthesized
+# netlist stay where the placer put them: one that drove only a channel's registers from the band joined
+# the channel, 930 um away, and left its driver the whole wire. A cell joins a channel
 #  - when it stands in the channel and one of its nets has a pin of the channel (a repeater only when it
 #    stands away from the mouth),
 #  - when a port on the channel's end or a macro pin on its edge drives it, or
@@ -134,7 +136,8 @@ proc adopt_new_cells {} {
   set candidates {}
   foreach inst [$block getInsts] {
     if {[$inst getRegion] eq "NULL" && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM" \
-        && [$inst getPlacementStatus] ne "LOCKED" && [regexp $::added_cell_pattern [[$inst getMaster] getName]]} {
+        && [$inst getPlacementStatus] ne "LOCKED" && [regexp $::added_cell_pattern [[$inst getMaster] getName]] \
+        && ![is_synthesized_cell [$inst getName]]} {
       lappend candidates $inst
     }
   }

@@ -136,6 +136,12 @@ proc name_parts {name} {
   return [list $unit $rest ""]
 }
 
+# Combinational cells of the synthesized netlist are numbered (_123_, u_spline._123_); the cells that the
+# layout steps add have names of their own
+proc is_synthesized_cell {name} {
+  return [regexp {^([^.]+\.)?_[0-9]+_$} [string map {\\ {}} $name]]
+}
+
 proc is_register {master_name} {
   return [regexp {__(s?e?df|s?dl|sdlclkp|dlclkp)} $master_name]
 }
