@@ -48,13 +48,24 @@ proc limit_lines {report_file} {
   return $lines
 }
 
-# SRAM outputs that the extraction finds over their 27.6 fF load limit (dout pins drive long wires to the
-# central band) get a buf_8 just outside the macro edge of the pin, ahead of repair_design: left to it, the
-# repair strung buf_1 cells along the read-back nets and cost 0.87 ns of setup on one build
+# SRAM outputs that the extraction finds over their load limit, less a margin (dout pins drive long wires to
+# the central band), get a buf_8 just outside the macro edge of the pin, ahead of repair_design: left to it,
+# the repair strung buf_1 cells along the read-back nets and cost 0.87 ns of setup on one build. The
+# SRAM view's limit, less the margin, is held as the design's limit while the violators are listed; a limit
+# far above every cell's own then lifts it again.
 proc buffer_macro_outputs {} {
+  set stream [open [lindex $::slow_libs end]]
+  set limits [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} [read $stream]]
+  close $stream
+  if {[llength $limits] == 0} {
+    flow_fail "no max_capacitance in [lindex $::slow_libs end]"
+  }
+  set limit [tcl::mathfunc::min {*}[lmap {- value} $limits {set value}]]
+  set_max_capacitance [expr {$limit * (1.0 - $::eco_macro_load_margin / 100.0)}] [current_design]
   sta::redirect_string_begin
   report_check_types -max_capacitance -violators
   set text [sta::redirect_string_end]
+  set_max_capacitance 1000.0 [current_design]
   set pins {}
   foreach line [split $text "\n"] {
     if {[regexp {^\s*(\S+)/(\S+)\s.*\(VIOLATED\)} $line -> instance pin]} {
