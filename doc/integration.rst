@@ -134,7 +134,8 @@ Hand-off views
 
 `make handoff` writes the views into build/handoff from the final database, and `make signoff` builds them
 before it runs the sign-off. The make target then compares the LEF, the netlists and the Liberty models with one
-another (ports, directions, bus widths, pin edges and layers, supplies and obstructions).
+another (ports, directions, bus widths, pin edges and layers, supplies and obstructions), and holds each Liberty
+model to the block's own port timing (Liberty models, below).
 
 .. list-table::
    :header-rows: 1
@@ -152,6 +153,8 @@ another (ports, directions, bus widths, pin edges and layers, supplies and obstr
      - netlist with the supply connections of every cell
    * - ictcp_tmo.CORNER.lib
      - timing model of the routed block with extracted parasitics, in the func mode
+   * - ictcp_tmo.shift.CORNER.lib
+     - timing model of the same block in the shift mode, for the chip's timing of scan shift
    * - ictcp_tmo.CORNER.spef
      - parasitics, extracted with the kit's max, nom and min rules at ss, tt and ff
    * - ictcp_tmo.MODE.CORNER.sdc
@@ -165,16 +168,75 @@ register, so they are up to 0.4 ns more pessimistic at ss than the constraints i
 read by a fresh OpenSTA session with ictcp_tmo.v and the SPEF, and its port slacks are compared with those of
 the mode's own constraints in the same timer.
 
-The Liberty models are made in the func mode, from the constraints without their driving cells. Their setup and
-hold times at the inputs equal the block's own timing less the clock uncertainty, which the chip adds with its
-own. Their clock-to-output arcs carry no on-chip variation (the early and late tables differ by under 10 ps), so
-the chip's derates must apply to them. Without derates, the block's own late clock-to-output times at ss are up
-to 0.54 ns above the model's and its early ones up to 0.22 ns below. The reset ports get a setup check against
-their clock in place of the block's one-period bound, and scan_en and scan_mode have no arcs.
+Liberty models
+--------------
+
+The flow's timer writes the models from the extracted layout, one corner in each session, and reads the
+mode's constraints without their driving cells, because the chip's own drivers take their place. The func
+model of each corner is ictcp_tmo.CORNER.lib, and the shift model, ictcp_tmo.shift.CORNER.lib, is written in a
+second session on the same SPEF. The setup and hold times at the inputs are the block's own less the clock
+uncertainty, which the chip adds with its own. The clock-to-output arcs carry no on-chip variation (the early
+and late tables differ by under 5 ps), so the chip's derates must apply to them. The reset ports get a setup
+check against their clock in place of the block's one-period bound, and scan_en and scan_mode have no arcs.
+
+`make handoff` holds every model to the block at its corner and mode. Two fresh OpenSTA sessions read the
+hand-off SDC of that mode and corner without its driving cells, one with the netlist and SPEF and one with a
+wrapper netlist that holds a single instance of the model cell. Both apply the SDC's clock uncertainty and
+derates, as the chip will, so the model must give the block's slack at every input and the block's late and
+early clock-to-output time at every output. The limits are 5 ps at an input, where the constraint tables are
+read at their first index, and 10 ps at an output, where the delay tables are interpolated in load. At the
+reset ports the model's setup contains the clock insertion delay that the block's bound leaves out, so there
+the model's slack may exceed the block's by up to the latest clock arrival at a register. A port that is
+timed in one session only, a port missing from either, or a line that the comparison cannot read fails the
+target. Each comparison writes its table to build/views_CORNER/model_check_MODE.txt.
+
+On the layout of release 1.1 (run 09), `make handoff` gave these largest differences, the same in both modes
+apart from the reset ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Inputs
+     - Outputs
+     - Reset ports, func and shift (limit)
+     - Without derates, late above and early below
+   * - ss_100C_1v60
+     - 2.3 ps
+     - 4.8 ps
+     - 3.06 and 2.40 ns (3.36 ns)
+     - 0.27 and 0.26 ns
+   * - tt_025C_1v80
+     - 1.4 ps
+     - 2.2 ps
+     - 1.68 and 1.45 ns (1.87 ns)
+     - 0.14 and 0.13 ns
+   * - ff_n40C_1v95
+     - 1.3 ps
+     - 1.2 ps
+     - 1.10 and 1.00 ns (1.23 ns)
+     - 0.09 and 0.09 ns
+
+The last column is the block's own late clock-to-output time less the model's without any derate, and the
+model's early time less the block's: this is the variation that the chip's derates must restore.
+
+The shift model times the eight scan chains at 25 MHz. Each scan_in bit has a setup and a hold check against
+the clock of its chain (clk_pix for chains 0 to 5, clk_apb for chain 6, clk_fs for chain 7), and each scan_out
+bit a clock-to-output arc from the same clock. At ss (run 09) the first entries of the tables give setup times
+between -1.41 and -0.70 ns, hold times between 1.11 and 2.11 ns and clock-to-output times up to 5.37 ns (at
+zero slew and the smallest load, without derates). The setup times are negative because the clock reaches the
+first register of a chain an insertion delay after its edge at the clock pin, and later than the data. The
+functional ports keep their arcs, timed at 40 ns, which is pessimistic in a shift where the chip may drive them
+freely, and the reset ports get setup checks against both clk_pix and clk_apb, because scan_mode takes them to
+every clear.
+
+The shift model has no arcs for scan_en and scan_mode, because the shift constraints hold both at 1, as the
+func constraints hold them at 0. Neither model therefore times a change of scan_en between shift and capture.
 
 Note that OpenSTA 3.1.0 stops the clock at the integrated clock gates (sky130_fd_sc_hd__sdlclkp) when scan_en
-is held at 1, so in the shift mode it leaves the 1152 scan inputs behind the gated registers unconstrained, with
-either SDC. The flow's own timer clocks them.
+is held at 1, so in the shift mode it leaves the 1056 scan inputs behind the gated registers unconstrained, with
+either SDC. The flow's own timer clocks them, and the models are written by it. No chain begins or ends at a
+gated register, so OpenSTA times every scan port of the block, and the comparison above holds there too.
 
 Estimates
 ---------
@@ -191,6 +253,13 @@ These stand in signoff/pending with their figures and causes:
 
 - The gamut boundary falls up to 19.1% inside BT.709, against the specification's 15%, on two ridges of the
   BT.709 boundary near white and near black (0.2% of the test pixels beyond 15%). Nothing lies outside.
+
+Known limits of the views, not in signoff/pending:
+
+- Neither Liberty model times a change of scan_en between shift and capture, because each mode holds it at a
+  constant, so the delay from the scan_en port to the block's scan flip-flops is in neither model.
+- The models' clock-to-output arcs carry no on-chip variation, so the chip's derates must cover the
+  differences in the table above.
 
 Software
 --------

@@ -11,11 +11,11 @@ CELL_DEFINES := FUNCTIONAL UNIT_DELAY=
 
 .PHONY: checks checks-selftest check-models scan-flush scan-flush-selftest reset-xcheck reset-xcheck-selftest \
   rc-correlation rc-correlation-selftest rc-fit stage-margins stage-margins-selftest route-growth \
-  route-growth-selftest check-views check-views-selftest handoff-sdc-selftest
+  route-growth-selftest check-views check-views-selftest handoff-sdc-selftest model-check-selftest
 
 checks: scan-flush reset-xcheck rc-correlation stage-margins route-growth exception-report check-views
 checks-selftest: scan-flush-selftest reset-xcheck-selftest rc-correlation-selftest stage-margins-selftest \
-  route-growth-selftest exception-report-selftest check-views-selftest handoff-sdc-selftest
+  route-growth-selftest exception-report-selftest check-views-selftest handoff-sdc-selftest model-check-selftest
 
 check-models:
 	sh scripts/sim_models.sh $(CHECK_MODELS) > /dev/null
@@ -294,5 +294,44 @@ handoff-sdc-selftest:
 	    grep -A 2 "SDC CHECK FAIL" $(SDC_SELFTEST_DIR)/selftest_$$kind.log; echo "self-test passed: the check refused the $$kind SDC"; \
 	  else \
 	    tail -n 20 $(SDC_SELFTEST_DIR)/selftest_$$kind.log; echo "self-test failed: the check stopped for another reason"; exit 1; \
+	  fi; \
+	done
+
+# The model comparison at ss in the func mode on three bad inputs: a copy of the model with the arcs of
+# vid_out_tvalid scaled by 1.1, one without the pin vid_in_tvalid, and the model's timing table with a line
+# that is not a port. The block's own table is the one that make handoff wrote.
+MODEL_SELFTEST_DIR := $(CHECKS_DIR)/model_check
+MODEL_SELFTEST_BLOCK := $(BUILD)/views_ss_100C_1v60/model_block_func.txt
+
+model-check-selftest:
+	mkdir -p $(MODEL_SELFTEST_DIR)
+	test -f $(MODEL_SELFTEST_BLOCK) || { echo "self-test failed: no block timing, run make handoff"; exit 1; }
+	@for kind in scaled dropped unreadable; do \
+	  lib=$(MODEL_SELFTEST_DIR)/$(TOP).$$kind.ss_100C_1v60.lib; table=$(MODEL_SELFTEST_DIR)/model_$$kind.txt; \
+	  log=$(MODEL_SELFTEST_DIR)/selftest_$$kind.log; \
+	  if [ $$kind = scaled ]; then \
+	    $(PYTHON) scripts/model_check.py scale --liberty $(HANDOFF_DIR)/$(TOP).ss_100C_1v60.lib --pin vid_out_tvalid \
+	      --factor 1.1 --out $$lib || exit 1; \
+	    expected="FAIL: vid_out_tvalid late: block"; \
+	  elif [ $$kind = dropped ]; then \
+	    $(PYTHON) scripts/check_views.py drop --liberty $(HANDOFF_DIR)/$(TOP).ss_100C_1v60.lib --port vid_in_tvalid \
+	      --out $$lib || exit 1; \
+	    expected="vid_in_tvalid"; \
+	  else \
+	    lib=$(HANDOFF_DIR)/$(TOP).ss_100C_1v60.lib; expected="cannot read 'vid_in_tvalid in 1.0'"; \
+	  fi; \
+	  if ! $(call model_timing,model,func,ss_100C_1v60,$$lib,$$table) > $$log 2>&1; then \
+	    if [ $$kind = dropped ] && grep -q "MODEL CHECK FAIL" $$log && grep -qF "$$expected" $$log; then \
+	      grep -A 2 "MODEL CHECK FAIL" $$log; echo "self-test passed: the check refused the $$kind model"; continue; \
+	    fi; \
+	    tail -n 20 $$log; echo "self-test failed: the timing of the $$kind model stopped for another reason"; exit 1; \
+	  fi; \
+	  if [ $$kind = unreadable ]; then echo "vid_in_tvalid in 1.0" >> $$table; fi; \
+	  if $(call model_compare,func,ss_100C_1v60,$$lib,$$table,$(MODEL_SELFTEST_DIR)/result_$$kind.txt) >> $$log 2>&1; then \
+	    tail -n 5 $$log; echo "self-test failed: the check passed the $$kind model"; exit 1; \
+	  elif grep -qF "$$expected" $$log && grep -q "MODEL CHECK FAILED" $$log; then \
+	    grep "FAIL" $$log; echo "self-test passed: the check refused the $$kind model"; \
+	  else \
+	    tail -n 20 $$log; echo "self-test failed: the check stopped for another reason"; exit 1; \
 	  fi; \
 	done

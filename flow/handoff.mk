@@ -4,7 +4,9 @@ VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SDC_MODES := func shift
 STA ?= sta
 
-HANDOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP).$(corner).lib)
+HANDOFF_FUNC_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP).$(corner).lib)
+HANDOFF_SHIFT_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP).shift.$(corner).lib)
+HANDOFF_LIBS := $(HANDOFF_FUNC_LIBS) $(HANDOFF_SHIFT_LIBS)
 HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP).$(corner).spef)
 HANDOFF_SDCS := $(foreach mode,$(SDC_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP).$(mode).$(corner).sdc))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).pg.v \
@@ -12,7 +14,9 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_D
 
 .PHONY: handoff
 
-handoff: $(HANDOFF_VIEWS)
+MODEL_CHECKS := $(foreach mode,$(SDC_MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/views_$(corner)/model_check_$(mode).txt))
+
+handoff: $(HANDOFF_VIEWS) $(MODEL_CHECKS)
 	$(CHECK_VIEWS)
 
 # GDS and netlists as the final stage wrote them; the LEF abstract comes from the final stage itself
@@ -29,6 +33,14 @@ $(HANDOFF_DIR)/$(TOP).$(1).lib $(HANDOFF_DIR)/$(TOP).$(1).spef &: $(BUILD)/final
 	cat $(BUILD)/final/timing_$(1).rpt
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
+
+# Liberty model of the shift mode, in a session of its own on the SPEF of the corner
+define shift_view_rule
+$(HANDOFF_DIR)/$(TOP).shift.$(1).lib: $(HANDOFF_DIR)/$(TOP).$(1).spef $(BUILD)/final/$(TOP).odb flow/views.tcl $(SDC_FILES)
+	VIEW_MODE=shift VIEW_CORNER=$(1) $(BACKEND_ENV) $(PNR) -log $(BUILD)/views_$(1)/views_shift.log flow/views.tcl \
+	  > $(BUILD)/views_$(1)/views_shift.out 2>&1 || { grep -h 'ERROR\|Error' $(BUILD)/views_$(1)/views_shift.out | tail -n 20; exit 1; }
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call shift_view_rule,$(corner))))
 
 # SDC of each mode and corner, with nothing sourced. Two fresh timer sessions then read the hand-off netlist and
 # SPEF, one with the mode's own constraints and one with the written SDC, and the check compares the slack at
@@ -57,3 +69,36 @@ $(HANDOFF_DIR)/$(TOP).$(1).$(2).sdc: $(BUILD)/final/$(TOP).odb $(HANDOFF_DIR)/$(
 	grep -A 2 '^$(TOP)' $(BUILD)/views_$(2)/sdc_check_$(1).log
 endef
 $(foreach mode,$(SDC_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call sdc_rule,$(mode),$(corner)))))
+
+# Liberty model against the block's own port timing. Two fresh timer sessions read the hand-off SDC of the
+# mode and corner, one with the netlist and SPEF and one with a wrapper around the model cell, and the
+# comparison writes its table into views_CORNER.
+MODEL_LIB_func = $(HANDOFF_DIR)/$(TOP).$(1).lib
+MODEL_LIB_shift = $(HANDOFF_DIR)/$(TOP).shift.$(1).lib
+
+# $(1) block or model, $(2) mode, $(3) corner, $(4) model, $(5) table
+define model_timing
+MODEL_ROLE=$(1) MODEL_LIBS="$(CORNER_LIBS_$(3))" MODEL_LIBERTY=$(4) MODEL_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+  MODEL_SPEF=$(HANDOFF_DIR)/$(TOP).$(3).spef MODEL_SDC=$(HANDOFF_DIR)/$(TOP).$(2).$(3).sdc MODEL_TABLE=$(5) \
+  $(STA) -no_init -no_splash -exit -threads $(THREADS) scripts/model_timing.tcl
+endef
+
+# $(1) mode, $(2) corner, $(3) model, $(4) its timing table, $(5) result
+define model_compare
+$(PYTHON) scripts/model_check.py compare --block $(BUILD)/views_$(2)/model_block_$(1).txt --model $(4) \
+  --sdc $(HANDOFF_DIR)/$(TOP).$(1).$(2).sdc --title "$(notdir $(3)) against the block, $(1) mode" --out $(5)
+endef
+
+define model_check_rule
+$(BUILD)/views_$(2)/model_check_$(1).txt: $(call MODEL_LIB_$(1),$(2)) $(HANDOFF_DIR)/$(TOP).$(1).$(2).sdc \
+    $(HANDOFF_DIR)/$(TOP).$(2).spef $(HANDOFF_DIR)/$(TOP).v scripts/model_timing.tcl scripts/port_slack.tcl scripts/model_check.py
+	@rm -f $$@ $(BUILD)/views_$(2)/model_check_$(1).failed.txt
+	$(call model_timing,block,$(1),$(2),,$(BUILD)/views_$(2)/model_block_$(1).txt) > $(BUILD)/views_$(2)/model_block_$(1).log 2>&1 \
+	  || { tail -n 20 $(BUILD)/views_$(2)/model_block_$(1).log; exit 1; }
+	$(call model_timing,model,$(1),$(2),$(call MODEL_LIB_$(1),$(2)),$(BUILD)/views_$(2)/model_cell_$(1).txt) \
+	  > $(BUILD)/views_$(2)/model_cell_$(1).log 2>&1 || { tail -n 20 $(BUILD)/views_$(2)/model_cell_$(1).log; exit 1; }
+	$(call model_compare,$(1),$(2),$(call MODEL_LIB_$(1),$(2)),$(BUILD)/views_$(2)/model_cell_$(1).txt,$$@.new) \
+	  || { mv $$@.new $(BUILD)/views_$(2)/model_check_$(1).failed.txt; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach mode,$(SDC_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_check_rule,$(mode),$(corner)))))

@@ -1,9 +1,17 @@
-# Hand-off views of one corner, in a session of its own: SPEF, timing after extraction and a Liberty model
+# Hand-off views of one corner, in a session of its own: SPEF, timing after extraction and a Liberty model of
+# the func mode, or with VIEW_MODE=shift the Liberty model of the shift mode on the SPEF of the first session
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
 set corner $::env(VIEW_CORNER)
+set mode func
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne ""} {
+  set mode $::env(VIEW_MODE)
+}
+if {$mode ni {func shift}} {
+  flow_fail "no views for mode $mode"
+}
 set corner_views [dict create \
   ss_100C_1v60 {sky130_fd_sc_hd__ss_100C_1v60.lib sram_ss.lib max} \
   tt_025C_1v80 {sky130_fd_sc_hd__tt_025C_1v80.lib sram_tt.lib nom} \
@@ -29,15 +37,18 @@ require_file $rules
 read_db [file join $build_dir final $design_top.odb]
 
 # Extraction with the kit's rules of this corner
-extract_parasitics -ext_model_file $rules
 set spef [file join $handoff_dir $design_top.$corner.spef]
-write_spef $spef
+if {$mode eq "func"} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+}
+require_file $spef
 read_spef $spef
 
 # The model's inputs are timed from their pins, so the SDC is read without the driving cell of the
-# library that the flow times with; a copy of the mode's files is made without those lines. Each corner
-# keeps its own copy, because the corners may run side by side.
-set view_sdc_dir [file join [stage_dir views_$corner] sdc]
+# library that the flow times with; a copy of the mode's files is made without those lines. Each corner and
+# mode keeps its own copy, because the sessions may run side by side.
+set view_sdc_dir [file join [stage_dir views_$corner] sdc_$mode]
 file mkdir $view_sdc_dir
 foreach file [glob [file join $flow_root constraints *]] {
   set stream [open $file]
@@ -48,12 +59,18 @@ foreach file [glob [file join $flow_root constraints *]] {
   close $stream
 }
 set ::clock_tree_built 1
-read_sdc [file join $view_sdc_dir func.sdc]
+read_sdc [file join $view_sdc_dir $mode.sdc]
 if {[llength [all_clocks]] != 3} {
   flow_fail "the model's constraints define [llength [all_clocks]] clocks, not 3"
 }
 
-write_timing_model -library_name ${design_top}_$corner [file join $handoff_dir $design_top.$corner.lib]
+# The func model keeps the file name of the first release
+if {$mode eq "func"} {
+  write_timing_model -library_name ${design_top}_$corner [file join $handoff_dir $design_top.$corner.lib]
+} else {
+  write_timing_model -library_name ${design_top}_${mode}_$corner [file join $handoff_dir $design_top.$mode.$corner.lib]
+  exit
+}
 
 # Timing of this corner after extraction, with the mode's own constraints read over the copy
 read_sdc $sdc_file

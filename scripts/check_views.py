@@ -437,13 +437,14 @@ def check(arguments):
         if not delays:
             failures.append(f'{model_name} has no clock-to-output arcs')
             continue
-        order.append((sum(delays) / len(delays), match.group(1), model_name))
+        mode = 'shift' if '.shift.' in model_name else 'func'
+        order.append((sum(delays) / len(delays), match.group(1), model_name, mode))
 
-    # A faster corner must give shorter clock-to-output delays
+    # Within a mode, a faster corner must give shorter clock-to-output delays
     ranks = {'ss': 0, 'tt': 1, 'ff': 2}
-    order.sort(key=lambda item: ranks[item[1]])
-    for (slower, _, slow_name), (faster, _, fast_name) in zip(order, order[1:]):
-        if faster >= slower:
+    order.sort(key=lambda item: (item[3], ranks[item[1]]))
+    for (slower, _, slow_name, slow_mode), (faster, _, fast_name, fast_mode) in zip(order, order[1:]):
+        if slow_mode == fast_mode and faster >= slower:
             failures.append(f'{fast_name} has a mean clock-to-output delay of {faster:.3f} ns, not below '
                             f'{slow_name} ({slower:.3f} ns)')
 
@@ -458,7 +459,7 @@ def check(arguments):
           f'power netlist {os.path.basename(arguments.pg_netlist)}: {len(pg_netlist)} ports')
     for model_name, model in models:
         arcs = sum(len(arcs) for arcs in model['arcs'].values())
-        mean = next((f'{delay:.3f} ns' for delay, _, name in order if name == model_name), 'none')
+        mean = next((f'{delay:.3f} ns' for delay, _, name, _ in order if name == model_name), 'none')
         print(f'Liberty {model_name}: cell {model["cell"]}, {len(model["ports"])} ports, {arcs} timing groups, '
               f'{model["temperature"]:g} C, {model["voltage"]:g} V, mean clock-to-output {mean}')
     for failure in failures:
@@ -467,11 +468,11 @@ def check(arguments):
     return 1 if failures else 0
 
 
-def drop(arguments):
-    text = open(arguments.liberty).read()
-    match = re.search(r'\n\s*pin\s*\(\s*"?' + re.escape(arguments.port) + r'"?\s*\)\s*\{', text)
+def pin_group(text, pin, path):
+    """Start of the pin group, its opening brace and its closing brace in a Liberty text."""
+    match = re.search(r'\n\s*pin\s*\(\s*"?' + re.escape(pin) + r'"?\s*\)\s*\{', text)
     if not match:
-        sys.exit(f'no pin {arguments.port} in {arguments.liberty}')
+        sys.exit(f'no pin {pin} in {path}')
     depth, position = 0, match.end() - 1
     while True:
         if text[position] == '{':
@@ -481,8 +482,14 @@ def drop(arguments):
             if depth == 0:
                 break
         position += 1
+    return match.start(), match.end(), position
+
+
+def drop(arguments):
+    text = open(arguments.liberty).read()
+    start, _, end = pin_group(text, arguments.port, arguments.liberty)
     with open(arguments.out, 'w') as handle:
-        handle.write(text[:match.start()] + text[position + 1:])
+        handle.write(text[:start] + text[end + 1:])
 
 
 def main():
