@@ -203,16 +203,16 @@ apart from the reset ports:
      - Without derates, late above and early below
    * - ss_100C_1v60
      - 2.3 ps
-     - 4.8 ps
+     - 4.9 ps
      - 3.06 and 2.40 ns (3.36 ns)
      - 0.27 and 0.26 ns
    * - tt_025C_1v80
      - 1.4 ps
-     - 2.2 ps
-     - 1.68 and 1.45 ns (1.87 ns)
+     - 2.3 ps
+     - 1.68 and 1.46 ns (1.87 ns)
      - 0.14 and 0.13 ns
    * - ff_n40C_1v95
-     - 1.3 ps
+     - 1.4 ps
      - 1.2 ps
      - 1.10 and 1.00 ns (1.23 ns)
      - 0.09 and 0.09 ns

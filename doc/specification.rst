@@ -509,7 +509,7 @@ the die and core are fixed figures of the floorplan settings, so utilization fol
 floorplan check holds the layout to that outline and reports the utilization. The six macros take 1.707 mm2.
 
 The requirements plan the block at about 38,000 cells, and it had 38,125 placed cells at RTL freeze (run 05).
-As built, at KNOTS 14, it has 41,373 placed cells (run 09), about 3,250 more. The boundary lookup by hue nodes
+As built, at KNOTS 14, it has 41,448 placed cells (run 09), about 3,300 more. The boundary lookup by hue nodes
 and its longer CORDIC (run 07) took synthesis from 35,130 to 38,285 cells, and the register changes that the
 equivalence proof needed (run 09) brought it to 37,930. KNOTS stays at 14. The sign-off size check judges the
 synthesized netlist against a ceiling of 76,000 cells, twice the plan, because synthesis settings alone can

@@ -16,44 +16,52 @@ in doc/pictures/.
 
 ## Release
 
-Release 1.0 is commit 1aed198 (1aed19827d72619b895a05fc295309f499d9321e). `make signoff
-SIGNOFF_FLAGS=--record` ran once on a clean checkout of it, with build/ linked to an empty folder, and its
-record is runs/08-release-1.0.rst and runs/signoff.csv. The technology set-up that it signed off with has the
-content checksum in runs/setup.sha256 (56b97937a6142d9c...). CI passed on the same commit. Every figure below
-comes from that run unless the table names another.
+Release 1.1 is the commit that brings this paragraph. `make signoff SIGNOFF_FLAGS=--record` runs once on a
+clean checkout of it, with build/ linked to an empty folder, and the commit after it adds the record
+(runs/09-release-1.1.rst and runs/signoff.csv).
+The technology set-up is the one of release 1.0 (content checksum 56b97937a6142d9c... in
+runs/setup.sha256). The figures below come from the same files built in a trial folder, and the record states
+whether the release run gave the same layout. Release 1.0 was commit 1aed198 (runs/08-release-1.0.rst).
 
-**The block is not signed off in the requirements' sense.** The sign-off command gave SIGNOFF PASS and every
-project check passed, but one limit of the specification is still missed: the gamut boundary lies up to
-19.1% inside BT.709 where 15% is allowed (signoff/pending). The hand-off goes on from this routed database.
+Release 1.1 proves the final netlist equal to the RTL with the equivalence tool, register by register, which
+release 1.0 could not, compares every hand-off Liberty model with the block's own timing, adds Liberty models
+of the shift mode, and states the boundary search and the block's size as built.
+
+**The block is not signed off in the requirements' sense.** The sign-off command gave SIGNOFF PASS, but two
+limits of the specification are still missed, both in signoff/pending: the gamut boundary lies up to 19.1%
+inside BT.709 where 15% is allowed, and one of the 122 compared setup slacks of the RC correlation differs by
+4.17% of the period where 3% is allowed. The second is why `make signoff` ended with exit status 1.
 
 ## Targets and results
 
-The RTL was frozen at commit ef6e479 and changed once after freeze, for the boundary lookup by hue nodes and
-its finer CORDIC, because the model test of the gamut boundary failed at 75.7% against 15%; the change was
-reviewed before its RTL (doc/design_review.rst, third review) and is recorded in runs/07.
+The RTL was frozen at commit ef6e479. It changed after freeze for the boundary lookup by hue nodes and its
+finer CORDIC (runs/07), because the model test of the gamut boundary failed at 75.7% against 15%, and for
+release 1.1 in its register declarations and knot-field reads, because the equivalence proof could not pair
+registers by name and the reference left values open (runs/09).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, both modes, every corner | make signoff, runs/08 |
-| Project checks | all pass | floorplan, scan flush, four-state reset, RC correlation, stage margins, route growth, exception report, views | make signoff, runs/08 |
-| Throughput | 1 pixel per clock | 1000 pixels per 1000 cycles | bench run workload, runs/08 |
-| Latency | constant, at most 48 clocks | 42 in every run | bench, all ten runs, runs/08 |
-| Placed standard cells | about 38,000 (ceiling 76,000) | 41,892 at KNOTS 14 | placement, runs/08 |
-| Outline | 1.3:1, 46% starting utilization | 1983.98 x 1525.92 um die, frozen at 46.01% (runs/02, runs/05); 48.31% with the new lookup | floorplan, runs/08 |
-| Stage margins on clk_pix | 0.8, 0.5, 0.25 ns | +1.304, +0.697, +0.347 ns | flow reports, runs/08 |
-| Setup at ss_100C_1v60, hold at ff_n40C_1v95, both modes | no negative slack | +0.418 ns setup, +0.070 ns hold | sign-off, runs/08 |
-| Trial global route at placement | reported | 6 router cells over, with the reserve that the measured growth needs | placement, runs/08 |
-| Global route after the tree, detailed route, DRC | clean | 0 edges over, 0 router markers, 0 DRC markers | sign-off, runs/08 |
-| Signals on met1 to met4, met5 straps only | as stated | met1 to met4, 3.2 um met5 straps on 180 um | sign-off routing, runs/08 |
-| Clock-pin slew | at most 150 ps | 86.6 ps | sign-off clocks, runs/08 |
-| Static IR drop | at most 3% per rail | 0.20% VPWR, 0.18% VGND | sign-off, runs/08 |
-| RC correlation, total wire capacitance | within 5% | -1.85% (global-route estimate) | own check, runs/08 |
-| RC correlation, 100 worst setup slacks | within 3% of the period | within 2.29% | own check, runs/08 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, both modes, every corner | make signoff, runs/09 |
+| Netlist against the RTL | proved | final and placed netlists proved equal, register by register | equivalence tool, runs/09 |
+| Project checks | all pass | all but the RC correlation (below) | make signoff, runs/09 |
+| Throughput | 1 pixel per clock | 1000 pixels per 1000 cycles | bench run workload, runs/09 |
+| Latency | constant, at most 48 clocks | 42 in every run | bench, all ten runs, runs/09 |
+| Placed standard cells | about 38,000 (ceiling 76,000) | 41,448 at KNOTS 14 | placement, runs/09 |
+| Outline | 1.3:1, 46% starting utilization | 1983.98 x 1525.92 um die, frozen at 46.01% (runs/02, runs/05); 48.19% as built | floorplan, runs/09 |
+| Stage margins on clk_pix | 0.8, 0.5, 0.25 ns | +1.287, +0.869, +0.567 ns | flow reports, runs/09 |
+| Setup at ss_100C_1v60, hold at ff_n40C_1v95, both modes | no negative slack | +0.698 ns setup, +0.040 ns hold | sign-off, runs/09 |
+| Trial global route at placement | reported | 17 router cells over, with the reserve that the measured growth needs | placement, runs/09 |
+| Global route after the tree, detailed route, DRC | clean | 0 edges over, 0 router markers, 0 DRC markers | sign-off, runs/09 |
+| Signals on met1 to met4, met5 straps only | as stated | met1 to met4, 3.2 um met5 straps on 180 um | sign-off routing, runs/09 |
+| Clock-pin slew | at most 150 ps | 86.7 ps | sign-off clocks, runs/09 |
+| Static IR drop | at most 3% per rail | 0.20% VPWR, 0.18% VGND | sign-off, runs/09 |
+| RC correlation, total wire capacitance | within 5% | -2.48% (global-route estimate) | own check, runs/09 |
+| RC correlation, 100 worst setup slacks | within 3% of the period | 121 of 122 within 2.02%, one at 4.17% | own check, runs/09, open |
 | Mapping precision | 2 codes of I, 3 of Ct and Cp | 1.0, 1.15 and 1.66 codes | model test |
 | Boundary inside BT.709 | at most 15% | 19.1% | model test, open |
-| Coverage | 90% of lines and branches | 100% and 99.6% | sign-off coverage, runs/08 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% | sign-off mutants, runs/08 |
-| Power at tt_025C_1v80 | reported | 121.2 mW on the workload | sign-off, runs/08 |
+| Coverage | 90% of lines and branches | 100% and 99.6% | sign-off coverage, runs/09 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% | sign-off mutants, runs/09 |
+| Power at tt_025C_1v80 | reported | 121.1 mW on the workload | sign-off, runs/09 |
 
 The SRAM timing at the slow and fast corners rests on the kit's typical view scaled by the standard cells'
 corner ratios, so those figures are estimates, as are power and IR drop, which take the macros' power from the
@@ -64,8 +72,8 @@ requirements' 6 mW.
 Closed: the specification, the bit-exact reference model and its generated test cases, the full RTL at full
 size, the self-checking testbench (ten runs, passing in the sign-off's simulator and in the team's
 four-state simulator), the constraints of both modes, the technology set-up with the pre-route RC fitted on
-this block (doc/setup.rst), the flow to GDS, the hand-off views (`make handoff`), and the sign-off run of
-release 1.0 with every project check passing.
+this block (doc/setup.rst), the flow to GDS, the proof of the placed and final netlists against the RTL, the
+hand-off views with their comparison against the block (`make handoff`), and the sign-off run of release 1.1.
 
 Open, with its figure and cause in signoff/pending:
 
@@ -73,14 +81,21 @@ Open, with its figure and cause in signoff/pending:
   beyond 15%), on the cyan ridge near white and the blue-magenta ridge near black. The cyan ridge is under a
   degree wide and moves by about 8 degrees in hue over I, which no fixed set of hue nodes follows. Six lookup
   designs were worked in the model (runs/07); the built one, 64 hue nodes blended across hue, is the best.
+- The boundary search departs from the requirements' four-level binary search. It searches three levels
+  over 8 segments at each of 64 hue nodes, because the 512-word vertex macro holds 64 nodes of 8 segments;
+  four levels of 16 segments would leave 32 nodes, whose best blend fell up to 31.4% inside BT.709 in the model
+  study of runs/07 (the built design 19.67% there, 19.1% in the model test). The specification states this
+  where the search is described.
+- RC correlation: the global-route estimate gives one path of u_pq_eotf, which runs between the W1 and W2
+  channel mouths along the band's west edge, a setup slack 0.529 ns (4.17% of the period) below the
+  extraction, because the global route puts up to twice the met1 and met2 of the detailed route on its nets.
 
-Known weaknesses, not mended: the equivalence tool does not settle the RTL against the netlist of the
-boundary lookup within its hour, so CI's comparison of the placed netlist with the RTL is the sign-off
-command's RTL check, which leaves 658 of 30,618 compare points to random simulation (tools/README.rst); two
-mutants survive the bench, argued equivalent in runs/05; the gated
-shadow-register pattern is written out for each group of the APB register file, and the commit and table
-handshake ends repeat one toggle-and-synchronizer structure, where shared modules could serve; the bench
-takes most of its 40 s budget under sign-off load.
+Known weaknesses, not mended: one mutant survives the bench, argued in runs/05; the Liberty models carry no
+on-chip variation on their clock-to-output arcs, and neither times a change of scan_en between shift and
+capture (doc/integration.rst); the gated shadow-register pattern is written out for each group of the APB
+register file, and the commit and table handshake ends repeat one toggle-and-synchronizer structure, where
+shared modules could serve; the bench takes most of its 40 s budget under sign-off load; the hold slack at
+ff_n40C_1v95 fell from +0.070 to +0.040 ns on the release 1.1 layout (runs/09).
 
 ## Building and testing
 
@@ -90,10 +105,10 @@ Netgen), the team's synthesis, place-and-route, simulation and equivalence tools
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model test, `signoff run --only lock,design,bench,mutants,coverage`, the bench in the team's simulator, the flow through placement, the floorplan check and its self-test, the placed netlist proved against the synthesized one, the sign-off's RTL check of the placed netlist, and `signoff run --early` on the placed DEF |
+| `make ci` | the test command: model test, `signoff run --only lock,design,bench,mutants,coverage`, the bench in the team's simulator, the flow through placement, the floorplan check and its self-test, the placed netlist proved against the RTL and the proof's self-test on a netlist with one gate changed, and `signoff run --early` on the placed DEF |
 | `make place` | technology set-up, synthesis, floorplan, power grid, scan swap and placement |
 | `make handoff` | the hand-off views in build/handoff from the final database, checked against one another |
-| `make signoff` | the whole flow to GDS and the hand-off views, the full `signoff run`, the set-up checksum and the project's own checks; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv and runs/setup.sha256 |
+| `make signoff` | the whole flow to GDS and the hand-off views, the full `signoff run`, the set-up checksum and the project's own checks, the proof of the final netlist against the RTL among them; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv and runs/setup.sha256 |
 | `make doc-pictures` | the pictures in doc/pictures from the build |
 
 `.ci/run` installs what the checks need and runs `make ci`.
