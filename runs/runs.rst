@@ -181,3 +181,39 @@ record of each run gives its causes and what followed.
      - 0
      - 574,771
      - 08
+   * - registers paired by name, first layout of the new netlist
+     - GDS, sign-off fail
+     - +0.805
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 569,160
+     - 09
+   * - channel adoption of layout cells only
+     - GDS, sign-off fail
+     - +0.700
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 569,050
+     - 09
+   * - SRAM outputs buffered at the limit less 20%
+     - GDS, sign-off pass
+     - +0.698
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 569,110
+     - 09
+   * - release 1.1, make signoff on a clean checkout, recorded
+     - GDS, sign-off pass
+     - +0.698
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 569,107
+     - 09

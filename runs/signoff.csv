@@ -9,16 +9,16 @@ ictcp_tmo,bench_latency_cycles,42
 ictcp_tmo,bench_output_pixels,16384
 ictcp_tmo,bench_pixels_per_kcycle,1000
 ictcp_tmo,bench_workload_pixels,16384
-ictcp_tmo,cell_area_um2,574771
+ictcp_tmo,cell_area_um2,569107
 ictcp_tmo,core_area_um2,2.73806e+06
 ictcp_tmo,die_area_um2,3.02739e+06
 ictcp_tmo,excepted_endpoints,16802
 ictcp_tmo,exceptions,10
-ictcp_tmo,hold_slack_ns,0.069504
+ictcp_tmo,hold_slack_ns,0.03954
 ictcp_tmo,max_delays_ns,52.698
 ictcp_tmo,period_ns,12.698
-ictcp_tmo,power_mw,121.154
-ictcp_tmo,setup_slack_ns,0.417918
-ictcp_tmo,synth_cells,38285
-ictcp_tmo,timed_endpoints,43983
-ictcp_tmo,wire_length_um,2.81051e+06
+ictcp_tmo,power_mw,121.08
+ictcp_tmo,setup_slack_ns,0.697614
+ictcp_tmo,synth_cells,37930
+ictcp_tmo,timed_endpoints,43979
+ictcp_tmo,wire_length_um,2.84241e+06

@@ -16,12 +16,12 @@ in doc/pictures/.
 
 ## Release
 
-Release 1.1 is the commit that brings this paragraph. `make signoff SIGNOFF_FLAGS=--record` runs once on a
-clean checkout of it, with build/ linked to an empty folder, and the commit after it adds the record
-(runs/09-release-1.1.rst and runs/signoff.csv).
-The technology set-up is the one of release 1.0 (content checksum 56b97937a6142d9c... in
-runs/setup.sha256). The figures below come from the same files built in a trial folder, and the record states
-whether the release run gave the same layout. Release 1.0 was commit 1aed198 (runs/08-release-1.0.rst).
+Release 1.1 is commit da44582 (da44582d40532a8a935ffbf59e36e755f35dd7d5). `make signoff SIGNOFF_FLAGS=--record`
+ran once on a clean checkout of it, with build/ linked to an empty folder, and its record is
+runs/09-release-1.1.rst and runs/signoff.csv. The technology set-up that it signed off with is the one of
+release 1.0, with the same content checksum in runs/setup.sha256 (56b97937a6142d9c...). CI passed on the same
+commit, on a clean clone with an empty HOME (12 minutes). Every figure below comes from that run unless the
+table names another. Release 1.0 was commit 1aed198 (runs/08-release-1.0.rst).
 
 Release 1.1 proves the final netlist equal to the RTL with the equivalence tool, register by register, which
 release 1.0 could not, compares every hand-off Liberty model with the block's own timing, adds Liberty models
@@ -30,7 +30,7 @@ of the shift mode, and states the boundary search and the block's size as built.
 **The block is not signed off in the requirements' sense.** The sign-off command gave SIGNOFF PASS, but two
 limits of the specification are still missed, both in signoff/pending: the gamut boundary lies up to 19.1%
 inside BT.709 where 15% is allowed, and one of the 122 compared setup slacks of the RC correlation differs by
-4.17% of the period where 3% is allowed. The second is why `make signoff` ended with exit status 1.
+4.17% of the period where 3% is allowed. The second is why `make signoff` ended with exit status 2.
 
 ## Targets and results
 
