@@ -21,9 +21,9 @@ Equivalence against the RTL
 ---------------------------
 
 The equivalence job of release 1.0 let registers pair freely and took the reference's open values as don't
-care; it ended inconclusive after an hour with 1,751 registers of the reference unknown. A register by
-register job (``registers: paired``) needs no search for a register relation, but it could not run on that
-RTL. A comparison of the register bits of the reference and of the synthesized netlist found the causes:
+care; it ended without an answer after an hour with 1,751 registers of the reference unknown. A register by
+register proof needs no search for a register relation, but it could not run on that RTL. A comparison of the
+register bits of the reference and of the synthesized netlist found the causes:
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +35,8 @@ RTL. A comparison of the register bits of the reference and of the synthesized n
      - the top's sideband delay (``[41:2]``) and the spline's switch delay (``[5:1]``) and compare copies
        (``[KNOTS*12-1:12]``) were declared from a bit above 0; the reference numbers bits from 0 and the
        netlist by their declared index
-   * - values left open (x) in the reference, which ``golden_x: dont_care`` covered, and which a paired job
-       refuses
+   * - values left open (x) in the reference, which the old job took as don't care, and which a register by
+       register proof does not accept
      - the spline's knot fields were read by a 4-bit segment past their 14th entry (synthesis warned of six
        such reads)
    * - 3 bits of the reference with no partner
@@ -49,33 +49,20 @@ reach no output or macro pin found none besides those three bits. The outputs, t
 unchanged: the bench's ten runs passed in the team's simulator before the layout was rebuilt, and the
 sign-off's bench, coverage and mutant checks passed in the release run.
 
-With these changes the job proves the netlist with ``registers: paired`` and ``golden_x: free``. On the
-placed netlist of the trial folder it took 169 s on four threads:
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by
-   register, assuming inputs held at constants: scan_en=0; control_rule: off (glitches on clocks and resets
-   are not looked for); cells ignored: ...; boxes, compared at their pins alone: 6; instances dropped: 0 in
-   the golden, 12981 in the candidate
-
-It paired 10,230 registers and clock-gate latches and compared 1,230 points; the dropped instances are the
-tap cells. CI proves the placed netlist (``make equiv``), and ``make signoff`` proves the final netlist
-(``make equiv-final``). The one x left in the reference is the default arm that the reference writer gives
-to a priority choice of the APB table address, which the choice above it never selects; under
-``golden_x: free`` the proof holds for every value of it.
+With these changes the proof pairs every register by name, and an open value of the reference must take no
+value that reaches a compare point. On the placed netlist of the trial folder it proved the netlist equal in
+169 s on four threads, with scan_en held at 0, glitches on clocks and resets not looked for, tap, fill, decap
+and diode cells ignored and the six SRAMs compared at their pins. It paired 10,230 registers and clock-gate
+latches and compared 1,230 points. The tool's own lines stand in tools/README.rst. CI proves the placed netlist
+(``make equiv``), and ``make signoff`` proves the final netlist (``make equiv-final``). The one x left in the
+reference is the default arm that the reference writer gives to a priority choice of the APB table address,
+which the choice above it never selects; the proof holds for every value of it.
 
 ``make equiv-selftest`` changed the first nand2_1 of u_lms_matrix in a copy of the placed netlist to a
-nor2_1 and the proof refused it with a trace (difference.vcd) in 19 s:
-
-.. code-block:: text
-
-   Found difference for PO: u_oetf_a.u_macro.addr0[6] (index 0)
-   diagnosis: suspect: u_lms_matrix._05806_ (sky130_fd_sc_hd__nor2_1) net u_lms_matrix._00004_
-   Verdict: NOT-EQUIVALENT (exit 1)
-
-A first choice of gate, an and2_1 of the vertex address logic changed to an or2_1, gave exit 2: the tool named
-the changed cell as the suspect but found no run from reset that reaches the difference within its time. The
+nor2_1, and the proof answered not equivalent in 19 s, with a trace from reset to a difference at
+u_oetf_a.u_macro addr0[6] and the changed cell, u_lms_matrix._05806_, named as the suspect. A first choice of
+gate, an and2_1 of the vertex address logic changed to an or2_1, gave no answer: the tool named the changed
+cell as the suspect but found no run from reset that reaches the difference within its time. The
 self-test therefore changes a gate of the LMS matrix, whose outputs every pixel reaches.
 
 Layout of the new netlist
@@ -174,7 +161,7 @@ Results
 
    SIGNOFF PASS ictcp_tmo: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    technology set-up 56b97937a6142d9ca3973b21fca74f548136a3c9a2406a1b5ba857f4e92968d9
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register, ...
+   final netlist against the RTL: equivalent, register by register
    SCAN FLUSH PASS: 8 chains, 2277 shift cycles
    X-CHECK PASSED: control outputs known from 0.5 ns, reset released at 1000.0 ns, run to 4003.1 ns
    RC CORRELATION FAIL: 1 of 122 endpoints differ by more than 3% of the period
@@ -184,8 +171,8 @@ Results
    EXCEPTION REPORT PASS: mode shift, 8 exceptions, 15192 of 33926 endpoints covered
    VIEWS CHECK PASSED, SDC CHECK PASSED for the six hand-off SDCs, MODEL CHECK PASSED for the six models
 
-The floorplan check passed (48.19% utilization in the frozen outline). The proof of the final netlist took
-98 s on 8 threads, with the same 10,230 pairs and 1,230 compare points as on the placed netlist. runs/signoff.csv
+The floorplan check passed (48.19% utilization in the frozen outline). The proof of the final netlist took 98 s
+on 8 threads, with the same 10,230 pairs and 1,230 compare points as on the placed netlist. runs/signoff.csv
 holds the recorded figures.
 
 .. list-table::
@@ -239,5 +226,6 @@ holds the recorded figures.
 Not run
 -------
 
-The models were not timed at a chip level. The RC correlation miss was not mended. CI ran on a separate clean clone of the release commit with an empty
-HOME and passed in 12 minutes; there its bench took 44 s against the 40 s that the sign-off notes.
+The models were not timed at a chip level. The RC correlation miss was not mended. CI ran on a separate clean
+clone of the release commit with an empty HOME and passed in 12 minutes; there its bench took 44 s against the
+40 s that the sign-off notes.
