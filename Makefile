@@ -111,9 +111,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	grep -E '^Path from' $(SYNTH_DIR)/estimate.txt >> $(SYNTH_DIR)/timing_summary.txt
 
 # Layout: floorplan, power grid, scan, placement
-# The project's own checks that make signoff runs after the sign-off command
-OWN_CHECKS := equiv-final check-floorplan scan-flush reset-xcheck rc-correlation stage-margins route-growth \
-  exception-report
+# The project's own checks that make signoff runs after the sign-off command, with the report that reads
+# where the RC correlation's estimate and extraction part
+OWN_CHECKS := equiv-final check-floorplan scan-flush reset-xcheck rc-correlation rc-diagnosis stage-margins \
+  route-growth exception-report
 
 include $(LAYOUT_MK)
 include flow/backend.mk

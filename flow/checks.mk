@@ -10,7 +10,7 @@ CELL_MODELS := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
 CELL_DEFINES := FUNCTIONAL UNIT_DELAY=
 
 .PHONY: checks checks-selftest check-models scan-flush scan-flush-selftest reset-xcheck reset-xcheck-selftest \
-  rc-correlation rc-correlation-selftest rc-fit stage-margins stage-margins-selftest route-growth \
+  rc-correlation rc-correlation-selftest rc-diagnosis rc-fit stage-margins stage-margins-selftest route-growth \
   route-growth-selftest check-views check-views-selftest handoff-sdc-selftest model-check-selftest
 
 checks: scan-flush reset-xcheck rc-correlation stage-margins route-growth exception-report check-views
@@ -128,6 +128,26 @@ rc-correlation:
 
 rc-correlation-selftest:
 	$(rc_correlation_selftest)
+
+# Where the estimate and the extraction of make rc-correlation part: wire length by layer, capacitance by
+# net length, place and driver, and the stages of the worst path on each parasitics file. A report, read
+# from that check's folder, which it needs.
+RC_DIAGNOSIS_DIR := $(CHECKS_DIR)/rc_diagnosis
+
+rc-diagnosis:
+	rm -rf $(RC_DIAGNOSIS_DIR) && mkdir -p $(RC_DIAGNOSIS_DIR)
+	$(PYTHON) scripts/rc_diagnosis.py endpoints --dir $(RC_DIR) --count 20 > $(RC_DIAGNOSIS_DIR)/endpoints.txt \
+	  || { cat $(RC_DIAGNOSIS_DIR)/endpoints.txt; exit 1; }
+	for parasitics in estimated extracted; do \
+	  RC_DEF=$(RC_ROUTED_DEF) RC_LEFS="$(RC_LAYOUT_LEFS)" RC_LIBS="$(RC_LAYOUT_LIBS)" RC_SDC=$(RC_LAYOUT_SDC) \
+	    PATH_SPEF=$(RC_DIR)/$$parasitics.spef PATH_ENDPOINTS=$(RC_DIAGNOSIS_DIR)/endpoints.txt \
+	    PATH_REPORT=$(RC_DIAGNOSIS_DIR)/paths_$$parasitics.rpt \
+	    timeout $(CHECK_TIMEOUT_S) env $(PNR_CHECKS) scripts/path_nets.tcl > $(RC_DIAGNOSIS_DIR)/paths_$$parasitics.log 2>&1 \
+	    || { tail -n 20 $(RC_DIAGNOSIS_DIR)/paths_$$parasitics.log; echo "RC DIAGNOSIS ERROR: the timer run stopped"; exit 1; }; \
+	done
+	$(PYTHON) scripts/rc_diagnosis.py report --dir $(RC_DIR) --def $(RC_ROUTED_DEF) --guides $(RC_GUIDES) \
+	  --estimated-paths $(RC_DIAGNOSIS_DIR)/paths_estimated.rpt --extracted-paths $(RC_DIAGNOSIS_DIR)/paths_extracted.rpt \
+	  > $(RC_DIAGNOSIS_DIR)/report.txt; status=$$?; cat $(RC_DIAGNOSIS_DIR)/report.txt; exit $$status
 
 # Refit of the pre-route RC on a routed layout into the committed coefficients, which the set-up then reads.
 # RC_FIT_RUN names the run record of the layout.

@@ -1,47 +1,12 @@
 # Pre-route RC estimate against extraction, on one routed layout
 
-proc required_env {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts stderr "RC CORRELATION ERROR: $name is not set"
-    exit 1
-  }
-  return $::env($name)
-}
-
-proc require_file {path} {
-  if {![file readable $path]} {
-    puts stderr "RC CORRELATION ERROR: missing $path"
-    exit 1
-  }
-}
+set ::error_prefix "RC CORRELATION ERROR"
+source [file join [file dirname [info script]] rc_layout.tcl]
 
 set out_dir [required_env RC_OUT]
 set path_count [required_env RC_PATHS]
 file mkdir $out_dir
-
-# Libraries and layout
-foreach lef [required_env RC_LEFS] {
-  require_file $lef
-  read_lef $lef
-}
-foreach lib [required_env RC_LIBS] {
-  require_file $lib
-  read_liberty $lib
-}
-set def_file [required_env RC_DEF]
-require_file $def_file
-read_def $def_file
-
-# The layout is routed, so the constraints see a built tree. A trial layout without a tree can keep
-# ideal clocks (RC_IDEAL_CLOCKS=1), since its unbuffered clock nets would swamp every path.
-set ideal_clocks [expr {[info exists ::env(RC_IDEAL_CLOCKS)] && $::env(RC_IDEAL_CLOCKS) eq "1"}]
-set ::clock_tree_built [expr {!$ideal_clocks}]
-set sdc_file [required_env RC_SDC]
-require_file $sdc_file
-read_sdc $sdc_file
-if {!$ideal_clocks} {
-  set_propagated_clock [all_clocks]
-}
+read_rc_layout
 
 # The timer's Tcl values are in seconds; the files are in ns
 proc ns {seconds} {

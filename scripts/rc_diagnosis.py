@@ -1,0 +1,297 @@
+#!/usr/bin/env python3
+"""Where the pre-route estimate and the extraction of one routed layout part, net by net.
+
+usage: rc_diagnosis.py endpoints --dir RC_DIR [--count N]
+       rc_diagnosis.py report --dir RC_DIR --def ROUTED.def --guides ROUTE.guide
+                              [--estimated-paths P.rpt --extracted-paths P.rpt]
+
+RC_DIR is the folder of make rc-correlation (both SPEF files and the slack lists). 'endpoints' lists the
+N endpoints of the comparison whose slacks differ most. 'report' writes, for the whole block:
+  - wire length per routing layer, the global-route guides against the detailed route, for signal and
+    clock nets and for signal nets of 400 um and more;
+  - estimated against extracted capacitance by routed net length, and by where the net runs: in a
+    channel region, within 60 um of a band edge, or inside the band (nets of 100 um and more, with over
+    70% of their length in one place);
+  - the same for the nets that macro outputs drive;
+and, given the worst paths to the listed endpoints as timed on each SPEF (scripts/path_nets.tcl), the
+stages of the first path side by side.
+
+A guide box one routing cell wide stands for a wire from the centre of its first cell to the centre of its
+last, so its length is its long side less one cell; a box of a single cell is a pin or a via.
+"""
+
+import argparse
+import importlib.util
+import pathlib
+import re
+import statistics
+import sys
+
+LAYERS = ("met1", "met2", "met3", "met4")
+EDGE = 60.0
+LENGTH_BINS = ((0, 25), (25, 50), (50, 100), (100, 200), (200, 400), (400, None))
+
+
+def fail(message):
+    print(f"RC DIAGNOSIS ERROR: {message}")
+    sys.exit(1)
+
+
+def correlation_module():
+    path = pathlib.Path(__file__).with_name("rc_correlation.py")
+    spec = importlib.util.spec_from_file_location("rc_correlation", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    """Per net: routed length per layer and per place, whether it is a clock, and what drives it."""
+    text = pathlib.Path(path).read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    cell = re.search(r"^GCELLGRID X \d+ DO \d+ STEP (\d+) ;", text, re.M)
+    nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
+    regions = re.findall(r"^\s+- (channel_\S+) \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text, re.M)
+    if not units or not cell or not nets or not regions:
+        fail(f"{path} has no UNITS, GCELLGRID, NETS or channel REGIONS section")
+    scale = float(units.group(1))
+    channels = [tuple(int(value) / scale for value in box[1:]) for box in regions]
+    west = [box for name, *box in regions if name.startswith("channel_W")]
+    east = [box for name, *box in regions if name.startswith("channel_E")]
+    if not west or not east:
+        fail(f"{path} has no west or east channel to bound the band")
+    band = (max(int(box[2]) for box in west) / scale, min(int(box[0]) for box in east) / scale)
+
+    def place(x, y):
+        if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in channels):
+            return "channel"
+        if band[0] <= x <= band[0] + EDGE or band[1] - EDGE <= x <= band[1]:
+            return "band edge"
+        return "band inside"
+
+    result = {}
+    for entry in nets.group(1).split(";\n"):
+        entry = entry.strip()
+        if not entry.startswith("- ") or "+ USE POWER" in entry or "+ USE GROUND" in entry:
+            continue
+        name = plain(entry.split()[1])
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
+        net = {"clock": "+ USE CLOCK" in entry, "layers": {}, "places": {},
+               "macro_output": any(re.fullmatch(r"dout\d\[\d+\]", plain(pin)) for _, pin in pins)}
+        for wire in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
+            tokens = wire.split("RECT")[0].replace("(", " ( ").replace(")", " ) ").split()
+            layer = tokens[0]
+            points = []
+            index = 1
+            while index < len(tokens) and not tokens[index].startswith("+"):
+                if tokens[index] == "(":
+                    close = tokens.index(")", index)
+                    fields = tokens[index + 1:close]
+                    previous = points[-1] if points else (None, None)
+                    points.append((previous[0] if fields[0] == "*" else int(fields[0]),
+                                   previous[1] if fields[1] == "*" else int(fields[1])))
+                    index = close + 1
+                else:
+                    index += 1
+            for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                length = (abs(x2 - x1) + abs(y2 - y1)) / scale
+                net["layers"][layer] = net["layers"].get(layer, 0.0) + length
+                where = place((x1 + x2) / 2 / scale, (y1 + y2) / 2 / scale)
+                net["places"][where] = net["places"].get(where, 0.0) + length
+        result[name] = net
+    if not result:
+        fail(f"{path} has no routed net")
+    return result, scale, int(cell.group(1))
+
+
+def read_guides(path, scale, cell):
+    lengths = {}
+    name = None
+    with open(path) as stream:
+        for number, line in enumerate(stream, start=1):
+            fields = line.split()
+            if not fields or fields[0] in "()":
+                continue
+            if len(fields) == 1:
+                name = plain(fields[0])
+                lengths.setdefault(name, {})
+            elif len(fields) == 5 and name is not None:
+                x1, y1, x2, y2 = (int(value) for value in fields[:4])
+                span = max(x2 - x1, y2 - y1) - cell
+                if span > 0:
+                    lengths[name][fields[4]] = lengths[name].get(fields[4], 0.0) + span / scale
+            else:
+                fail(f"{path}:{number}: unparsed line \"{line.strip()}\"")
+    if not lengths:
+        fail(f"{path} has no guides")
+    return lengths
+
+
+def length(net):
+    return sum(net["layers"].get(layer, 0.0) for layer in LAYERS)
+
+
+def layer_table(nets, guides):
+    print("Wire length per layer in um: global-route guides against the detailed route")
+    print(f"  {'nets':<26}" + "".join(f"{layer + ' guide':>12}{'routed':>9}" for layer in LAYERS)
+          + f"{'guide':>10}{'routed':>9}")
+    groups = (("signal", lambda net: not net["clock"]), ("clock", lambda net: net["clock"]),
+              ("signal, 400 um and more", lambda net: not net["clock"] and length(net) >= 400))
+    for label, member in groups:
+        names = [name for name, net in nets.items() if member(net)]
+        guided = {layer: sum(guides.get(name, {}).get(layer, 0.0) for name in names) for layer in LAYERS}
+        routed = {layer: sum(nets[name]["layers"].get(layer, 0.0) for name in names) for layer in LAYERS}
+        row = "".join(f"{guided[layer]:12.0f}{routed[layer]:9.0f}" for layer in LAYERS)
+        print(f"  {label + f' ({len(names)})':<26}{row}{sum(guided.values()):10.0f}{sum(routed.values()):9.0f}")
+        total_guided, total_routed = sum(guided.values()), sum(routed.values())
+        shares = "  ".join(f"{layer} {100 * guided[layer] / total_guided:.0f}/{100 * routed[layer] / total_routed:.0f}"
+                           for layer in LAYERS)
+        print(f"  {'':<26}share in % (guide/routed): {shares}")
+
+
+def cap_row(label, names, estimated, extracted):
+    ratios = [estimated[name] / extracted[name] - 1 for name in names if extracted[name] > 0]
+    if not ratios:
+        return
+    total = sum(estimated[name] for name in names) / sum(extracted[name] for name in names) - 1
+    deciles = statistics.quantiles(ratios, n=10) if len(ratios) > 1 else [ratios[0]] * 9
+    print(f"  {label:<30}{len(names):7d}  total {100 * total:+6.1f}%  median {100 * statistics.median(ratios):+6.1f}%"
+          f"  10% {100 * deciles[0]:+6.1f}%  90% {100 * deciles[-1]:+6.1f}%")
+
+
+def cap_tables(nets, estimated, extracted):
+    both = [name for name in nets if name in estimated and name in extracted]
+    print("Estimated against extracted capacitance per net (estimate / extraction - 1)")
+    for kind, clock in (("signal", False), ("clock", True)):
+        for low, high in LENGTH_BINS:
+            names = [name for name in both if nets[name]["clock"] == clock and low <= length(nets[name])
+                     and (high is None or length(nets[name]) < high)]
+            cap_row(f"{kind} {low}-{high or 'up'} um", names, estimated, extracted)
+    print(f"Signal nets of 100 um and more by where over 70% of their length runs (band edge: {EDGE:.0f} um)")
+    for where in ("channel", "band edge", "band inside"):
+        names = [name for name in both if not nets[name]["clock"] and length(nets[name]) >= 100
+                 and nets[name]["places"].get(where, 0.0) > 0.7 * sum(nets[name]["places"].values())]
+        cap_row(where, names, estimated, extracted)
+    print("Nets that macro outputs drive")
+    for low, high in LENGTH_BINS:
+        names = [name for name in both if nets[name]["macro_output"] and low <= length(nets[name])
+                 and (high is None or length(nets[name]) < high)]
+        cap_row(f"macro output {low}-{high or 'up'} um", names, estimated, extracted)
+
+
+def path_stages(path):
+    """Stages of the worst path to the report's first endpoint, over its path groups: (part, pin, net,
+    load pF, delay ns) each, where part is the launch clock, the data or the capture clock, and the slack."""
+    paths = pathlib.Path(path).read_text().split("Startpoint:")[1:]
+    if not paths:
+        fail(f"{path} holds no path")
+    ends = [re.search(r"^Endpoint: (\S+)", text, re.M) for text in paths]
+    slacks = [re.search(r"^\s+([-\d.]+)\s+slack", text, re.M) for text in paths]
+    if not all(ends) or not all(slacks):
+        fail(f"{path}: a path without an endpoint or a slack")
+    first = [index for index, end in enumerate(ends) if end.group(1) == ends[0].group(1)]
+    worst = min(first, key=lambda index: float(slacks[index].group(1)))
+    lines = paths[worst].splitlines()
+    stages = []
+    part = "launch clock"
+    for index, line in enumerate(lines):
+        if "data arrival time" in line:
+            part = "capture clock"
+            continue
+        if part == "launch clock" and re.match(r"\s+[\d.]+\s+[-\d.]+\s+[-\d.]+\s+[\^v]\s+\S+/\S+", line):
+            part = "data"
+            continue
+        match = re.match(r"\s+\d+\s+([\d.]+)\s+[\d.]+\s+([-\d.]+)\s+[-\d.]+\s+[\^v]\s+(\S+)", line)
+        if match:
+            following = lines[index + 1].split() if index + 1 < len(lines) else []
+            net = following[0] if "(net)" in following else ""
+            stages.append((part, match.group(3), net, float(match.group(1)), float(match.group(2))))
+    if not stages:
+        fail(f"{path}: no stages in the path to {ends[0].group(1)}")
+    return ends[0].group(1), stages, float(slacks[worst].group(1))
+
+
+def path_table(estimated_report, extracted_report):
+    endpoint, estimated, estimated_slack = path_stages(estimated_report)
+    other, extracted, extracted_slack = path_stages(extracted_report)
+    if other != endpoint:
+        fail(f"the two reports start at different endpoints, {endpoint} and {other}")
+    # The worst paths of the two timings can part on a few stages; stages pair by part and driver pin
+    paired = {(part, pin): (load, delay) for part, pin, _, load, delay in extracted}
+    unpaired = sum(1 for part, pin, *_ in estimated if (part, pin) not in paired)
+    print(f"Worst path to {endpoint}: slack {estimated_slack:.3f} ns estimated, {extracted_slack:.3f} ns "
+          f"extracted; stages of the estimated path whose load or delay differ by 5% or more")
+    if unpaired:
+        print(f"  note: {unpaired} of its {len(estimated)} stages are not on the extracted worst path")
+    print(f"  {'part':<14}{'driver pin':<40}{'net':<28}{'load est':>9}{'ext':>7}{'delay est':>10}{'ext':>7}"
+          f"{'diff':>8}")
+    sums = {}
+    for part, pin, net, load, delay in estimated:
+        if (part, pin) not in paired:
+            continue
+        load_x, delay_x = paired[(part, pin)]
+        sums[part] = sums.get(part, 0.0) + delay - delay_x
+        if abs(load - load_x) >= 0.05 * max(load_x, 0.001) or abs(delay - delay_x) >= 0.05 * max(delay_x, 0.001):
+            print(f"  {part:<14}{pin[:39]:<40}{net[:27]:<28}{load:9.3f}{load_x:7.3f}{delay:10.3f}{delay_x:7.3f}"
+                  f"{delay - delay_x:+8.3f}")
+    print("  delay differences of the paired stages: "
+          + ", ".join(f"{part} {value:+.3f} ns" for part, value in sums.items()))
+
+
+def endpoints(args):
+    correlation = correlation_module()
+    folder = pathlib.Path(args.dir)
+    estimated = correlation.read_slacks(folder / "estimated_slacks.txt")
+    extracted = correlation.read_slacks(folder / "extracted_slacks.txt")
+    # The compared endpoints, as make rc-correlation takes them: the worst of each run
+    compared = set()
+    for name in ("estimated_candidates.txt", "extracted_candidates.txt"):
+        candidates = correlation.read_slacks(folder / name)
+        compared |= set(sorted(candidates, key=lambda pin: candidates[pin][0])[:args.paths])
+    common = [pin for pin in compared if pin in estimated and pin in extracted]
+    if not common:
+        fail(f"{folder}: the slack lists share no compared endpoint")
+    for pin in sorted(common, key=lambda pin: -abs(estimated[pin][0] - extracted[pin][0]))[:args.count]:
+        print(pin)
+
+
+def report(args):
+    correlation = correlation_module()
+    folder = pathlib.Path(args.dir)
+    estimated = {plain(name): cap for name, cap in correlation.spef_caps(folder / "estimated.spef").items()}
+    extracted = {plain(name): cap for name, cap in correlation.spef_caps(folder / "extracted.spef").items()}
+    nets, scale, cell = read_def(args.def_file)
+    guides = read_guides(args.guides, scale, cell)
+    unguided = [name for name, net in nets.items() if length(net) > 0 and name not in guides]
+    if unguided:
+        print(f"note: {len(unguided)} routed nets have no guide, the first {unguided[0]}")
+    print(f"layout {args.def_file}, guides {args.guides}, routing cells of {cell / scale:.1f} um")
+    layer_table(nets, guides)
+    cap_tables(nets, estimated, extracted)
+    if args.estimated_paths and args.extracted_paths:
+        path_table(args.estimated_paths, args.extracted_paths)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    commands = parser.add_subparsers(dest="command", required=True)
+    listing = commands.add_parser("endpoints")
+    listing.add_argument("--dir", required=True)
+    listing.add_argument("--count", type=int, default=20)
+    listing.add_argument("--paths", type=int, default=100, help="worst endpoints of each run compared")
+    writing = commands.add_parser("report")
+    writing.add_argument("--dir", required=True)
+    writing.add_argument("--def", dest="def_file", required=True)
+    writing.add_argument("--guides", required=True)
+    writing.add_argument("--estimated-paths")
+    writing.add_argument("--extracted-paths")
+    args = parser.parse_args()
+    {"endpoints": endpoints, "report": report}[args.command](args)
+
+
+if __name__ == "__main__":
+    main()
