@@ -47,8 +47,13 @@ $(BUILD)/scan/$(TOP).odb: $(BUILD)/scan/inputs.sha
 	$(call layout_run,scan,flow/scan.tcl)
 	head -n 4 $(BUILD)/scan/scan.rpt
 
+# PLACE_SEED draws the global placement anew, so that a change can be judged over several draws; the
+# released layout leaves it empty, for the placer's own draw
+PLACE_SEED ?=
+export PLACE_SEED
+
 $(BUILD)/place/inputs.sha: $(BUILD)/scan/$(TOP).odb FORCE
-	$(call layout_stamp,flow/place.tcl $(BUILD)/scan/$(TOP).def)
+	$(call layout_stamp,--text PLACE_SEED=$(PLACE_SEED) flow/place.tcl $(BUILD)/scan/$(TOP).def)
 
 $(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).def $(BUILD)/place/$(TOP).v &: $(BUILD)/place/inputs.sha
 	$(call layout_run,place,flow/place.tcl)

@@ -18,7 +18,11 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 # makes while the cells still lie in a heap, and that added a fifth to the cell area and left timing worse
 # than repair after a plain placement.
 set start [clock seconds]
-global_placement -density $place_density -routability_target_rc_metric $place_routability_target
+set seed_args {}
+if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
+  set seed_args [list -random_seed $::env(PLACE_SEED)]
+}
+global_placement -density $place_density -routability_target_rc_metric $place_routability_target {*}$seed_args
 set time_global [expr {[clock seconds] - $start}]
 
 # Repair at the slow corner, with the placement stage margin on the pixel clock. scan_en is held at 0 by
