@@ -49,13 +49,15 @@ set macro_columns {
 # Other port-0 reads are captured in the band: the table read-back multiplexer there reads the same pins,
 # and a capture in the channel made each bit cross the mouth twice. Arithmetic stays in the band, because
 # a divider or the linearization alignment in a channel overflowed its mouth.
+# A register that only delays another register's value stands at its loads, so that the crossing of a channel
+# is a net between two registers: the entry selects odd_q2 feed multiplexers in the band, and in W1 their nets
+# of up to 590 um through the channel led the path that the pre-route estimate read worst (run record 10).
 # A member is a whole unit, one register of a unit or a bit range of it. A register member wins over its
 # unit, and a region also takes the logic of its units that only its own registers read from.
 set region_members {
   W1 {
     u_video_in
     {u_pq_eotf odd_q1}
-    {u_pq_eotf odd_q2}
     {u_pq_eotf word_b_q2}
   }
   W2 {
