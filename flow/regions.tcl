@@ -325,6 +325,70 @@ proc buffer_outer_macro_inputs {} {
   return [list $buffered $tied]
 }
 
+# A macro output's delay grows by about 11 ps a femtofarad at the slow corner, several times a standard
+# cell's, so a long wire on it costs much delay, and the pre-route estimate's error on that wire much slack:
+# wires that run mostly in a channel read 7% more capacitance in the estimate than in the extraction at the
+# median (run record 10). An output whose farthest load lies more than macro_output_reach from its pin gets a
+# buffer just outside the macro edge, which then drives the wire.
+proc buffer_far_macro_outputs {} {
+  set ::macro_drive_buffers {}
+  set block [ord::get_db_block]
+  set reach [dbu $::macro_output_reach]
+  set count 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set label [regsub -all {[^A-Za-z0-9_]} [$macro getName] _]
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] - px py
+      set farthest 0
+      foreach other [$net getITerms] {
+        if {$other ne $iterm} {
+          lassign [$other getAvgXY] - x y
+          set farthest [expr {max($farthest, abs($x - $px) + abs($y - $py))}]
+        }
+      }
+      if {$farthest <= $reach} {
+        continue
+      }
+      set location [outside_macro $macro $iterm]
+      set pin [regsub -all {[^A-Za-z0-9_]} [[$iterm getMTerm] getName] _]
+      set buffer [insert_buffer -buffer_cell $::repeater_master -net [get_nets [$net getName]] \
+        -location [lmap value $location {microns $value}] -buffer_name macro_drive_${label}_$pin \
+        -net_name macro_drive_${label}_$pin]
+      join_region_at [[$iterm getNet] getITerms] $location
+      # Left free, the setup repair after the tree moved such a buffer 120 um off its pin and the repair
+      # after global routing hung a chain of seven small buffers on the macro output in its place
+      set_dont_touch $buffer
+      set_dont_touch [get_nets [[$iterm getNet] getName]]
+      lappend ::macro_drive_buffers [get_full_name $buffer]
+      incr count
+    }
+  }
+  utl::report "macro outputs with loads beyond [format %.0f $::macro_output_reach] um: $count buffered at the pin"
+  return $count
+}
+
+# Once legalized, the buffers of buffer_far_macro_outputs stay where they stand: the setup repair also moves
+# cells along late paths and off sagging rails, which dont_touch does not stop, and moved the buffer of an
+# eotf_a output 140 um from its pin
+proc hold_macro_drive_buffers {} {
+  set block [ord::get_db_block]
+  foreach name $::macro_drive_buffers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      flow_fail "the macro output buffer $name is not in the database"
+    }
+    $inst setPlacementStatus FIRM
+  }
+  return [llength $::macro_drive_buffers]
+}
+
 # A point 6 um outside the macro edge nearest to the pin
 proc outside_macro {inst iterm} {
   lassign [$iterm getAvgXY] - x y

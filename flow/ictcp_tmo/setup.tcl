@@ -152,6 +152,12 @@ set mouth_keep 60.0
 # An outer-edge macro input gets a buffer in a channel where that is this much nearer than its driver
 set outer_input_gain 200.0
 
+# A macro output gets a buffer at its pin when its farthest load lies further than this (um). On the layout
+# of release 1.1 the outputs drove their wires themselves or through chains of small buffers that the load
+# repair built, and the wires over 200 um read 15% to 17% more load in the pre-route estimate than in the
+# extraction (run record 10).
+set macro_output_reach 100.0
+
 # The fitted RC is right on the total, but a tenth of the nets come out over 26% more in the extraction, so
 # the repairs before routing keep slew and load this far (in percent) under their limits. Without it, one
 # build came to the ECO with 23 pins over their load limit, and their repair cost 0.87 ns of setup.
