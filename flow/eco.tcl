@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 source [file join $block_dir eco.tcl]
 read_corner_stage $eco_from
 source $dont_use_tcl
+keep_scan_enable_tree 0
 set report_dir [stage_dir $eco_stage]
 set block [ord::get_db_block]
 set_placement_padding -masters $tie_master -left 1 -right 1
@@ -28,9 +29,12 @@ proc extract_corners {report_dir} {
   read_constraints
 }
 
+# Limits in both modes: scan_en is free while they are read, so that its buffer tree counts as it does in
+# the shift mode of the sign-off
 proc limit_lines {report_file} {
   set lines {}
   set stream [open $report_file w]
+  unset_case_analysis [get_ports scan_en]
   foreach {kind option} {slew -max_slew capacitance -max_capacitance fanout -max_fanout} {
     sta::redirect_string_begin
     report_check_types $option -violators
@@ -44,6 +48,7 @@ proc limit_lines {report_file} {
     }
     lappend lines [format "%-12s %5d pins over their limit" $kind $count]
   }
+  set_case_analysis 0 [get_ports scan_en]
   close $stream
   return $lines
 }
@@ -201,8 +206,11 @@ proc eco_round {round report_dir first} {
 
   global_route -start_incremental
   buffer_macro_outputs
+  # Limits hold in both modes: with scan_en free its tree's slews and loads count, as in the shift mode
+  unset_case_analysis [get_ports scan_en]
   set weak_drivers [buffer_weak_drivers]
   repair_design
+  set_case_analysis 0 [get_ports scan_en]
   set antenna_pins [file join $report_dir antenna_pins.txt]
   if {$first && [file exists $antenna_pins]} {
     lassign [antenna_fixes $antenna_pins] antenna_buffers antenna_gate_buffers

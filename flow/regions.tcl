@@ -389,6 +389,41 @@ proc hold_macro_drive_buffers {} {
   return [llength $::macro_drive_buffers]
 }
 
+# The buffer tree of scan_en is kept from the repairs from scan stitching up to routing (keep 1), and freed
+# for the ECO (keep 0), whose limit repair runs with scan_en free. The repairs before it run with scan_en
+# held at 0, where its tree carries no timing, and the setup repair after the clock tree once took 36 of its
+# buffers out, which left two buffers with 224 scan-enable pins each and a slew of 3.2 ns in the shift mode
+# (run record 10).
+proc keep_scan_enable_tree {keep} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm scan_en]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    flow_fail "no net on the port scan_en"
+  }
+  set nets [list [$port getNet]]
+  set buffers 0
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    $net setDoNotTouch $keep
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {__(buf|inv|clkbuf|clkinv)_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      $inst setDoNotTouch $keep
+      incr buffers
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  utl::report "scan_en tree [expr {$keep ? {kept from} : {freed for}}] repair: [llength $nets] nets,\
+    $buffers buffers and inverters"
+  return $buffers
+}
+
 # A point 6 um outside the macro edge nearest to the pin
 proc outside_macro {inst iterm} {
   lassign [$iterm getAvgXY] - x y

@@ -181,6 +181,7 @@ foreach port {scan_en scan_mode} {
 adopt_new_cells
 detailed_placement
 check_placement -verbose
+keep_scan_enable_tree 1
 estimate_parasitics -placement
 
 # Ports that still meet logic
