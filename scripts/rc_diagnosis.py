@@ -12,7 +12,7 @@ N endpoints of the comparison whose slacks differ most. 'report' writes, for the
   - estimated against extracted capacitance by routed net length, and by where the net runs: in a
     channel region, within 60 um of a band edge, or inside the band (nets of 100 um and more, with over
     70% of their length in one place);
-  - the same for the nets that macro outputs drive;
+  - the same by guide length over routed length, and for the nets that macro outputs drive;
 and, given the worst paths to the listed endpoints as timed on each SPEF (scripts/path_nets.tcl), the
 stages of the first path side by side.
 
@@ -135,6 +135,10 @@ def length(net):
     return sum(net["layers"].get(layer, 0.0) for layer in LAYERS)
 
 
+def guide_length(guides, name):
+    return sum(guides.get(name, {}).get(layer, 0.0) for layer in LAYERS)
+
+
 def layer_table(nets, guides):
     print("Wire length per layer in um: global-route guides against the detailed route")
     print(f"  {'nets':<26}" + "".join(f"{layer + ' guide':>12}{'routed':>9}" for layer in LAYERS)
@@ -163,7 +167,7 @@ def cap_row(label, names, estimated, extracted):
           f"  10% {100 * deciles[0]:+6.1f}%  90% {100 * deciles[-1]:+6.1f}%")
 
 
-def cap_tables(nets, estimated, extracted):
+def cap_tables(nets, guides, estimated, extracted):
     both = [name for name in nets if name in estimated and name in extracted]
     print("Estimated against extracted capacitance per net (estimate / extraction - 1)")
     for kind, clock in (("signal", False), ("clock", True)):
@@ -176,6 +180,12 @@ def cap_tables(nets, estimated, extracted):
         names = [name for name in both if not nets[name]["clock"] and length(nets[name]) >= 100
                  and nets[name]["places"].get(where, 0.0) > 0.7 * sum(nets[name]["places"].values())]
         cap_row(where, names, estimated, extracted)
+    print("Signal nets of 20 um and more by guide length over routed length")
+    for low, high in ((0, 0.8), (0.8, 0.95), (0.95, 1.05), (1.05, 1.2), (1.2, 1.5), (1.5, None)):
+        names = [name for name in both if not nets[name]["clock"] and length(nets[name]) >= 20
+                 and low <= guide_length(guides, name) / length(nets[name]) and
+                 (high is None or guide_length(guides, name) / length(nets[name]) < high)]
+        cap_row(f"ratio {low}-{high or 'up'}", names, estimated, extracted)
     print("Nets that macro outputs drive")
     for low, high in LENGTH_BINS:
         names = [name for name in both if nets[name]["macro_output"] and low <= length(nets[name])
@@ -271,7 +281,7 @@ def report(args):
         print(f"note: {len(unguided)} routed nets have no guide, the first {unguided[0]}")
     print(f"layout {args.def_file}, guides {args.guides}, routing cells of {cell / scale:.1f} um")
     layer_table(nets, guides)
-    cap_tables(nets, estimated, extracted)
+    cap_tables(nets, guides, estimated, extracted)
     if args.estimated_paths and args.extracted_paths:
         path_table(args.estimated_paths, args.extracted_paths)
 
