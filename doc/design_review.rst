@@ -228,3 +228,49 @@ the specification with the change and the statement of the change with its model
      - minor
      - The outline stays frozen and utilization follows the netlist (specification, Floorplan).
      - floorplan report, run 07
+
+Layout changes of release 1.2
+-----------------------------
+
+The RC correlation of release 1.1 missed on one endpoint. Its diagnosis (run record 10) found two structures
+of the layout that made the pre-route estimate err most, and each became a case; the trial of their fixes
+found a third fault, in the flow. None changes the outline, the channels, their mouths, the macro places or
+the keep-outs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L-1
+     - The entry selects u_pq_eotf.odd_q2 were members of the W1 channel region, though they only delay
+       odd_q1 and all their loads are multiplexers in the band. odd_q2[1] drove a 590 um net through the
+       channel, where the estimate reads 7% more capacitance than the extraction at the median, and started
+       the path that the estimate read 0.529 ns (4.17% of the period) below the extraction.
+     - serious
+     - odd_q2 stands in the band at its multiplexers; the net from odd_q1 through the channel is then one
+       between two registers.
+     - RC correlation (make rc-correlation) and its diagnosis (make rc-diagnosis), run 10
+   * - L-2
+     - A macro output's delay grows by about 11 ps a femtofarad at the slow corner, and the outputs drove
+       wires of up to 500 um through the channels, or chains of up to seven small buffers that the load
+       repair built against the pins' 27.56 fF limit. The estimate read such wires 15% to 17% high, which
+       set the next worst endpoints of the correlation.
+     - serious
+     - Every macro output whose farthest load lies over 100 um away gets a buf_8 just outside the macro edge,
+       kept from repair (dont_touch) and held where it was legalized, since the setup repair's cell moves
+       took one 140 um off its pin.
+     - RC correlation and its diagnosis; sign-off electrical checks; floorplan check (keep-outs), run 10
+   * - L-3
+     - The repairs after scan stitching run with scan_en held at 0, where its buffer tree carries no timing.
+       On one build the setup repair after the clock tree took 36 of the tree's buffers out, two buffers were
+       left with 224 scan-enable pins each, and the shift mode saw a slew of 3.2 ns; the ECO's limit report
+       held scan_en at 0 too and showed no fault.
+     - serious
+     - The tree is kept from the repairs from the end of stitching up to routing, and the ECO lists and
+       repairs slew and load with scan_en free, as the sign-off's shift mode sees them.
+     - sign-off electrical checks in both modes; the ECO's limit report, run 10

@@ -190,7 +190,7 @@ the model's slack may exceed the block's by up to the latest clock arrival at a 
 timed in one session only, a port missing from either, or a line that the comparison cannot read fails the
 target. Each comparison writes its table to build/views_CORNER/model_check_MODE.txt.
 
-On the layout of release 1.1 (run 09), `make handoff` gave these largest differences, the same in both modes
+On the layout of release 1.2 (run 10), `make handoff` gave these largest differences, the same in both modes
 apart from the reset ports:
 
 .. list-table::
@@ -202,33 +202,33 @@ apart from the reset ports:
      - Reset ports, func and shift (limit)
      - Without derates, late above and early below
    * - ss_100C_1v60
-     - 2.3 ps
-     - 4.9 ps
-     - 3.06 and 2.40 ns (3.36 ns)
-     - 0.27 and 0.26 ns
+     - 2.1 ps
+     - 7.3 ps
+     - 3.34 and 2.89 ns (3.57 ns)
+     - 0.32 and 0.29 ns
    * - tt_025C_1v80
-     - 1.4 ps
-     - 2.3 ps
-     - 1.68 and 1.46 ns (1.87 ns)
-     - 0.14 and 0.13 ns
+     - 0.9 ps
+     - 2.1 ps
+     - 1.82 and 1.58 ns (1.99 ns)
+     - 0.17 and 0.16 ns
    * - ff_n40C_1v95
+     - 0.9 ps
      - 1.4 ps
-     - 1.2 ps
-     - 1.10 and 1.00 ns (1.23 ns)
-     - 0.09 and 0.09 ns
+     - 1.20 and 1.03 ns (1.32 ns)
+     - 0.11 and 0.10 ns
 
 The last column is the block's own late clock-to-output time less the model's without any derate, and the
 model's early time less the block's: this is the variation that the chip's derates must restore.
 
 The shift model times the eight scan chains at 25 MHz. Each scan_in bit has a setup and a hold check against
 the clock of its chain (clk_pix for chains 0 to 5, clk_apb for chain 6, clk_fs for chain 7), and each scan_out
-bit a clock-to-output arc from the same clock. At ss (run 09) the first entries of the tables give setup times
-between -1.41 and -0.70 ns, hold times between 1.11 and 2.11 ns and clock-to-output times up to 5.37 ns (at
-zero slew and the smallest load, without derates). The setup times are negative because the clock reaches the
-first register of a chain an insertion delay after its edge at the clock pin, and later than the data. The
-functional ports keep their arcs, timed at 40 ns, which is pessimistic in a shift where the chip may drive them
-freely, and the reset ports get setup checks against both clk_pix and clk_apb, because scan_mode takes them to
-every clear.
+bit a clock-to-output arc from the same clock. On the release 1.1 layout at ss (run 09) the first entries of
+the tables give setup times between -1.41 and -0.70 ns, hold times between 1.11 and 2.11 ns and
+clock-to-output times up to 5.37 ns (at zero slew and the smallest load, without derates). The setup times are
+negative because the clock reaches the first register of a chain an insertion delay after its edge at the
+clock pin, and later than the data. The functional ports keep their arcs, timed at 40 ns, which is pessimistic
+in a shift where the chip may drive them freely, and the reset ports get setup checks against both clk_pix and
+clk_apb, because scan_mode takes them to every clear.
 
 The shift model has no arcs for scan_en and scan_mode, because the shift constraints hold both at 1, as the
 func constraints hold them at 0. Neither model therefore times a change of scan_en between shift and capture.

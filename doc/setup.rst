@@ -146,9 +146,25 @@ Correlation record
      - -2.70%
      - 1.33%
      - pass
+   * - release 1.0 layout (run 08), fitted RC, global-route estimate
+     - -1.85%
+     - 2.29%
+     - pass
+   * - release 1.1 layout (run 09), fitted RC, global-route estimate
+     - -2.48%
+     - 4.17%
+     - fail
+   * - release 1.2 layout (run 10), fitted RC, global-route estimate
+     - -2.41%
+     - 4.09%
+     - fail
 
-The closing layout's figures, rebuilt on the fitted set-up from the floorplan, are in the README and the
-closing run record.
+The total holds on every layout. The worst slack difference does not: run record 10 finds the per-layer
+values right over the block and the guides within a few percent of the routed length, while single nets
+scatter around the estimate by where they run (channel wires read 7% high at the median, band wires 6% low)
+and by the difference of the global and detailed route of each net. Over placements of the same netlist the
+worst of about 120 compared endpoints lay between 1.9% and 4.1% of the period. ``make rc-diagnosis`` writes
+these figures for a routed build.
 
 Stage margins
 -------------

@@ -509,11 +509,12 @@ the die and core are fixed figures of the floorplan settings, so utilization fol
 floorplan check holds the layout to that outline and reports the utilization. The six macros take 1.707 mm2.
 
 The requirements plan the block at about 38,000 cells, and it had 38,125 placed cells at RTL freeze (run 05).
-As built, at KNOTS 14, it has 41,448 placed cells (run 09), about 3,300 more. The boundary lookup by hue nodes
+As built, at KNOTS 14, it has 41,164 placed cells (run 10), about 3,000 more. The boundary lookup by hue nodes
 and its longer CORDIC (run 07) took synthesis from 35,130 to 38,285 cells, and the register changes that the
-equivalence proof needed (run 09) brought it to 37,930. KNOTS stays at 14. The sign-off size check judges the
-synthesized netlist against a ceiling of 76,000 cells, twice the plan, because synthesis settings alone can
-move the count by half.
+equivalence proof needed (run 09) brought it to 37,930. The buffers at the macro outputs (run 10) took the
+placed count from 41,448 to 41,164, because the load repair's buffer chains on those outputs went. KNOTS stays
+at 14. The sign-off size check judges the synthesized netlist against a ceiling of 76,000 cells, twice the
+plan, because synthesis settings alone can move the count by half.
 
 .. code-block:: text
 
@@ -594,6 +595,17 @@ edges face only the keep-out to the core edge: each gets a buffer, or a tie of i
 nearest point of a channel. Without these, the legalizer had moved such cells to the mouths, up to 760 um
 from their pins.
 
+A register that only delays another register's value stands at its loads, so that a channel crossing is a
+net between two registers: the entry selects of the linearization (odd_q2) stand in the band beside their
+multiplexers, while odd_q1 stays in W1. Every macro output whose farthest load lies over 100 um from its
+pin gets a buf_8 just outside the macro edge, in the channel or band that the pin faces; the buffer and its
+short net are kept from the repairs, and the buffer is held where it was legalized. A macro output's delay
+grows by about 11 ps a femtofarad at the slow corner, so the buffer takes the long wire off the weakest
+driver of the block, and with it the largest errors of the estimate before routing (run record 10). The
+scan_en buffer tree, which the repairs before routing cannot time because scan_en is held at 0 in the
+functional mode, is kept from them from scan stitching on, and the ECO repairs its slew and load with scan_en
+free.
+
 Power
 -----
 
@@ -620,3 +632,9 @@ values were fitted on this block (the technology set-up note gives them with the
 The stage margins on clk_pix are 0.8 ns after placement, 0.5 ns after the clock tree and 0.25 ns after global
 route, each the setup margin of that stage's repair and a limit of its report. The repairs before routing
 also keep slew and load 20% under their limits, because single nets scatter around the fitted estimate.
+
+The estimate scatters by where a net runs: on the layout of release 1.1, signal nets of 100 um and more that
+run mostly in a channel read 7% more capacitance in the estimate than in the extraction at the median, those
+inside the band 6% less, since the band's wires have more neighbours. Guide and routed lengths agree within a
+few percent, and the per-layer values carry the global router's layer mix. ``make rc-diagnosis`` writes these
+figures for a routed build.

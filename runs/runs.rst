@@ -217,3 +217,30 @@ record of each run gives its causes and what followed.
      - 0
      - 569,107
      - 09
+   * - entry selects odd_q2 in the band (trial B)
+     - global route
+     - +0.796
+     - 0
+     - +0.083
+     - 0
+     - not run
+     - not kept
+     - 10
+   * - macro outputs buffered at the pin and held (trial C)
+     - GDS, sign-off fail
+     - +0.471
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 565,290
+     - 10
+   * - release 1.2 (scan_en tree kept), make signoff on a clean checkout, recorded
+     - GDS, sign-off pass
+     - +1.050
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 568,303
+     - 10
