@@ -22,7 +22,8 @@ Diagnosis on the release 1.1 layout
 -----------------------------------
 
 ``make rc-diagnosis`` (new, scripts/rc_diagnosis.py with scripts/path_nets.tcl) reads the folder of
-``make rc-correlation`` and writes four tables. It ran on a copy of the release 1.1 build. A guide box one
+``make rc-correlation`` and writes the tables below; the table by guide length over routed length came
+in a later commit (030165c), and was run on the same copy. It ran on a copy of the release 1.1 build. A guide box one
 routing cell wide counts as a wire from the centre of its first cell to the centre of its last.
 
 Wire length per layer, guides of the last global route against the detailed route:
@@ -157,10 +158,10 @@ layout takes the placer's own draw, which is the same as seed 1.
        as 21 fF gives +0.322 ns, and a_g_q3[3:0] -0.50 ns on the G lane of the linearization, which
        again runs four times along the band's west edge between the W2 mouth, where eotf_b's port 0 leaves,
        and the W1 mouth, where the R and B entries arrive
-   * - 4. slew and load of the repairs before routing kept 50% under their limits, not 20% (D)
+   * - 4. on E, slew and load of the repairs before routing kept 50% under their limits, not 20% (D)
      - 4.87%, 4.70%
      - two draws, both worse; not adopted
-   * - 5. the G entries captured in W1 beside the B entries (G)
+   * - 5. on E, the G entries captured in W1 beside the B entries (G)
      - 5.66%, 4.45%
      - two draws, both worse (a_b_q3[6] -0.719 ns); not adopted
    * - 6. the estimate taken from the kit's extraction rules (the router's forecast), on four layouts above
