@@ -22,8 +22,8 @@ Diagnosis on the release 1.1 layout
 -----------------------------------
 
 ``make rc-diagnosis`` (new, scripts/rc_diagnosis.py with scripts/path_nets.tcl) reads the folder of
-``make rc-correlation`` and writes the tables below; the table by guide length over routed length came
-in a later commit (030165c), and was run on the same copy. It ran on a copy of the release 1.1 build. A guide box one
+``make rc-correlation`` and writes the tables below. It ran on a copy of the release 1.1 build; its table by
+guide length over routed length came in a later commit (030165c) and ran on the same copy. A guide box one
 routing cell wide counts as a wire from the centre of its first cell to the centre of its last.
 
 Wire length per layer, guides of the last global route against the detailed route:
