@@ -1,19 +1,7 @@
 # Timing exceptions of one mode and the endpoints that each one covers, on a finished layout
 
-proc required_env {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts stderr "EXCEPTION REPORT ERROR: $name is not set"
-    exit 1
-  }
-  return $::env($name)
-}
-
-proc require_file {path} {
-  if {![file readable $path]} {
-    puts stderr "EXCEPTION REPORT ERROR: missing $path"
-    exit 1
-  }
-}
+set ::error_prefix "EXCEPTION REPORT ERROR"
+source [file join [file dirname [info script]] env_args.tcl]
 
 set out_dir [required_env EXCEPTION_OUT]
 file mkdir $out_dir

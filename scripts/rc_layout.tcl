@@ -1,20 +1,7 @@
 # Reading of one routed layout for the timer, shared by the RC correlation and its diagnosis. The caller sets
-# ::error_prefix for its messages.
+# ::error_prefix for the messages of scripts/env_args.tcl.
 
-proc required_env {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts stderr "$::error_prefix: $name is not set"
-    exit 1
-  }
-  return $::env($name)
-}
-
-proc require_file {path} {
-  if {![file readable $path]} {
-    puts stderr "$::error_prefix: missing $path"
-    exit 1
-  }
-}
+source [file join [file dirname [info script]] env_args.tcl]
 
 # Libraries, layout and constraints. The layout is routed, so the constraints see a built tree. A trial
 # layout without a tree can keep ideal clocks (RC_IDEAL_CLOCKS=1), since its unbuffered clock nets would

@@ -1,19 +1,7 @@
 # Global-route lengths, cuts and extraction of every net of a routed layout, for the RC fit
 
-proc required_env {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts stderr "RC FIT ERROR: $name is not set"
-    exit 1
-  }
-  return $::env($name)
-}
-
-proc require_file {path} {
-  if {![file readable $path]} {
-    puts stderr "RC FIT ERROR: missing $path"
-    exit 1
-  }
-}
+set ::error_prefix "RC FIT ERROR"
+source [file join [file dirname [info script]] .. .. scripts env_args.tcl]
 
 set out_dir [required_env FIT_OUT]
 file mkdir $out_dir
