@@ -219,11 +219,7 @@ repair_timing -setup -setup_margin $cts_setup_margin -skip_pin_swap
 adopt_new_cells
 detailed_placement
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
-set_case_analysis 0 [get_ports scan_en]
+repair_hold
 adopt_new_cells
 detailed_placement
 set time_repair [elapsed $start]

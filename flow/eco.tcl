@@ -34,21 +34,21 @@ proc extract_corners {report_dir} {
 proc limit_lines {report_file} {
   set lines {}
   set stream [open $report_file w]
-  unset_case_analysis [get_ports scan_en]
-  foreach {kind option} {slew -max_slew capacitance -max_capacitance fanout -max_fanout} {
-    sta::redirect_string_begin
-    report_check_types $option -violators
-    set text [sta::redirect_string_end]
-    puts $stream $text
-    set count 0
-    foreach line [split $text "\n"] {
-      if {[regexp {\(VIOLATED\)} $line]} {
-        incr count
+  with_ports_free scan_en {
+    foreach {kind option} {slew -max_slew capacitance -max_capacitance fanout -max_fanout} {
+      sta::redirect_string_begin
+      report_check_types $option -violators
+      set text [sta::redirect_string_end]
+      puts $stream $text
+      set count 0
+      foreach line [split $text "\n"] {
+        if {[regexp {\(VIOLATED\)} $line]} {
+          incr count
+        }
       }
+      lappend lines [format "%-12s %5d pins over their limit" $kind $count]
     }
-    lappend lines [format "%-12s %5d pins over their limit" $kind $count]
   }
-  set_case_analysis 0 [get_ports scan_en]
   close $stream
   return $lines
 }
@@ -207,21 +207,17 @@ proc eco_round {round report_dir first} {
   global_route -start_incremental
   buffer_macro_outputs
   # Limits hold in both modes: with scan_en free its tree's slews and loads count, as in the shift mode
-  unset_case_analysis [get_ports scan_en]
-  set weak_drivers [buffer_weak_drivers]
-  repair_design
-  set_case_analysis 0 [get_ports scan_en]
+  with_ports_free scan_en {
+    set weak_drivers [buffer_weak_drivers]
+    repair_design
+  }
   set antenna_pins [file join $report_dir antenna_pins.txt]
   if {$first && [file exists $antenna_pins]} {
     lassign [antenna_fixes $antenna_pins] antenna_buffers antenna_gate_buffers
     lappend lines "sign-off antenna faults: $antenna_buffers SRAM inputs buffered, $antenna_gate_buffers cell inputs buffered"
   }
   repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap
-  unset_case_analysis [get_ports scan_en]
-  unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin $::hold_margin
-  set_dont_use $::hold_cells
-  set_case_analysis 0 [get_ports scan_en]
+  repair_hold
   adopt_new_cells
   detailed_placement
   check_placement -verbose

@@ -30,14 +30,14 @@ set time_global [expr {[clock seconds] - $start}]
 # builds the scan_en buffer tree.
 set start [clock seconds]
 buffer_outer_macro_inputs
-buffer_far_macro_outputs
+set macro_drive_buffers [buffer_far_macro_outputs]
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $estimate_limit_margin -cap_margin $estimate_limit_margin
-set_case_analysis 0 [get_ports scan_en]
+with_ports_free scan_en {
+  repair_design -slew_margin $estimate_limit_margin -cap_margin $estimate_limit_margin
+}
 adopt_new_cells
 detailed_placement
-hold_macro_drive_buffers
+hold_macro_drive_buffers $macro_drive_buffers
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin -skip_pin_swap
 adopt_new_cells

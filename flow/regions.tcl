@@ -331,10 +331,9 @@ proc buffer_outer_macro_inputs {} {
 # median (run record 10). An output whose farthest load lies more than macro_output_reach from its pin gets a
 # buffer just outside the macro edge, which then drives the wire.
 proc buffer_far_macro_outputs {} {
-  set ::macro_drive_buffers {}
+  set buffers {}
   set block [ord::get_db_block]
   set reach [dbu $::macro_output_reach]
-  set count 0
   foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
       continue
@@ -366,27 +365,27 @@ proc buffer_far_macro_outputs {} {
       # after global routing hung a chain of seven small buffers on the macro output in its place
       set_dont_touch $buffer
       set_dont_touch [get_nets [[$iterm getNet] getName]]
-      lappend ::macro_drive_buffers [get_full_name $buffer]
-      incr count
+      lappend buffers [get_full_name $buffer]
     }
   }
-  utl::report "macro outputs with loads beyond [format %.0f $::macro_output_reach] um: $count buffered at the pin"
-  return $count
+  utl::report "macro outputs with loads beyond [format %.0f $::macro_output_reach] um: [llength $buffers] buffered\
+    at the pin"
+  return $buffers
 }
 
 # Once legalized, the buffers of buffer_far_macro_outputs stay where they stand: the setup repair also moves
 # cells along late paths and off sagging rails, which dont_touch does not stop, and moved the buffer of an
 # eotf_a output 140 um from its pin
-proc hold_macro_drive_buffers {} {
+proc hold_macro_drive_buffers {names} {
   set block [ord::get_db_block]
-  foreach name $::macro_drive_buffers {
+  foreach name $names {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       flow_fail "the macro output buffer $name is not in the database"
     }
     $inst setPlacementStatus FIRM
   }
-  return [llength $::macro_drive_buffers]
+  return [llength $names]
 }
 
 # The buffer tree of scan_en is kept from the repairs from scan stitching up to routing (keep 1), and freed
@@ -407,7 +406,7 @@ proc keep_scan_enable_tree {keep} {
     $net setDoNotTouch $keep
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![regexp {__(buf|inv|clkbuf|clkinv)_} [[$inst getMaster] getName]]} {
+      if {![$iterm isInputSignal] || ![is_buffer_master [[$inst getMaster] getName]]} {
         continue
       }
       $inst setDoNotTouch $keep

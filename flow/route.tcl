@@ -48,11 +48,7 @@ set start [clock seconds]
 global_route -start_incremental
 repair_design -slew_margin $estimate_limit_margin -cap_margin $estimate_limit_margin
 repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
-unset_case_analysis [get_ports scan_en]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
-set_case_analysis 0 [get_ports scan_en]
+repair_hold
 adopt_new_cells
 detailed_placement
 set congestion_file [file join $report_dir congestion.rpt]

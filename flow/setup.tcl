@@ -303,4 +303,29 @@ proc dbu {micron_value} {
   return [expr {round($micron_value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 
+# Runs body in the caller's frame with the case analysis on the given ports lifted, and sets it to 0 again
+# afterwards, also when body fails. The repairs pass constant nets by, and the func mode holds scan_en and
+# scan_mode at 0, so their trees, the shift paths and the shift mode's limits are seen only with the case lifted.
+proc with_ports_free {ports body} {
+  unset_case_analysis [get_ports $ports]
+  set status [catch {uplevel 1 $body} result options]
+  set_case_analysis 0 [get_ports $ports]
+  return -options $options $result
+}
+
+# Hold repair at the fast corner with the hold cells allowed, and with scan_en free, so that the shift paths
+# from each Q to the next SCD are padded too
+proc repair_hold {} {
+  with_ports_free scan_en {
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $::hold_margin
+    set_dont_use $::hold_cells
+  }
+}
+
+# A buffer or inverter of the kit, the cells that carry a net on without logic
+proc is_buffer_master {master_name} {
+  return [regexp {__(clk)?(buf|inv|clkinv)[a-z]*_[0-9]+$} $master_name]
+}
+
 source [file join $flow_root flow regions.tcl]

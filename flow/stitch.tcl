@@ -144,10 +144,10 @@ buffer_ports -inputs -outputs
 
 # scan_en and scan_mode fan out to every scan flop and to the reset bypass muxes; repair passes
 # constant nets by, so the case analysis is lifted while repair_design builds their buffer trees.
-unset_case_analysis [get_ports {scan_en scan_mode}]
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+with_ports_free {scan_en scan_mode} {
+  estimate_parasitics -placement
+  repair_design
+}
 read_constraints
 
 proc port_loads {port_name} {
@@ -159,10 +159,6 @@ proc port_loads {port_name} {
     }
   }
   return $loads
-}
-
-proc is_buffer_master {master_name} {
-  return [regexp {__(clk)?(buf|inv|clkinv)[a-z]*_[0-9]+$} $master_name]
 }
 
 foreach port {scan_en scan_mode} {
