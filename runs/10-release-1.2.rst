@@ -297,3 +297,12 @@ and W1 mouths once instead of four times, was not tried; moving the G capture to
 new fit of the pre-route RC was not tried, because the diagnosis finds the per-layer values right over the
 block and the scatter in single nets, which a per-layer fit does not change. The study of draws ran place to
 route only, at 4 threads; where a draw ran at 4 and at 8 threads, its correlation figures were the same.
+
+After the release
+-----------------
+
+Commit 2f56982 gathers the flow's repeated brackets around the scan case analysis and the hold repair into
+two procedures and shares one buffer test; commit 1f3ef6e shares the environment-reading procedures of the
+timer scripts. The layout rebuilt from the floorplan with 2f56982 has a final DEF byte-identical to release
+1.2's (sha256 471a6d3d...); the exception report, the RC correlation and its diagnosis gave the same results
+on the release build.
