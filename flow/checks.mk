@@ -130,24 +130,38 @@ rc-correlation-selftest:
 	$(rc_correlation_selftest)
 
 # Where the estimate and the extraction of make rc-correlation part: wire length by layer, capacitance by
-# net length, place and driver, and the stages of the worst path on each parasitics file. A report, read
-# from that check's folder, which it needs.
+# net length, place and driver, the stages of the worst path on each parasitics file, and the slack
+# differences of the 20 endpoints that differ most shared out by cause (split.txt). A report, read from that
+# check's folder, which it needs.
 RC_DIAGNOSIS_DIR := $(CHECKS_DIR)/rc_diagnosis
+
+# $(1) parasitics file of make rc-correlation, $(2) report name, $(3) file of driver pins to time the paths
+# through (empty: the worst path)
+define rc_path_nets
+RC_DEF=$(RC_ROUTED_DEF) RC_LEFS="$(RC_LAYOUT_LEFS)" RC_LIBS="$(RC_LAYOUT_LIBS)" RC_SDC=$(RC_LAYOUT_SDC) \
+  PATH_SPEF=$(RC_DIR)/$(1).spef PATH_ENDPOINTS=$(RC_DIAGNOSIS_DIR)/endpoints.txt PATH_THROUGH=$(3) \
+  PATH_REPORT=$(RC_DIAGNOSIS_DIR)/paths_$(2).rpt \
+  timeout $(CHECK_TIMEOUT_S) env $(PNR_CHECKS) scripts/path_nets.tcl > $(RC_DIAGNOSIS_DIR)/paths_$(2).log 2>&1 \
+  || { tail -n 20 $(RC_DIAGNOSIS_DIR)/paths_$(2).log; echo "RC DIAGNOSIS ERROR: the timer run stopped"; exit 1; }
+endef
 
 rc-diagnosis:
 	rm -rf $(RC_DIAGNOSIS_DIR) && mkdir -p $(RC_DIAGNOSIS_DIR)
 	$(PYTHON) scripts/rc_diagnosis.py endpoints --dir $(RC_DIR) --count 20 > $(RC_DIAGNOSIS_DIR)/endpoints.txt \
 	  || { cat $(RC_DIAGNOSIS_DIR)/endpoints.txt; exit 1; }
-	for parasitics in estimated extracted; do \
-	  RC_DEF=$(RC_ROUTED_DEF) RC_LEFS="$(RC_LAYOUT_LEFS)" RC_LIBS="$(RC_LAYOUT_LIBS)" RC_SDC=$(RC_LAYOUT_SDC) \
-	    PATH_SPEF=$(RC_DIR)/$$parasitics.spef PATH_ENDPOINTS=$(RC_DIAGNOSIS_DIR)/endpoints.txt \
-	    PATH_REPORT=$(RC_DIAGNOSIS_DIR)/paths_$$parasitics.rpt \
-	    timeout $(CHECK_TIMEOUT_S) env $(PNR_CHECKS) scripts/path_nets.tcl > $(RC_DIAGNOSIS_DIR)/paths_$$parasitics.log 2>&1 \
-	    || { tail -n 20 $(RC_DIAGNOSIS_DIR)/paths_$$parasitics.log; echo "RC DIAGNOSIS ERROR: the timer run stopped"; exit 1; }; \
-	done
+	$(call rc_path_nets,estimated,estimated,)
+	$(call rc_path_nets,extracted,extracted,)
+	$(PYTHON) scripts/rc_diagnosis.py throughs --endpoints $(RC_DIAGNOSIS_DIR)/endpoints.txt \
+	  --paths-report $(RC_DIAGNOSIS_DIR)/paths_estimated.rpt > $(RC_DIAGNOSIS_DIR)/throughs.txt \
+	  || { cat $(RC_DIAGNOSIS_DIR)/throughs.txt; exit 1; }
+	$(call rc_path_nets,extracted,extracted_same,$(RC_DIAGNOSIS_DIR)/throughs.txt)
 	$(PYTHON) scripts/rc_diagnosis.py report --dir $(RC_DIR) --def $(RC_ROUTED_DEF) --guides $(RC_GUIDES) \
 	  --estimated-paths $(RC_DIAGNOSIS_DIR)/paths_estimated.rpt --extracted-paths $(RC_DIAGNOSIS_DIR)/paths_extracted.rpt \
-	  > $(RC_DIAGNOSIS_DIR)/report.txt; status=$$?; cat $(RC_DIAGNOSIS_DIR)/report.txt; exit $$status
+	  > $(RC_DIAGNOSIS_DIR)/report.txt; status=$$?; cat $(RC_DIAGNOSIS_DIR)/report.txt; test $$status = 0
+	$(PYTHON) scripts/rc_diagnosis.py split --dir $(RC_DIR) --def $(RC_ROUTED_DEF) --guides $(RC_GUIDES) \
+	  --estimated-paths $(RC_DIAGNOSIS_DIR)/paths_estimated.rpt --extracted-paths $(RC_DIAGNOSIS_DIR)/paths_extracted.rpt \
+	  --same-paths $(RC_DIAGNOSIS_DIR)/paths_extracted_same.rpt > $(RC_DIAGNOSIS_DIR)/split.txt; \
+	  status=$$?; cat $(RC_DIAGNOSIS_DIR)/split.txt; exit $$status
 
 # Refit of the pre-route RC on a routed layout into the committed coefficients, which the set-up then reads.
 # RC_FIT_RUN names the run record of the layout.

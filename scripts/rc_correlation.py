@@ -4,6 +4,7 @@
 import argparse
 import pathlib
 import re
+import statistics
 import sys
 
 CAP_LIMIT = 0.05
@@ -154,6 +155,9 @@ def compare(args):
     over = [row for row in rows if row[0] > SLACK_SHARE]
     print(f"largest slack difference {worst[4]:+.3f} ns at {worst[1]}, {100 * worst[0]:.2f}% of its "
           f"{worst[5]:.3f} ns period (limit {100 * SLACK_SHARE:.0f}%)")
+    deltas = [row[4] for row in rows]
+    print(f"slack differences over the {len(rows)} endpoints: mean {statistics.mean(deltas):+.3f} ns, standard "
+          f"deviation {statistics.pstdev(deltas):.3f} ns (shown only)")
 
     failures = []
     if abs(cap_error) > CAP_LIMIT:

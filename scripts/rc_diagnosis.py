@@ -4,6 +4,8 @@
 usage: rc_diagnosis.py endpoints --dir RC_DIR [--count N]
        rc_diagnosis.py report --dir RC_DIR --def ROUTED.def --guides ROUTE.guide
                               [--estimated-paths P.rpt --extracted-paths P.rpt]
+       rc_diagnosis.py split --dir RC_DIR --def ROUTED.def --guides ROUTE.guide
+                             --estimated-paths P.rpt --extracted-paths P.rpt
 
 RC_DIR is the folder of make rc-correlation (both SPEF files and the slack lists). 'endpoints' lists the
 N endpoints of the comparison whose slacks differ most. 'report' writes, for the whole block:
@@ -14,7 +16,8 @@ N endpoints of the comparison whose slacks differ most. 'report' writes, for the
     70% of their length in one place);
   - the same by guide length over routed length, and for the nets that macro outputs drive;
 and, given the worst paths to the listed endpoints as timed on each SPEF (scripts/path_nets.tcl), the
-stages of the first path side by side.
+stages of the first path side by side. 'split' shares the slack difference of every listed endpoint out
+among its causes (see split_causes).
 
 A guide box one routing cell wide stands for a wire from the centre of its first cell to the centre of its
 last, so its length is its long side less one cell; a box of a single cell is a pin or a via.
@@ -196,33 +199,11 @@ def cap_tables(nets, guides, estimated, extracted):
 def path_stages(path):
     """Stages of the worst path to the report's first endpoint, over its path groups: (part, pin, net,
     load pF, delay ns) each, where part is the launch clock, the data or the capture clock, and the slack."""
-    paths = pathlib.Path(path).read_text().split("Startpoint:")[1:]
-    if not paths:
+    first = re.search(r"^Endpoint: (\S+)", pathlib.Path(path).read_text(), re.M)
+    if not first:
         fail(f"{path} holds no path")
-    ends = [re.search(r"^Endpoint: (\S+)", text, re.M) for text in paths]
-    slacks = [re.search(r"^\s+([-\d.]+)\s+slack", text, re.M) for text in paths]
-    if not all(ends) or not all(slacks):
-        fail(f"{path}: a path without an endpoint or a slack")
-    first = [index for index, end in enumerate(ends) if end.group(1) == ends[0].group(1)]
-    worst = min(first, key=lambda index: float(slacks[index].group(1)))
-    lines = paths[worst].splitlines()
-    stages = []
-    part = "launch clock"
-    for index, line in enumerate(lines):
-        if "data arrival time" in line:
-            part = "capture clock"
-            continue
-        if part == "launch clock" and re.match(r"\s+[\d.]+\s+[-\d.]+\s+[-\d.]+\s+[\^v]\s+\S+/\S+", line):
-            part = "data"
-            continue
-        match = re.match(r"\s+\d+\s+([\d.]+)\s+[\d.]+\s+([-\d.]+)\s+[-\d.]+\s+[\^v]\s+(\S+)", line)
-        if match:
-            following = lines[index + 1].split() if index + 1 < len(lines) else []
-            net = following[0] if "(net)" in following else ""
-            stages.append((part, match.group(3), net, float(match.group(1)), float(match.group(2))))
-    if not stages:
-        fail(f"{path}: no stages in the path to {ends[0].group(1)}")
-    return ends[0].group(1), stages, float(slacks[worst].group(1))
+    slack, stages, _ = worst_paths(path)[first.group(1)]
+    return first.group(1), [(part, pin, net, load, delay) for part, pin, net, _, load, delay in stages], slack
 
 
 def path_table(estimated_report, extracted_report):
@@ -250,6 +231,175 @@ def path_table(estimated_report, extracted_report):
                   f"{delay - delay_x:+8.3f}")
     print("  delay differences of the paired stages: "
           + ", ".join(f"{part} {value:+.3f} ns" for part, value in sums.items()))
+
+
+STAGE = re.compile(r"^\s+\d+\s+([\d.]+)\s+[\d.]+\s+([-\d.]+)\s+[-\d.]+\s+[\^v]\s+(\S+)\s+\((\S+)\)")
+CLOCK_PIN = re.compile(r"^\s+[\d.]+\s+[-\d.]+\s+[-\d.]+\s+[\^v]\s+\S+/\S+")
+REQUIRED_TERMS = ("clock uncertainty", "clock reconvergence pessimism", "library setup time")
+
+
+def worst_paths(path):
+    """Worst path to each endpoint of a path_nets.tcl report: endpoint -> (slack, stages, terms), where a
+    stage is (part, driver pin, net, cell, load pF, delay ns) and terms holds the required time's other
+    entries (uncertainty, pessimism removal, setup time) in ns."""
+    paths = {}
+    for text in pathlib.Path(path).read_text().split("Startpoint:")[1:]:
+        end = re.search(r"^Endpoint: (\S+)", text, re.M)
+        slack = re.search(r"^\s+([-\d.]+)\s+slack", text, re.M)
+        if not end or not slack:
+            fail(f"{path}: a path without an endpoint or a slack")
+        lines = text.splitlines()
+        stages, terms, part = [], {}, "launch clock"
+        for index, line in enumerate(lines):
+            if "data arrival time" in line:
+                part = "capture clock"
+                continue
+            term = next((name for name in REQUIRED_TERMS if line.rstrip().endswith(name)), None)
+            if term:
+                terms[term] = float(line.split()[0])
+                continue
+            if part == "launch clock" and CLOCK_PIN.match(line):
+                part = "data"
+                continue
+            match = STAGE.match(line)
+            if match:
+                following = lines[index + 1].split() if index + 1 < len(lines) else []
+                net = plain(following[0]) if "(net)" in following else ""
+                stages.append((part, match.group(3), net, match.group(4), float(match.group(1)),
+                               float(match.group(2))))
+        if not stages:
+            fail(f"{path}: no stages in the path to {end.group(1)}")
+        if end.group(1) not in paths or float(slack.group(1)) < paths[end.group(1)][0]:
+            paths[end.group(1)] = (float(slack.group(1)), stages, terms)
+    if not paths:
+        fail(f"{path} holds no path")
+    return paths
+
+
+def driver_kind(cell):
+    """'macro' for an SRAM, 'size 1' for a standard cell of drive 0 or 1, else 'size 2+'."""
+    if "__" not in cell:
+        return "port" if cell in ("in", "out") else "macro"
+    size = re.search(r"_(\d+)$", cell)
+    return "size 1" if size and int(size.group(1)) <= 1 else "size 2+"
+
+
+def net_kind(nets, guides, name):
+    """'detour' for guides 1.2 times their route or more (nets of 20 um and more), 'short' under 20 um,
+    else where over half the routed length runs."""
+    net = nets.get(name)
+    if net is None or length(net) < 20:
+        return "short"
+    if guide_length(guides, name) >= 1.2 * length(net):
+        return "detour"
+    return max(net["places"], key=net["places"].get)
+
+
+def split_causes(args):
+    """Slack difference (estimate less extraction) of each listed endpoint, shared out among its causes.
+
+    The estimate's worst path is timed on the extraction too (--same-paths, through the same driver pins),
+    and the two pair stage by stage on their driver pins. A stage's delay difference, the driving cell's
+    delay together with the wire to its input, goes to the net that the stage drives, classed by driver
+    (macro, size 1, size 2 and up) and by net (detour, short, or where it runs); a change of input slew
+    that the previous net causes therefore lands on the next stage. Launch and capture clock stages,
+    pessimism removal and setup time stand apart. 'path change' is the extraction's worst path less the
+    estimate's path on the extraction (another path binds there), and 'unpaired' what no stage explains.
+    Sums are in ns of slack: negative where the estimate reads the path slower."""
+    correlation = correlation_module()
+    folder = pathlib.Path(args.dir)
+    estimated_slacks = correlation.read_slacks(folder / "estimated_slacks.txt")
+    extracted_slacks = correlation.read_slacks(folder / "extracted_slacks.txt")
+    nets, scale, cell = read_def(args.def_file)
+    guides = read_guides(args.guides, scale, cell)
+    estimated = worst_paths(args.estimated_paths)
+    extracted = worst_paths(args.extracted_paths)
+    same = worst_paths(args.same_paths)
+    common = [end for end in estimated if end in extracted and end in same]
+    if not common:
+        fail("the three reports share no endpoint")
+    totals, magnitudes, rows = {}, {}, []
+    for end in common:
+        slack, stages, terms = estimated[end]
+        slack_same, stages_x, terms_x = same[end]
+        slack_x = extracted[end][0]
+        paired = {(part, pin): delay for part, pin, _, _, _, delay in stages_x}
+        shares = {}
+
+        def add(cause, value):
+            shares[cause] = shares.get(cause, 0.0) + value
+
+        for part, pin, net, cell_name, load, delay in stages:
+            if (part, pin) not in paired:
+                continue
+            difference = delay - paired[(part, pin)]
+            if part == "capture clock":
+                add("capture clock", difference)
+            elif part == "launch clock":
+                add("launch clock", -difference)
+            else:
+                add(f"{net_kind(nets, guides, net)} / {driver_kind(cell_name)}", -difference)
+        for term in REQUIRED_TERMS[1:]:
+            add(term, terms.get(term, 0.0) - terms_x.get(term, 0.0))
+        add("path change", slack_same - slack_x)
+        add("unpaired", slack - slack_x - sum(shares.values()))
+        for cause, value in shares.items():
+            totals[cause] = totals.get(cause, 0.0) + value
+            magnitudes[cause] = magnitudes.get(cause, 0.0) + abs(value)
+        rows.append((end, slack - slack_x, shares))
+    # Causes per endpoint: the clock is one cause (launch, capture and pessimism removal together, since the
+    # tree's common part cancels); data stages go by driver, and by net where the net is a detour
+    def cause_group(cause):
+        if cause in ("launch clock", "capture clock", "clock reconvergence pessimism"):
+            return "clock"
+        if cause.startswith("detour"):
+            return "detour"
+        if " / " in cause:
+            return "driver " + cause.split(" / ")[1]
+        return cause
+
+    columns = ("clock", "detour", "driver size 1", "driver size 2+", "driver macro", "driver port",
+               "library setup time", "path change", "unpaired")
+    grouped = []
+    for end, difference, shares in rows:
+        values = dict.fromkeys(columns, 0.0)
+        for cause, value in shares.items():
+            values[cause_group(cause)] += value
+        grouped.append((end, difference, values))
+    whole = sum(abs(value) for _, _, values in grouped for value in values.values())
+    print(f"Slack difference of the {len(rows)} listed endpoints shared out by cause (ns of slack, estimate "
+          f"less extraction). Share: of the causes' magnitudes summed per endpoint")
+    print(f"  {'cause':<22}{'sum':>9}{'mean':>9}{'|sum|':>9}{'share':>8}")
+    for column in columns:
+        total = sum(values[column] for _, _, values in grouped)
+        magnitude = sum(abs(values[column]) for _, _, values in grouped)
+        print(f"  {column:<22}{total:+9.3f}{total / len(rows):+9.3f}{magnitude:9.3f}{100 * magnitude / whole:7.1f}%")
+    print(f"  clock in parts: launch {totals.get('launch clock', 0.0):+.3f} ns, capture "
+          f"{totals.get('capture clock', 0.0):+.3f} ns, pessimism removal "
+          f"{totals.get('clock reconvergence pessimism', 0.0):+.3f} ns")
+    print("Data stages by net and driver over the listed endpoints (ns of slack)")
+    print(f"  {'net / driver':<34}{'sum':>9}{'|sum|':>9}")
+    for cause in sorted(magnitudes, key=lambda cause: -magnitudes[cause]):
+        if " / " in cause:
+            print(f"  {cause:<34}{totals[cause]:+9.3f}{magnitudes[cause]:9.3f}")
+    print("  " + f"{'endpoint':<46}{'diff':>8}" + "".join(f"{column.replace('driver ', '').replace('library ', '')[:9]:>10}"
+                                                     for column in columns))
+    for end, difference, values in sorted(grouped, key=lambda row: row[1]):
+        print(f"  {end[:45]:<46}{difference:+8.3f}" + "".join(f"{values[column]:+10.3f}" for column in columns))
+    deltas = [estimated_slacks[pin][0] - extracted_slacks[pin][0] for pin in estimated_slacks if pin in extracted_slacks]
+    print(f"slack differences over all {len(deltas)} endpoints of both slack lists: standard deviation "
+          f"{statistics.pstdev(deltas):.3f} ns, mean {statistics.mean(deltas):+.3f} ns")
+
+
+def throughs(args):
+    """For each listed endpoint pin, the data-path driver pins of its worst path in a path_nets.tcl report."""
+    paths = worst_paths(args.paths_report)
+    for pin in pathlib.Path(args.endpoints).read_text().split():
+        ends = [end for end in paths if end == pin or end == pin.rsplit("/", 1)[0]]
+        if not ends:
+            fail(f"{args.paths_report} has no path to {pin}")
+        drivers = [driver for part, driver, *_ in paths[ends[0]][1] if part == "data" and "/" in driver]
+        print(" ".join([pin] + drivers))
 
 
 def endpoints(args):
@@ -299,8 +449,14 @@ def main():
     writing.add_argument("--guides", required=True)
     writing.add_argument("--estimated-paths")
     writing.add_argument("--extracted-paths")
+    tracing = commands.add_parser("throughs")
+    tracing.add_argument("--endpoints", required=True)
+    tracing.add_argument("--paths-report", required=True)
+    sharing = commands.add_parser("split")
+    for name in ("--dir", "--def", "--guides", "--estimated-paths", "--extracted-paths", "--same-paths"):
+        sharing.add_argument(name, dest=name[2:].replace("-", "_") if name != "--def" else "def_file", required=True)
     args = parser.parse_args()
-    {"endpoints": endpoints, "report": report}[args.command](args)
+    {"endpoints": endpoints, "report": report, "throughs": throughs, "split": split_causes}[args.command](args)
 
 
 if __name__ == "__main__":
