@@ -12,6 +12,9 @@ PNR_TOOL_VERSION := $(shell $(LAYPNR) -version 2>&1 | head -n 1)
 # Layout: OpenROAD command line, read by the layout stages
 PNR := PNR_THREADS=$(THREADS) $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS)
 
+# Per-net length bounds of the router, a command of the layout tool's own, sourced by the route stage
+LENGTH_BOUND_TCL := tools/length_bound.tcl
+
 # Synthesis
 define run_synthesis
 mkdir -p $(SYNTH_DIR)
