@@ -4,7 +4,8 @@
 BACKEND_COMMON := flow/setup.tcl flow/platform.tcl flow/regions.tcl flow/backend.tcl $(BLOCK_DIR)/setup.tcl flow/backend.mk \
   $(TECH_FILES)
 HANDOFF_DIR := $(BUILD)/handoff
-BACKEND_ENV = $(LAYOUT_ENV) FAST_LIB=$(LIB_FF) SRAM_FAST_LIB=$(SRAM_LIB_FF) HANDOFF_DIR=$(HANDOFF_DIR)
+BACKEND_ENV = $(LAYOUT_ENV) FAST_LIB=$(LIB_FF) SRAM_FAST_LIB=$(SRAM_LIB_FF) HANDOFF_DIR=$(HANDOFF_DIR) \
+  LENGTH_BOUND_TCL=$(LENGTH_BOUND_TCL)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Stages and their results
@@ -45,7 +46,7 @@ $(BUILD)/cts/$(TOP).odb $(BUILD)/cts/$(TOP).def &: $(BUILD)/cts/inputs.sha
 	cat $(BUILD)/cts/cts.rpt
 
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).odb FORCE
-	$(call backend_stamp,flow/route.tcl $(BUILD)/cts/$(TOP).def $(LIB_FF) $(SRAM_LIB_FF))
+	$(call backend_stamp,flow/route.tcl $(LENGTH_BOUND_TCL) $(BUILD)/cts/$(TOP).def $(LIB_FF) $(SRAM_LIB_FF))
 
 $(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).def &: $(BUILD)/route/inputs.sha
 	$(call backend_run,route,flow/route.tcl)

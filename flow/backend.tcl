@@ -185,6 +185,58 @@ proc report_stage_timing {report_dir name} {
 }
 
 
+# Setup slack at the slow corner of the endpoint that ranks count among the worst of all path groups: the
+# RC correlation compares the 100 worst endpoints of each timing, so the steps that serve it reach from
+# the worst slack to this one and a margin beyond. In ns.
+proc ranked_slack {count} {
+  set slacks {}
+  foreach path_end [find_timing_paths -path_delay max -corner $::corner_slow -group_path_count $count \
+      -endpoint_path_count 1 -sort_by_slack] {
+    lappend slacks [get_property $path_end slack]
+  }
+  set slacks [lsort -real $slacks]
+  if {[llength $slacks] < $count} {
+    flow_fail "only [llength $slacks] endpoints have a setup check"
+  }
+  return [lindex $slacks [expr {$count - 1}]]
+}
+
+# Length bounds for the global and detailed routes (run record 11). The global route leads some nets round
+# crowded routing cells, and the detailed route then finds the short way: nets whose guides are 1.5 times
+# their route or more read 39% more capacitance in the estimate than in the extraction, and the worst single
+# stages of release 1.2's draws were such nets (a 36 um net with 152 um of guides, 0.29 ns). Every signal net
+# whose driver's setup slack at the slow corner, on the placement estimate, lies less than bound_window
+# above that of the compared_rank-th worst endpoint gets a length bound (bound_net_length, the router's hook
+# that the route stage sources): bound_stretch times its estimated length (the placement estimate's wire
+# capacitance over the signal capacitance per micron) and bound_slack routing cells more. The routers take
+# such nets first and let them give way last. Returns report lines.
+proc bound_net_lengths {} {
+  estimate_parasitics -placement
+  set corner [sta::cmd_corner]
+  set per_micron [expr {[rsz::wire_signal_capacitance $corner] * 1e-6}]
+  set ranked [ranked_slack $::compared_rank]
+  set limit [expr {$ranked + $::bound_window}]
+  set count 0
+  set total 0.0
+  foreach net [get_nets *] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1 || [get_property $driver is_clock]} {
+      continue
+    }
+    set slack [get_property $driver slack_max]
+    if {$slack eq "INF" || $slack eq "" || $slack > $limit} {
+      continue
+    }
+    set length [expr {[$net wire_capacitance $corner max] / $per_micron}]
+    set bound [expr {$::bound_stretch * $length + $::bound_slack * $::gcell_pitch}]
+    bound_net_length $net $bound
+    incr count
+    set total [expr {$total + $length}]
+  }
+  return [list [format "length bounds: %d nets under %.3f ns (endpoint %d at %.3f ns), %.0f um of estimated wire, bound %.2f times plus %.1f routing cells" \
+    $count $limit $::compared_rank $ranked $total $::bound_stretch $::bound_slack]]
+}
+
 proc elapsed {start} {
   return [expr {[clock seconds] - $start}]
 }

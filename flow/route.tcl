@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] backend.tcl]
+source [flow_path LENGTH_BOUND_TCL tools/length_bound.tcl]
 
 set ::clock_tree_built 1
 read_corner_stage cts
@@ -20,6 +21,9 @@ proc overflow_lines {log} {
   }
   return $found
 }
+
+# Length bounds on the nets near the worst slack, ahead of every global route of this stage
+lappend lines {*}[bound_net_lengths]
 
 # Global route on the full track capacity, so that an overflow means a real one. The placement trial keeps
 # a reserve for what the tree and the repairs add; the guides of this route, after repair, measure it

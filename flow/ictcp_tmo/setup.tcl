@@ -163,6 +163,16 @@ set macro_output_reach 100.0
 # build came to the ECO with 23 pins over their load limit, and their repair cost 0.87 ns of setup.
 set estimate_limit_margin 20
 
+# Reach of the steps that serve the RC correlation (run record 11): the slack of the 100th worst endpoint,
+# the last that the correlation compares in each timing, and a margin above it. The length bounds
+# (bound_net_lengths, after the tree) cover the nets under it plus 0.4 ns, 5,900 to 8,400 nets over three
+# draws, where a reach of 0.8 ns from the worst slack took 2,800 to 10,400. The nets may run 1.25 times their
+# estimated length and two routing cells more.
+set compared_rank 100
+set bound_window 0.4
+set bound_stretch 1.25
+set bound_slack 2
+
 # Stage margins on the pixel clock after the tree and the global route, and the hold margin of every repair
 set cts_setup_margin 0.5
 set route_setup_margin 0.25
