@@ -201,6 +201,89 @@ proc ranked_slack {count} {
   return [lindex $slacks [expr {$count - 1}]]
 }
 
+# Drive rule on the pre-route estimate (run record 11). A cell's delay follows its load by its output
+# resistance: at the slow corner 13 ps/fF at the median of the kit's size-1 cells and up to 54 for stacked
+# inverting ones, 8.6 (up to 29) at size 2 and 5.4 (up to 16) at size 4. The estimate misses single wires
+# by up to a fifth (10% and 90% of the nets at -23% and +23% under 25 um), and by far more where the
+# global route detours, so on a weak driver a few femtofarads of wire are a tenth of a nanosecond between
+# the estimate and the extraction. drive_rule lists pairs {size wire}: a driver under that size drives at
+# most that much estimated wire (fF). On every timed output whose setup slack at the slow corner lies less
+# than drive_rule_window above that of the compared_rank-th worst endpoint, a driver that breaks a pair takes the smallest size of its family that keeps
+# them all and may be used, or the largest there is. Candidates are found first and resized after, so
+# that every slack is read on the same timing. Clock, delay, tie and physical cells and dont_touch
+# instances keep their size. With resize 0 the drivers are only counted. Returns report lines.
+proc drive_rule_size {wire} {
+  set needed 0
+  foreach {size limit} $::drive_rule {
+    if {$wire > $limit && $size > $needed} {
+      set needed $size
+    }
+  }
+  return $needed
+}
+
+proc apply_drive_rule {{resize 1}} {
+  set corner [sta::cmd_corner]
+  set ranked [ranked_slack $::compared_rank]
+  set limit [expr {$ranked + $::drive_rule_window}]
+  set candidates {}
+  set counts [dict create]
+  foreach inst [get_cells *] {
+    set master [get_property $inst ref_name]
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family size]
+        || [regexp $::drive_rule_fixed_cells $family] || [[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+      continue
+    }
+    set wire 0.0
+    set slack ""
+    foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      set pin_slack [get_property $pin slack_max]
+      if {$net eq "" || $pin_slack eq "INF" || $pin_slack eq ""} {
+        continue
+      }
+      set wire [expr {max($wire, [$net wire_capacitance $corner max] * 1e15)}]
+      if {$slack eq "" || $pin_slack < $slack} {
+        set slack $pin_slack
+      }
+    }
+    set needed [drive_rule_size $wire]
+    if {$slack eq "" || $slack > $limit || $size >= $needed} {
+      continue
+    }
+    set target ""
+    foreach bigger {2 4 6 8 12 16} {
+      set lib_cell [lindex [get_lib_cells -quiet ${family}_$bigger] 0]
+      if {$bigger > $size && $lib_cell ne "" && ![get_property $lib_cell dont_use]} {
+        set target ${family}_$bigger
+        if {$bigger >= $needed} {
+          break
+        }
+      }
+    }
+    if {$target eq ""} {
+      dict incr counts "$master: no larger size"
+      continue
+    }
+    lappend candidates $inst $master $target
+  }
+  set added 0.0
+  foreach {inst master target} $candidates {
+    if {$resize} {
+      replace_cell $inst $target
+    }
+    dict incr counts "$master -> $target"
+    set added [expr {$added + [get_property [lindex [get_lib_cells $target] 0] area] \
+      - [get_property [lindex [get_lib_cells $master] 0] area]}]
+  }
+  set lines [list [format "drive rule: %d drivers [expr {$resize ? {resized} : {over it}}] under %.3f ns (endpoint %d at %.3f ns), %+.0f um2 of cells" \
+    [expr {[llength $candidates] / 3}] $limit $::compared_rank $ranked $added]]
+  foreach key [lsort [dict keys $counts]] {
+    lappend lines [format "  %-64s %5d" $key [dict get $counts $key]]
+  }
+  return $lines
+}
+
 # Length bounds for the global and detailed routes (run record 11). The global route leads some nets round
 # crowded routing cells, and the detailed route then finds the short way: nets whose guides are 1.5 times
 # their route or more read 39% more capacitance in the estimate than in the extraction, and the worst single

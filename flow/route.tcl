@@ -51,6 +51,7 @@ lappend lines "antenna repair ([elapsed $start] s)"
 set start [clock seconds]
 global_route -start_incremental
 repair_design -slew_margin $estimate_limit_margin -cap_margin $estimate_limit_margin
+lappend lines {*}[apply_drive_rule]
 repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
 repair_hold
 adopt_new_cells
@@ -89,6 +90,10 @@ if {$pixel_wns ne "" && $pixel_wns < $route_setup_margin} {
   lappend lines [format "second setup repair from %.3f ns (%d s):" $pixel_wns [elapsed $start]] {*}[overflow_lines $log]
   estimate_parasitics -global_routing
 }
+# What the setup repair and the incremental routes leave of the drive rule is counted, not mended: applied
+# once more at this point, after the setup repair, the rule left the correlation worse on two of three
+# draws (run record 11).
+lappend lines "at the end: [lindex [apply_drive_rule 0] 0]"
 lappend lines "after global route repair:" {*}[report_stage_timing $report_dir timing_global.rpt]
 write_guides [file join $report_dir $design_top.guide]
 save_stage route_global

@@ -173,6 +173,17 @@ set bound_window 0.4
 set bound_stretch 1.25
 set bound_slack 2
 
+# Drive rule after the load repair on the global routes (apply_drive_rule, run record 11): a driver under
+# size 2 drives at most 3 fF of estimated wire, one under size 4 at most 40 fF, on outputs under the 100th
+# worst endpoint's slack plus 1.5 ns, which covers the compared endpoints together with the largest slack
+# difference seen (0.52 ns) and what the resizing itself gains. 3 fF is about 15 um of wire: at the size-1
+# cells' 90th percentile of 37 ps/fF and a fifth of the wire missed, about 20 ps a stage. 40 fF at size 2
+# (median 8.6 ps/fF) is 70 ps a stage at a fifth missed; a size-2 gate on 167 fF of band-edge wire read
+# 0.255 ns slow on one draw of release 1.2. Clock, delay, tie and physical cells keep their size.
+set drive_rule_window 1.5
+set drive_rule {2 3.0 4 40.0}
+set drive_rule_fixed_cells {__(clk|dly|sdlclkp|dlclkp|conb|tap|fill|decap|diode|probe|lpflow)}
+
 # Stage margins on the pixel clock after the tree and the global route, and the hold margin of every repair
 set cts_setup_margin 0.5
 set route_setup_margin 0.25
