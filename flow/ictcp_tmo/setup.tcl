@@ -139,10 +139,12 @@ set place_hold_margin 0.0
 # Trial global route. Each layer keeps in reserve the share of its later demand that the clock tree and the
 # repairs up to the global route add in the central band on the layer's direction, as scripts/route_growth.py
 # measures it (make route-growth), rounded up to 5%. On the layout of release 1.1, horizontal demand grew by
-# 26% and vertical demand by 10%, which need 0.205 and 0.094 (on release 1.0, 19% and 11%). Taken
-# layer by layer, met4 grew by 43% while met2 lost 1%, because the router moved vertical demand up a layer,
-# and a reserve of 0.35 on met4 then overflowed the trial by 156 router cells where the real route had none.
-set route_adjustments {met1 0.25 met2 0.1 met3 0.25 met4 0.1}
+# 26% and vertical demand by 10%, which need 0.205 and 0.094 (on release 1.0, 19% and 11%). With the length
+# bounds and the drive rule of run record 11, vertical demand grew by 10.1% to 11.4% over three draws, which
+# needs up to 0.102, so met2 and met4 keep 0.15. Taken layer by layer, met4 grew by 43% while met2 lost 1%
+# on release 1.1, because the router moved vertical demand up a layer, and a reserve of 0.35 on met4 then
+# overflowed the trial by 156 router cells where the real route had none.
+set route_adjustments {met1 0.25 met2 0.15 met3 0.25 met4 0.15}
 
 # Every net between a channel and the band passes the channel's mouth. A repeater that stands this close
 # to the band end of a channel stays out of it, so that the mouth keeps its tracks: adopted there, the
