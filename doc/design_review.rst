@@ -274,3 +274,22 @@ the keep-outs.
      - The tree is kept from the repairs from the end of stitching up to routing, and the ECO lists and
        repairs slew and load with scan_en free, as the sign-off's shift mode sees them.
      - sign-off electrical checks in both modes; the ECO's limit report, run 10
+   * - L-4
+     - Weak drivers turn the pre-route estimate's scatter of single wires (10th and 90th percentiles at -23%
+       and +23% on short nets) into slack: at the slow corner the kit's size-1 cells take 13 ps/fF at the
+       median and up to 54. On release 1.2's configuration size-1 drivers carried 29% to 36% of the slack
+       differences of the 20 worst endpoints and larger drivers on long band-edge nets up to 49%, and the
+       correlation missed on two of three draws.
+     - serious
+     - Drive rule on the global routes: on outputs within 1.5 ns above the 100th worst endpoint's slack, a
+       driver under size 2 drives at most 3 fF of estimated wire and one under size 4 at most 40 fF.
+     - RC correlation and its split by cause (make rc-diagnosis) over three draws, run 11
+   * - L-5
+     - The global route leads some nets round crowded routing cells where the detailed route takes the short
+       way; nets whose guides are 1.5 times their route read 39% high, and gave the worst single stages of
+       release 1.2's draws.
+     - moderate
+     - Length bounds of 1.25 times the estimated length and two routing cells on the nets within 0.4 ns
+       above the 100th worst endpoint's slack, ahead of the route stage's global routes. The share of
+       detoured guides did not fall measurably; the bounded nets over their bound halved.
+     - guide against route lengths (make rc-diagnosis), RC correlation over three draws, run 11

@@ -15,6 +15,9 @@ PNR := PNR_THREADS=$(THREADS) $(LAYPNR) -no_init -no_splash -exit -threads $(THR
 # Per-net length bounds of the router, a command of the layout tool's own, sourced by the route stage
 LENGTH_BOUND_TCL := tools/length_bound.tcl
 
+# Timing by the tables alone for the hand-off views, a command of the layout tool's own
+TABLE_TIMING_TCL := tools/table_timing.tcl
+
 # Synthesis
 define run_synthesis
 mkdir -p $(SYNTH_DIR)
