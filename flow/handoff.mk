@@ -26,9 +26,10 @@ $(addprefix $(HANDOFF_DIR)/$(TOP).,gds v pg.v): $(HANDOFF_DIR)/$(TOP).%: $(BUILD
 
 # SPEF, timing and a Liberty model of each corner, each corner in a session of its own
 define view_rule
-$(HANDOFF_DIR)/$(TOP).$(1).lib $(HANDOFF_DIR)/$(TOP).$(1).spef &: $(BUILD)/final/$(TOP).odb flow/views.tcl $(SDC_FILES)
+$(HANDOFF_DIR)/$(TOP).$(1).lib $(HANDOFF_DIR)/$(TOP).$(1).spef &: $(BUILD)/final/$(TOP).odb flow/views.tcl $(SDC_FILES) \
+    $(TABLE_TIMING_TCL)
 	mkdir -p $(BUILD)/views_$(1)
-	VIEW_CORNER=$(1) $(BACKEND_ENV) $(PNR) -log $(BUILD)/views_$(1)/views.log flow/views.tcl \
+	VIEW_CORNER=$(1) TABLE_TIMING_TCL=$(TABLE_TIMING_TCL) $(BACKEND_ENV) $(PNR) -log $(BUILD)/views_$(1)/views.log flow/views.tcl \
 	  > $(BUILD)/views_$(1)/views.out 2>&1 || { grep -h 'ERROR\|Error' $(BUILD)/views_$(1)/views.out | tail -n 20; exit 1; }
 	cat $(BUILD)/final/timing_$(1).rpt
 endef
@@ -36,8 +37,9 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
 
 # Liberty model of the shift mode, in a session of its own on the SPEF of the corner
 define shift_view_rule
-$(HANDOFF_DIR)/$(TOP).shift.$(1).lib: $(HANDOFF_DIR)/$(TOP).$(1).spef $(BUILD)/final/$(TOP).odb flow/views.tcl $(SDC_FILES)
-	VIEW_MODE=shift VIEW_CORNER=$(1) $(BACKEND_ENV) $(PNR) -log $(BUILD)/views_$(1)/views_shift.log flow/views.tcl \
+$(HANDOFF_DIR)/$(TOP).shift.$(1).lib: $(HANDOFF_DIR)/$(TOP).$(1).spef $(BUILD)/final/$(TOP).odb flow/views.tcl $(SDC_FILES) \
+    $(TABLE_TIMING_TCL)
+	VIEW_MODE=shift VIEW_CORNER=$(1) TABLE_TIMING_TCL=$(TABLE_TIMING_TCL) $(BACKEND_ENV) $(PNR) -log $(BUILD)/views_$(1)/views_shift.log flow/views.tcl \
 	  > $(BUILD)/views_$(1)/views_shift.out 2>&1 || { grep -h 'ERROR\|Error' $(BUILD)/views_$(1)/views_shift.out | tail -n 20; exit 1; }
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call shift_view_rule,$(corner))))

@@ -3,6 +3,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] backend.tcl]
+source [flow_path TABLE_TIMING_TCL tools/table_timing.tcl]
 
 set corner $::env(VIEW_CORNER)
 set mode func
@@ -35,6 +36,8 @@ foreach lib [list [file join $tech_dir $cell_lib] [file join $tech_dir $sram_lib
 }
 require_file $rules
 read_db [file join $build_dir final $design_top.odb]
+# The views time the block by the cells' tables alone, as the top's timer and the sign-off do
+time_by_tables
 
 # Extraction with the kit's rules of this corner
 set spef [file join $handoff_dir $design_top.$corner.spef]
