@@ -244,3 +244,66 @@ record of each run gives its causes and what followed.
      - 0
      - 568,303
      - 10
+   * - release 1.2 configuration rebuilt over its own draw and seeds 2 and 3, split by cause (R12), own draw
+     - global route
+     - +1.064
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 567,334
+     - 11
+   * - drive rule, one pair, within 2 ns of the worst slack (D1), own draw
+     - global route
+     - +0.977
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 575,757
+     - 11
+   * - drive rule with a second pair, size 4 over 40 fF (D2), own draw
+     - global route
+     - +0.724
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 578,704
+     - 11
+   * - and length bounds within 0.8 ns of the worst slack (D3), own draw
+     - global route
+     - +1.084
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 578,096
+     - 11
+   * - D3 with the drive rule after the setup repair (D4), own draw
+     - global route
+     - +0.865
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 581,846
+     - 11
+   * - D3 with reaches from the 100th endpoint and reserve 0.15 (D6), own draw
+     - global route
+     - +1.211
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 578,067
+     - 11
+   * - release 1.3 (drive rule, length bounds, views by tables), make signoff on a clean checkout, recorded
+     - GDS, sign-off pass
+     - +1.114
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 578,856
+     - 11
