@@ -274,6 +274,24 @@ the keep-outs.
      - The tree is kept from the repairs from the end of stitching up to routing, and the ECO lists and
        repairs slew and load with scan_en free, as the sign-off's shift mode sees them.
      - sign-off electrical checks in both modes; the ECO's limit report, run 10
+
+Flow changes of release 1.3
+---------------------------
+
+Release 1.2 met the RC correlation on one placement draw of three. The split of its slack differences by cause
+(run record 11) found two faults of the flow before routing, and the full trial run of their fixes found a third, in the
+hand-off views.
+None changes the outline, the channels, their mouths, the macro places, their orientations or the keep-outs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
    * - L-4
      - Weak drivers turn the pre-route estimate's scatter of single wires (10th and 90th percentiles at -23%
        and +23% on short nets) into slack: at the slow corner the kit's size-1 cells take 13 ps/fF at the
@@ -293,3 +311,10 @@ the keep-outs.
        above the 100th worst endpoint's slack, ahead of the route stage's global routes. The share of
        detoured guides did not fall measurably; the bounded nets over their bound halved.
      - guide against route lengths (make rc-diagnosis), RC correlation over three draws, run 11
+   * - L-6
+     - The layout tool times the inputs of a gate that switch on one edge as switching together, which the
+       top's timer and the sign-off do not. The Liberty models written with it read 0.03 ns less hold slack at
+       apb_psel and apb_penable than the block, whose hold path ends in such an a22o_1.
+     - moderate
+     - The views are timed by the cells' tables alone (a hook of the layout tool).
+     - Liberty models against the block (make handoff), run 11

@@ -190,8 +190,9 @@ the model's slack may exceed the block's by up to the latest clock arrival at a 
 timed in one session only, a port missing from either, or a line that the comparison cannot read fails the
 target. Each comparison writes its table to build/views_CORNER/model_check_MODE.txt.
 
-On the layout of release 1.2 (run 10), `make handoff` gave these largest differences, the same in both modes
-apart from the reset ports:
+On the layout of release 1.3 (run 11), `make handoff` gave these largest differences, the same in both modes
+apart from the reset ports. The models and the views' timing take the inputs of each gate one by one, by
+the cells' tables alone, as the top's timer and the sign-off do (design review L-6):
 
 .. list-table::
    :header-rows: 1
@@ -202,19 +203,19 @@ apart from the reset ports:
      - Reset ports, func and shift (limit)
      - Without derates, late above and early below
    * - ss_100C_1v60
-     - 2.1 ps
-     - 7.3 ps
-     - 3.34 and 2.89 ns (3.57 ns)
-     - 0.32 and 0.29 ns
+     - 1.5 ps
+     - 9.0 ps
+     - 3.33 and 2.87 ns (3.56 ns)
+     - 0.32 and 0.30 ns
    * - tt_025C_1v80
-     - 0.9 ps
-     - 2.1 ps
-     - 1.82 and 1.58 ns (1.99 ns)
+     - 1.1 ps
+     - 2.8 ps
+     - 1.82 and 1.56 ns (1.98 ns)
      - 0.17 and 0.16 ns
    * - ff_n40C_1v95
-     - 0.9 ps
-     - 1.4 ps
-     - 1.20 and 1.03 ns (1.32 ns)
+     - 1.1 ps
+     - 1.3 ps
+     - 1.20 and 1.03 ns (1.31 ns)
      - 0.11 and 0.10 ns
 
 The last column is the block's own late clock-to-output time less the model's without any derate, and the

@@ -158,13 +158,21 @@ Correlation record
      - -2.41%
      - 4.09%
      - fail
+   * - release 1.3 layout (run 11), fitted RC, global-route estimate
+     - -2.62%
+     - 1.52%
+     - pass
 
 The total holds on every layout. The worst slack difference does not: run record 10 finds the per-layer
 values right over the block and the guides within a few percent of the routed length, while single nets
 scatter around the estimate by where they run (channel wires read 7% high at the median, band wires 6% low)
 and by the difference of the global and detailed route of each net. Over placements of the same netlist the
-worst of about 120 compared endpoints lay between 1.9% and 4.1% of the period. ``make rc-diagnosis`` writes
-these figures for a routed build.
+worst of about 120 compared endpoints lay between 1.9% and 4.1% of the period. Release 1.3 leaves the RC
+values and the estimate as they are and takes the weak drivers off wired nets near the worst slack, with
+length bounds on those nets (run record 11): over three placement draws the worst endpoint then lay between
+1.52% and 2.54%, with the standard deviation of the slack differences at 0.080 to 0.090 ns (release 1.2's
+configuration: 0.098 to 0.138 ns). ``make rc-diagnosis`` writes these figures for a routed build, with the
+worst endpoints' differences shared out by cause.
 
 Stage margins
 -------------

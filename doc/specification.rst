@@ -512,7 +512,9 @@ The requirements plan the block at about 38,000 cells, and it had 38,125 placed 
 As built, at KNOTS 14, it has 41,164 placed cells (run 10), about 3,000 more. The boundary lookup by hue nodes
 and its longer CORDIC (run 07) took synthesis from 35,130 to 38,285 cells, and the register changes that the
 equivalence proof needed (run 09) brought it to 37,930. The buffers at the macro outputs (run 10) took the
-placed count from 41,448 to 41,164, because the load repair's buffer chains on those outputs went. KNOTS stays
+placed count from 41,448 to 41,164, because the load repair's buffer chains on those outputs went. The drive
+rule of release 1.3 (run 11) resizes about 5,400 weak drivers on the global routes and adds no cell: the final
+layout holds 44,233 standard cells (44,263 in release 1.2) with 578,856 um2 of cell area (568,303). KNOTS stays
 at 14. The sign-off size check judges the synthesized netlist against a ceiling of 76,000 cells, twice the
 plan, because synthesis settings alone can move the count by half.
 
@@ -632,6 +634,12 @@ values were fitted on this block (the technology set-up note gives them with the
 The stage margins on clk_pix are 0.8 ns after placement, 0.5 ns after the clock tree and 0.25 ns after global
 route, each the setup margin of that stage's repair and a limit of its report. The repairs before routing
 also keep slew and load 20% under their limits, because single nets scatter around the fitted estimate.
+
+Because the estimate misses single wires by up to a fifth, the route stage keeps weak drivers off wired nets
+near the worst slack (run record 11): on every output within 1.5 ns above the slack of the 100th worst
+endpoint, a driver under size 2 drives at most 3 fF of estimated wire and one under size 4 at most 40 fF, and
+larger sizes of the same cells take the others. Before the first global route, the nets within 0.4 ns above
+that slack get a length bound of 1.25 times their estimated length and two routing cells.
 
 The estimate scatters by where a net runs: on the layout of release 1.1, signal nets of 100 um and more that
 run mostly in a channel read 7% more capacitance in the estimate than in the extraction at the median, those
