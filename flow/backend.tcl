@@ -208,10 +208,11 @@ proc ranked_slack {count} {
 # global route detours, so on a weak driver a few femtofarads of wire are a tenth of a nanosecond between
 # the estimate and the extraction. drive_rule lists pairs {size wire}: a driver under that size drives at
 # most that much estimated wire (fF). On every timed output whose setup slack at the slow corner lies less
-# than drive_rule_window above that of the compared_rank-th worst endpoint, a driver that breaks a pair takes the smallest size of its family that keeps
-# them all and may be used, or the largest there is. Candidates are found first and resized after, so
-# that every slack is read on the same timing. Clock, delay, tie and physical cells and dont_touch
-# instances keep their size. With resize 0 the drivers are only counted. Returns report lines.
+# than drive_rule_window above that of the compared_rank-th worst endpoint, a driver that breaks a pair
+# takes the smallest size of its family that keeps them all and may be used, or the largest there is.
+# Candidates are found first and resized after, so that every slack is read on the same timing. Clock,
+# delay, tie and physical cells and dont_touch instances keep their size. With resize 0 the drivers are only
+# counted. Returns report lines.
 proc drive_rule_size {wire} {
   set needed 0
   foreach {size limit} $::drive_rule {
