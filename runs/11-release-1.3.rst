@@ -241,8 +241,9 @@ is the one below. The split on it:
 Full trial run
 --------------
 
-Before the release, ``make signoff SIGNOFF_JOBS=10`` ran on a checkout of a0503e8 (the same steps, with the
-length bound written in the layout script) from the release 1.2 set-up and synthesis. Its route DEF is
+Before the release, ``make signoff SIGNOFF_JOBS=10`` ran on an earlier form of the three flow commits, which
+was not kept (the length bound's command then stood in the layout script instead of the router hook), from
+the release 1.2 set-up and synthesis. Its route DEF is
 byte-identical to D6's own draw and to that of the release commit's route stage. It stopped in ``make
 handoff``: the func model at ss_100C_1v60 read 0.03 ns less hold slack than the block at apb_psel and
 apb_penable, against the 5 ps limit.
@@ -363,3 +364,9 @@ Not tried
 A region, a table port assignment or a macro orientation that makes the G lane of the linearization cross
 between the W2 and W1 mouths once was not tried: after the fixes the G lane was not among the worst
 endpoints of any draw. No RC refit was tried, and the estimate was not changed.
+
+After the release
+-----------------
+
+Commits 98512ce and c503af6 rewrap the tools README's paragraph on the hooks and the drive rule's comment;
+the commits after 2508fe5 change no file that the layout reads but that comment.
