@@ -315,9 +315,10 @@ def split_causes(args):
     estimated = worst_paths(args.estimated_paths)
     extracted = worst_paths(args.extracted_paths)
     same = worst_paths(args.same_paths)
-    common = [end for end in estimated if end in extracted and end in same]
-    if not common:
-        fail("the three reports share no endpoint")
+    missing = [end for end in estimated if end not in extracted or end not in same]
+    if missing:
+        fail(f"{len(missing)} endpoints of the estimate's report have no path in the other two, first {missing[0]}")
+    common = list(estimated)
     totals, magnitudes, rows = {}, {}, []
     for end in common:
         slack, stages, terms = estimated[end]
