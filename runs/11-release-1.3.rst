@@ -369,4 +369,7 @@ After the release
 -----------------
 
 Commits 98512ce and c503af6 rewrap the tools README's paragraph on the hooks and the drive rule's comment;
-the commits after 2508fe5 change no file that the layout reads but that comment.
+the commits after 2508fe5 change no file that the layout reads but that comment. Commit 9336ede has the split
+of ``make rc-diagnosis`` stop where an endpoint has no path in one of its reports, where it left such an
+endpoint out before; on the release build it wrote the same split.txt, and with one path taken out of the
+same-path report it stopped.
