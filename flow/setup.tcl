@@ -308,7 +308,7 @@ proc dbu {micron_value} {
 # scan_mode at 0, so their trees, the shift paths and the shift mode's limits are seen only with the case lifted.
 proc with_ports_free {ports body} {
   unset_case_analysis [get_ports $ports]
-  set status [catch {uplevel 1 $body} result options]
+  catch {uplevel 1 $body} result options
   set_case_analysis 0 [get_ports $ports]
   return -options $options $result
 }

@@ -318,9 +318,8 @@ def split_causes(args):
     missing = [end for end in estimated if end not in extracted or end not in same]
     if missing:
         fail(f"{len(missing)} endpoints of the estimate's report have no path in the other two, first {missing[0]}")
-    common = list(estimated)
     totals, magnitudes, rows = {}, {}, []
-    for end in common:
+    for end in estimated:
         slack, stages, terms = estimated[end]
         slack_same, stages_x, terms_x = same[end]
         slack_x = extracted[end][0]
