@@ -373,3 +373,8 @@ the commits after 2508fe5 change no file that the layout reads but that comment.
 of ``make rc-diagnosis`` stop where an endpoint has no path in one of its reports, where it left such an
 endpoint out before; on the release build it wrote the same split.txt, and with one path taken out of the
 same-path report it stopped.
+
+Commit 4276c5e drops an unused variable from with_ports_free (flow/setup.tcl, which every layout stage reads)
+and an unused copy of a list from the split. The layout was not rebuilt with it; with_ports_free was seen to
+return its body's value and pass an error on in the layout tool, and the split wrote the same split.txt on
+the release build.
