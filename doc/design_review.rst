@@ -318,3 +318,80 @@ None changes the outline, the channels, their mouths, the macro places, their or
      - moderate
      - The views are timed by the cells' tables alone (a hook of the layout tool).
      - Liberty models against the block (make handoff), run 11
+
+Functional ECO 1: out-of-gamut pixel count
+------------------------------------------
+
+The plan of the ECO that adds GAMUT_COUNT and the new ID (Functional ECO 1) was reviewed once, before its
+patches were written, by a reader who had no part in it and got only the requirements and the plan. The plan
+was then changed as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - rst_apb_n alone while no transfer is in flight: value_q clears, the two ends agree and fresh_q is clear,
+       so nothing is sent and GAMUT_COUNT reads 0 until the next frame ends (33 ms at 1080p30, or never if the
+       source stops). A late-settling synchronizer could also decide between 0 and the count.
+     - serious
+     - fresh_q is set in every clk_pix cycle in which the pixel end sees the APB domain in reset, so done_q
+       is sent once the APB end is out of reset.
+     - bench runs ``test=reset_apb`` and ``test=reset_both``: rst_apb_n alone with the handshake idle and each
+       value of the request toggle, the source stopped after the reset, GAMUT_COUNT read from the first cycle
+       after the release
+   * - E-2
+     - Frames of 4 pixels back to back: the round trip of a transfer is 8 to 14 clk_pix cycles, so GAMUT_COUNT
+       can be two frames behind the one that just ended, against the plan's one.
+     - moderate
+     - The round trip is stated, frames at least 14 clk_pix cycles apart are all delivered in order, and for
+       shorter ones the guarantee is given by time (the latest frame whose count was ready 23 clk_pix cycles
+       earlier, or a later one).
+     - bench run ``test=gamut_count``: frames of 1, 4 and 9 pixels read in every clk_apb cycle, and frames
+       14 cycles apart checked one by one
+   * - E-3
+     - The new clk_pix flip-flops, placed together, would all join the one or two leaf nets beside them, which
+       then drive tens of extra clock pins; their slew and the arrival at the base registers on them rise, and
+       no base cell may be resized.
+     - moderate
+     - A leaf takes at most four new sinks; the next nearest leaf with room takes the rest. The ECO reports each
+       changed leaf's sinks and slew before and after, and the new registers' arrivals against their clock's
+       mean and against the registers that launch into them.
+     - ECO report of the changed leaves; sign-off slack, clocks and electrical checks of the ECO configuration
+       in both modes
+   * - E-4
+     - The recovery time after rst_apb_n alone was given without its start and without the crossing delay:
+       176 ns worst, not 138 ns.
+     - minor
+     - The bound is derived from the release that the pixel end sees (2d + 4 T_pix + 5 T_apb) and stated as
+       250 ns from the rise of rst_apb_n, the APB reset synchronizer included.
+     - bench run ``test=reset_apb``: time from the release of rst_apb_n to the new GAMUT_COUNT
+   * - E-5
+     - An asynchronous pixel reset in the setup window of the edge at which held_q loads clears done_q while
+       held_q samples it, so held_q can be torn; the plan allowed the APB end to copy held_q once more after a
+       pixel reset.
+     - minor
+     - The pixel end of the count is reset synchronously, from a two-stage copy of the synchronized pixel
+       reset, so held_q loads a whole value or none. The APB end never copies on the toggle that a pixel reset
+       causes, because its copy waits for the synchronized pixel-reset state, which is set first.
+     - bench run ``test=reset_pix``: a pixel reset in each cycle around a held_q load, GAMUT_COUNT unchanged
+       after it; the crossing check of the ECO configuration
+   * - E-6
+     - The read of 0x020 adds gates ahead of apb_prdata and apb_pslverr, whose paths from apb_paddr (11 ns of
+       input delay) are the tightest of the APB domain, not the count's increment.
+     - minor
+     - The ECO reports the setup slack at these inputs before and after, and keeps it positive at the slow
+       corner as one of its targets.
+     - ECO timing report; sign-off slack check of the ECO configuration
+   * - E-7
+     - The plan left out the interface and specification update, the separate writer of the testbench change,
+       the four-state reset check on a new register without reset, and the ECO's records.
+     - minor
+     - Added to the plan's verification list. The ECO is no level of hierarchy, so CI runs its lock, design and
+       bench checks on the patched copy; its layout checks run in make signoff.
+     - the interface description, run record 12, this table
