@@ -193,7 +193,7 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x544D_4F01
+     - 0x544D_4F02 from release 1.4, 0x544D_4F01 up to release 1.3
    * - 0x004
      - CONFIG
      - RO
@@ -222,6 +222,11 @@ Register map
      - TABLE_RDATA
      - RO
      - data of the last table read that completed
+   * - 0x020
+     - GAMUT_COUNT
+     - RO
+     - [20:0] valid pixels of the last complete frame whose chroma lay outside the gamut boundary, from
+       release 1.4 (unmapped up to release 1.3)
    * - 0x100 + 4n
      - COEF[n], n = 0..8
      - RW, shadow
@@ -286,6 +291,32 @@ STATUS fields:
        PIX_IN_RESET is seen high. Cleared by writing 1 while PIX_IN_RESET is low
    * - PIX_IN_RESET
      - the synchronized rst_pix_n is asserted
+
+Gamut count
+~~~~~~~~~~~
+
+From release 1.4 GAMUT_COUNT gives the number of valid pixels of the last complete frame whose chroma lay
+outside the gamut boundary before the soft knee, so that monitoring software can raise a gamut alarm from one
+read a frame. A pixel counts when it is valid and its ratio r of chroma over boundary (10 fraction bits,
+specification, Data path) is above 1024. The divider saturates r at 4095, which counts. A frame runs from one
+start-of-frame pixel (vid_in_tvalid and vid_in_tuser high) to the next, and the start-of-frame pixel belongs to
+the frame that it starts. Pixels with vid_in_tvalid low never count. The count stops at 2,097,151 rather than
+wrapping, which a 1080-line frame of 1920 pixels (2,073,600 pixels) never reaches.
+
+A frame is complete when the next start-of-frame pixel is accepted, so the last frame of a stream is reported
+only once a further start-of-frame pixel arrives. After rst_pix_n the first start-of-frame pixel opens a frame
+and the second completes it; pixels before the first one are never reported.
+
+The count crosses to the APB domain by a handshake. GAMUT_COUNT gives a frame's count no later than 40 clk_pix
+cycles plus five clk_apb cycles after the start-of-frame pixel that completes it is accepted. A transfer takes
+8 to 14 clk_pix cycles from one count to the next (8 to 10 in a simulation without delays). Every frame is
+reported, in order, when each start-of-frame pixel comes at least 14 clk_pix cycles after the one before.
+Shorter frames may skip counts: at any time GAMUT_COUNT then holds the count of the latest frame whose
+completing start-of-frame pixel was accepted at least 62 clk_pix cycles earlier, or of a later frame. A count
+is always that of one whole frame.
+
+A read of GAMUT_COUNT whose setup phase ends on the clk_apb edge that loads a new count returns the earlier
+count. A write to GAMUT_COUNT is ignored and ends with apb_pslverr low, as for every read-only register.
 
 Shadow and active banks
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -446,6 +477,9 @@ When requests meet
        completes never takes it. One that enters more than six clk_pix cycles after the write always takes
        it, if no earlier one has. In between the order is free, and either outcome applies the new set to a
        whole frame
+   * - GAMUT_COUNT read against a new count
+     - a read whose setup phase ends on the clk_apb edge that loads the new count returns the earlier one;
+       a later read returns the new one
    * - shadow write against commit
      - refused with apb_pslverr while COMMIT_PENDING is 1
    * - second commit against a pending one
@@ -477,16 +511,21 @@ order.
        is dropped, one already applied stays applied. Tables in the memories keep their contents.
      - PIX_IN_RESET rises and PIX_RESET is set. COMMIT_PENDING falls and the commit is lost. If a table
        access was busy, TABLE_BUSY falls and TABLE_ERROR is set. Commit and table writes are refused until
-       PIX_IN_RESET falls. Shadow registers keep their values. APB transfers go on normally
+       PIX_IN_RESET falls. Shadow registers keep their values. APB transfers go on normally. GAMUT_COUNT
+       keeps its value; the frame in progress is lost, and the next count is that of the first frame
+       completed after the reset
    * - rst_apb_n alone
      - The pipeline runs on with its active banks. A commit whose start-of-frame pixel has entered finishes
        loading every stage, and no acknowledge is sent. A commit not yet taken, and a table access not yet
        applied, are dropped. Video is not disturbed
      - apb_pready is low until one cycle after the synchronized release. STATUS, TABLE_ADDR and TABLE_RDATA
-       clear. Shadow registers keep their values
+       clear. Shadow registers keep their values. GAMUT_COUNT reads 0, and within 250 ns after rst_apb_n
+       rises it gives the count of the last frame completed since the last pixel reset, or stays 0 if none
+       has been. The pixel domain goes on counting
    * - both
      - as for rst_pix_n
-     - as for rst_apb_n
+     - as for rst_apb_n. GAMUT_COUNT reads 0 until the first frame completed after the pixel reset is
+       reported
 
 No transfer completes while the APB domain is in reset, and no commit or table access is accepted while
 the pixel domain is known to be in reset. apb_pslverr is decided at the end of the setup phase, so a commit
