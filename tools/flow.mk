@@ -89,3 +89,14 @@ endef
 define run_gate_sim
 timeout $(SIM_TIMEOUT_S) $(SIM) -nospecify --top $(2) -f $(1) $(4) > $(3) 2>&1
 endef
+
+# Synthesis of an ECO's patch netlist: $(1) top module, $(2) folder, $(3) RTL files, $(4) SDC
+define run_patch_synthesis
+mkdir -p $(2)
+PATCH_TOP=$(1) PATCH_OUT=$(2) PATCH_RTL="$(3)" PATCH_SDC=$(4) THREADS=$(THREADS) \
+SYNTH_LIBS="$(LIB_SS) $(SRAM_LIB_SS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
+SYNTH_RC=$(LAYER_RC_TCL) SYNTH_DONT_USE=$(DONT_USE_LIST) \
+$(GATESYN) --run-record $(2)/run.json tools/synth_patch.tcl > $(2)/synth.log 2>&1 \
+  || { tail -n 30 $(2)/synth.log; exit 1; }
+grep -E 'FLOW-04[0-2]' $(2)/synth.log || true
+endef
