@@ -476,7 +476,8 @@ Clocks, resets and modes
 
 The three clocks are mutually asynchronous. The frame-store domain shares no signal with the others.
 Between the APB and pixel domains there are two handshakes, the frame commit and the table access. Each is
-a request toggle with held data, and an acknowledge toggle back.
+a request toggle with held data, and an acknowledge toggle back. Release 1.4 adds a third in the other
+direction, the out-of-gamut count's transfer (below).
 
 Each handshake end is reset asynchronously by its own domain's synchronized reset. The other domain's reset
 reaches it through a two-stage synchronizer, on assertion as well as release, and clears the end's
@@ -490,6 +491,17 @@ can never make an idle end read as requesting.
 The minimum reset length of 1.0 us covers the 42-cycle pipeline (533 ns) with the synchronizers of both
 domains. A commit bit that was in flight when rst_apb_n fell has therefore left the pipeline before the APB
 domain leaves reset, and its acknowledge is suppressed because the pixel end is held clear until then.
+
+The out-of-gamut count (release 1.4, tmo_gamut_count) takes tvalid, tuser and r of cycle 37 into two
+registers of its own, counts the valid pixels with r above 1024 from one start-of-frame pixel to the next
+into a saturating 21-bit count, and keeps each finished frame's count in done_q. When no transfer is in
+flight, held_q takes done_q and the request toggles; the APB end copies held_q into GAMUT_COUNT when its
+three-stage synchronizer shows the toggle, and toggles the acknowledge back. held_q changes only while the
+transfer is idle, so a copy is never torn. The count's pixel end is reset on clk_pix edges, from a two-stage
+copy of the synchronized pixel reset, so that no asynchronous reset lands on the edge at which held_q loads.
+While it sees the APB domain in reset it clears its request and acknowledge synchronizer and marks done_q as
+new, so the last complete frame's count is sent again once the APB domain is back. The interface
+description (Gamut count) gives the bounds, and the plan of the ECO (Functional ECO 1) derives them.
 
 There are two modes. In func every clock runs at its own rate. In shift, scan_en and scan_mode are 1, all
 three clock ports run at 25 MHz (40 ns), the reset synchronizers are bypassed by scan_mode, and clock gates

@@ -1,0 +1,36 @@
+include = ["signoff/ictcp_tmo.limits.toml", "signoff/ictcp_tmo.common.toml"]
+name = "ictcp_tmo-eco1"
+design = "${eco_src}/design.json"
+patience = 3
+
+# The patched sources (make eco1-src) and the ECO's own layout, which starts from the base's final one
+[vars]
+eco_src = "build/eco1/src"
+eco_build = "build/eco1"
+
+[files]
+synth = "${eco_build}/synth/ictcp_tmo.v"
+def = "${eco_build}/final/ictcp_tmo.def"
+gds = "${eco_build}/final/ictcp_tmo.gds"
+
+# The ECO starts from the base's final layout. Fill gives way to the new cells and is placed again, so the
+# fill cells are left out of the comparison; the new flip-flops are the clock trees' only new sinks.
+[frozen]
+start = "build/final/ictcp_tmo.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER_*", "u_gamut_count.*", "eco1_*"]
+reason = "fill is removed before the ECO and placed again after it; the count's flip-flops hang on new leaf buffers (eco1_clkbuf_*) fed from nets of the clk_pix and clk_apb trees"
+
+# The out-of-gamut count's handshake between the pixel and APB domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_gamut_count.request_q", "u_gamut_count.acknowledge_q"]
+stages = 3
+gated_by = ["u_apb_reset_to_pix.sync_tail_q", "u_pix_reset_to_apb.sync_tail_q", "u_gamut_count.u_reset_sync.sync_tail_q"]
+reason = "request and acknowledge toggles of the count's transfer, three stages, cleared synchronously while the other domain is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_gamut_count.held_q"]
+to = ["u_gamut_count.value_q"]
+reason = "held count of the last complete frame, unchanged from the request toggle to the acknowledge; the APB end copies it when its request synchronizer shows the toggle"
