@@ -122,6 +122,7 @@ include flow/handoff.mk
 include flow/signoff.mk
 include flow/checks.mk
 include flow/pictures.mk
+include flow/eco1.mk
 
 # The floorplan stamp hashes the netlist, so synthesis must run first
 $(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST)
@@ -180,3 +181,5 @@ ci:
 	$(MAKE) check-floorplan check-floorplan-selftest
 	$(MAKE) equiv equiv-selftest
 	$(MAKE) early
+	$(MAKE) eco1-src
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(BUILD)/signoff_eco1_ci

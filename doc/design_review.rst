@@ -359,9 +359,12 @@ was then changed as the table says.
        then drive tens of extra clock pins; their slew and the arrival at the base registers on them rise, and
        no base cell may be resized.
      - moderate
-     - A leaf takes at most four new sinks; the next nearest leaf with room takes the rest. The ECO reports each
-       changed leaf's sinks and slew before and after, and the new registers' arrivals against their clock's
-       mean and against the registers that launch into them.
+     - The new registers of each clock get leaf buffers of their own, at most twelve registers each, fed from
+       the net above a base leaf near the clock's mean arrival, so no base leaf gains a sink. (A first layout
+       with four new sinks on each of 26 base leaves raised their slew to 0.5 ns and a base hold path fell
+       from 0.14 to 0.004 ns.) The ECO reports each new leaf's slew and that of its feed before and after,
+       and the new registers' arrivals against their clock's mean and against the registers that launch into
+       them.
      - ECO report of the changed leaves; sign-off slack, clocks and electrical checks of the ECO configuration
        in both modes
    * - E-4

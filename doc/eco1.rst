@@ -140,13 +140,15 @@ Clocking, scan and layout
 -------------------------
 
 Every new register is a plain flip-flop on clk_pix or clk_apb with its enable as a multiplexer, so no clock
-gate is added. In the layout each new flip-flop is joined to the nearest leaf net of the existing clock tree
-of its clock that has room: a leaf takes at most four new sinks, so that no leaf buffer drives much more
-than it was sized for and the arrival at the base registers on it moves little. The leaf nets keep the
-clock routing rules of the base. The ECO reports, for every changed leaf, its sinks and slew before and
-after, and for each new flip-flop its clock arrival against the mean of its clock's registers, against the
-registers that launch into it, and its hold slack at both corners. The sign-off times every register on
-the changed leaves with the rest, in both modes.
+gate is added. In the layout the new flip-flops of each clock are gathered by place into groups of at most
+twelve, and each group gets a leaf buffer of its own beside it, sized as the nearest base leaf buffer whose
+registers see the clock within a window of the clock's mean and with hold slack to spare, and fed from that
+buffer's input net. The base leaves keep their sinks, so the arrival at the base registers moves only by the
+new buffer's load on the net above them. A first layout that hung up to four new sinks on each of 26 base
+leaves raised their slew from about 0.1 to 0.5 ns and took a base hold path from 0.14 to 0.004 ns. The ECO
+reports each new leaf buffer's sinks and slew and the slew of the net that feeds it before and after, and for
+each new flip-flop its clock arrival against the mean of its clock's registers and against the registers that
+launch into it, and its hold slack. The sign-off times every register with the rest, in both modes.
 
 The flip-flops are swapped to the kit's scan flip-flops, except the first stage of each synchronizer (three
 of them, the reset copy's included), and
@@ -154,9 +156,15 @@ stitched into one chain of their own clock each: the pixel ones into the clk_pix
 the APB ones into chain 6. No chain ends on a synchronizer's first stage. The scan flush runs every chain at
 its new length.
 
-The new cells go into free sites near the pins that they connect to. Fill cells give way and are counted,
-decap and tap cells stay, and no other cell of the base moves, is resized or is removed. Only the nets whose
-pins changed are routed again. Fill is then placed again and the GDS is merged.
+The new cells go into free sites near the pins that they connect to. The band's free sites lie mostly in
+gaps of a few sites, too short for a flip-flop, so the count's registers go to the rows of channel E2 just
+inside its mouth, east of the APB registers, where gaps of 12 um and more lie, and its gates go with the
+registers they join most. The read data gates stand beside the apb_prdata registers, and the patch reads the
+APB ports through buffers of its own, so that it puts no load on the base's port buffers, which start the
+tightest APB paths. Fill cells give way and are counted, decap and tap cells stay, and no other cell of the
+base moves or is removed. The base gates whose outputs the read data gates take may be resized, in place,
+where the added gate would leave their paths short. Only the nets whose pins changed are routed again. Fill is
+then placed again and the GDS is merged.
 
 Estimate
 --------

@@ -280,8 +280,8 @@ exception-report-selftest:
 # Hand-off views against one another: ports, directions and bus widths, pin edges and layers, supplies and
 # obstructions, and the corner of each Liberty model. make handoff runs it too.
 VIEWS_DIR := $(CHECKS_DIR)/views
-check_views = $(PYTHON) scripts/check_views.py check --lef $(HANDOFF_DIR)/$(TOP).lef --netlist $(HANDOFF_DIR)/$(TOP).v \
-  --pg-netlist $(HANDOFF_DIR)/$(TOP).pg.v $(addprefix --liberty ,$(1))
+check_views = $(PYTHON) scripts/check_views.py check --lef $(H_DIR)/$(TOP).lef --netlist $(H_DIR)/$(TOP).v \
+  --pg-netlist $(H_DIR)/$(TOP).pg.v $(addprefix --liberty ,$(1))
 CHECK_VIEWS = $(call check_views,$(HANDOFF_LIBS))
 
 check-views:
