@@ -128,6 +128,8 @@ estimate that the stage margins read; a script outside the repository, on the R1
 wire capacitance came within -0.3% to -0.7% of the extraction against -2.0% to -2.7%, but the worst slack
 differences did not get smaller: 4.22%, 2.63% and 3.66% on R12's three draws (against 4.09%, 2.59% and
 3.47%), 3.25%, 4.36% and 5.54% on D1's (against 2.42%, 4.23% and 5.66%). The check was left as it is.
+The script that timed the stage's own global routes was a working copy of the RC correlation's timer run and
+was never committed, so these figures cannot be rebuilt from the repository.
 
 Fixes
 -----
