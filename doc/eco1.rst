@@ -178,12 +178,16 @@ New flip-flops                   98        73 pixel (2 reset copy, 2 input, 21 c
 New logic cells                  about 260 comparator, 21-bit saturating incrementer, enables of count,
                                            done, held and value, decode of 0x000 and 0x020, the read term
                                            and the ID bits
-Cells added                      up to 450 the above with buffers for load and hold
-Cells removed or moved           0         fill cells aside
-Nets rerouted                    up to 600 new nets, the base nets that gain a load (r, sideband, address,
-                                           clock leaves, resets, scan enable, chain links) and the read data
-                                           and error inputs
+Cells added                      up to 600 the above, 14 port buffers, 28 clock buffers, and buffers for
+                                           load, slew, hold and antennas
+Cells removed, moved, resized    0         fill cells aside
+Nets rerouted                    up to 700 new nets, the base nets that gain a load (r, sideband, clock feeds,
+                                           resets, scan enable, chain links, ports) and the read data and
+                                           error inputs
 ================================ ========= ============================================================
+
+The first figures of the plan (up to 450 cells and 600 nets) were set before the layout; the ports' own
+buffers and the clock branches, which the layout trials asked for, raise them.
 
 The new paths are short, but the read of 0x020 joins the tightest existing ones. Read data are registered
 at the end of the setup phase from apb_paddr, which has 11 ns of input delay in the 20 ns clk_apb period, so

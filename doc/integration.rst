@@ -271,3 +271,22 @@ access and writes every shadow register, then writes COMMIT. The hue map and the
 values through either reset, and the data path uses them as written, so they must be loaded with the tables.
 The first frame that starts after the commit arrives is mapped with the new set. Tables have no second bank,
 so they should be loaded in vertical blanking or before video starts.
+
+From release 1.4, ID reads 0x544D_4F02 and GAMUT_COUNT (0x020) gives the number of valid pixels of the last
+complete frame whose chroma lay outside the gamut boundary before the soft knee. Monitoring software reads it
+once a frame, for example in vertical blanking, and raises a gamut alarm above a threshold of its own. The
+count of a frame is there 40 clk_pix cycles plus five clk_apb cycles after the next frame's first pixel is
+accepted. Without tone mapping (the reset's identity parameters) most pixels above SDR white read as outside,
+because the boundary there falls to its floor, so the count is meaningful with a mapping loaded. Software that
+must work with both releases reads ID first: release 1.3 answers 0x020 with apb_pslverr high.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with functional ECO 1 (the count and the ID). Its layout is release 1.3's with the
+count's cells added in free sites of channel E2 and beside the APB read data registers, so outline, pins,
+pin order, macros, grid and every base cell's place and size are the same. Its LEF abstract differs from
+release 1.3's only in the antenna figures of 15 pins: apb_psel, apb_penable and apb_paddr[11:0], whose nets
+gained the ECO's own input buffers, and apb_prdata[21], whose wire the router took a new way. `make signoff`
+builds both releases; the views of release 1.4 are written into build/eco1/handoff by `make eco1-handoff`,
+with the same names as release 1.3's.

@@ -66,10 +66,14 @@ $(ECO1_SYNTH_NETLIST): $(ECO1_SYNTH_DIR)/inputs.sha
 .PHONY: eco1-synth
 eco1-synth: $(ECO1_SYNTH_NETLIST)
 
-# Layout: the ECO on the base's final database (flow/eco1.tcl), then the base's own timing and antenna ECO
-# pass (flow/eco.tcl) and its final stage (flow/finish.tcl), each run on the ECO's folder
+# Layout: the ECO on the base's final database (flow/eco1.tcl), which repairs its own new cells and nets and
+# guards the antennas that the sign-off's check finds, then the base's final stage (flow/finish.tcl) on the
+# ECO's folder. The base's timing and antenna ECO (flow/eco.tcl) is not run: it legalizes every cell, and on a
+# first trial it moved 39 base cells and resized one.
 ECO1_ENV = $(BACKEND_ENV) FLOW_BUILD_DIR=$(ECO1_DIR) HANDOFF_DIR=$(ECO1_DIR)/handoff ECO_BASE_DIR=$(BUILD) \
-  ECO_PATCH_NETLIST=$(ECO1_PATCH_NETLIST) ECO_SYNTH_NETLIST=$(ECO1_SYNTH_NETLIST) ECO_CONNECTIONS=eco/eco1/connections.tcl
+  ECO_PATCH_NETLIST=$(ECO1_PATCH_NETLIST) ECO_SYNTH_NETLIST=$(ECO1_SYNTH_NETLIST) ECO_CONNECTIONS=eco/eco1/connections.tcl \
+  ECO_ANTENNA_TECH_LEF=$(SIGNOFF_LEF_DIR)/sky130_fd_sc_hd.tlef ECO_ANTENNA_CELL_LEF=$(SIGNOFF_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
+  ECO_ANTENNA_TIMER=$(OPENROAD)
 ECO1_BASE_FILES := $(BUILD)/final/$(TOP).odb $(BUILD)/stitch/chains.txt $(HANDOFF_DIR)/$(TOP).ss_100C_1v60.spef \
   $(HANDOFF_DIR)/$(TOP).ff_n40C_1v95.spef
 
@@ -89,24 +93,17 @@ eco1-layout: $(ECO1_DIR)/final/$(TOP).odb
 eco1-gds: $(ECO1_DIR)/final/$(TOP).gds
 
 $(ECO1_DIR)/eco/inputs.sha: $(ECO1_PATCH_NETLIST) $(ECO1_SYNTH_NETLIST) $(ECO1_BASE_FILES) FORCE
-	$(call eco1_stamp,flow/eco1.tcl eco/eco1/connections.tcl $(ECO1_PATCH_NETLIST) $(ECO1_SYNTH_NETLIST) $(BUILD)/final/$(TOP).def \
+	$(call eco1_stamp,flow/eco1.tcl eco/eco1/connections.tcl scripts/antenna_nets.tcl $(ECO1_PATCH_NETLIST) $(ECO1_SYNTH_NETLIST) $(BUILD)/final/$(TOP).def \
 	  $(BUILD)/stitch/chains.txt $(LIB_FF) $(SRAM_LIB_FF))
 
 $(ECO1_DIR)/eco/$(TOP).odb $(ECO1_DIR)/eco/$(TOP).def $(ECO1_DIR)/eco/chains.txt &: $(ECO1_DIR)/eco/inputs.sha
 	$(call eco1_run,eco,flow/eco1.tcl)
 	cat $(ECO1_DIR)/eco/eco.rpt
 
-$(ECO1_DIR)/eco2/antenna_pins.txt: $(ECO1_DIR)/eco/$(TOP).def scripts/antenna_nets.tcl
-	mkdir -p $(dir $@)
-	$(call antenna_check,$<,$(ECO1_DIR)/eco2/antenna_route.rpt,$@)
-
-$(ECO1_DIR)/eco2/inputs.sha: $(ECO1_DIR)/eco/$(TOP).odb $(ECO1_DIR)/eco2/antenna_pins.txt FORCE
-	$(call eco1_stamp,flow/eco.tcl $(BLOCK_DIR)/eco.tcl $(ECO1_DIR)/eco/$(TOP).def $(ECO1_DIR)/eco2/antenna_pins.txt \
-	  $(LIB_FF) $(SRAM_LIB_FF))
-
-$(ECO1_DIR)/eco2/$(TOP).odb $(ECO1_DIR)/eco2/$(TOP).def &: $(ECO1_DIR)/eco2/inputs.sha
-	ECO_FROM=eco ECO_STAGE=eco2 $(call eco1_run,eco2,flow/eco.tcl)
-	cat $(ECO1_DIR)/eco2/eco.rpt
+# The base's final stage reads the database of a second ECO pass, which the functional ECO does not have
+$(ECO1_DIR)/eco2/$(TOP).odb $(ECO1_DIR)/eco2/$(TOP).def &: $(ECO1_DIR)/eco/$(TOP).odb $(ECO1_DIR)/eco/$(TOP).def
+	mkdir -p $(ECO1_DIR)/eco2
+	cp $(ECO1_DIR)/eco/$(TOP).odb $(ECO1_DIR)/eco/$(TOP).def $(ECO1_DIR)/eco2/
 
 $(ECO1_DIR)/final/inputs.sha: $(ECO1_DIR)/eco2/$(TOP).odb FORCE
 	$(call eco1_stamp,flow/finish.tcl $(ECO1_DIR)/eco2/$(TOP).def)

@@ -246,7 +246,7 @@ dict for {port connection} $eco_connections {
       }
       # The patch takes a port through a buffer of its own beside the port's: the base's port buffers start
       # the APB read paths, and a load of the patch's on their nets cost those paths 0.4 ns
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_port_buffer] "${eco_prefix}port_[plain_name $reference]"]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_port_buffer] "${eco_prefix}port_buf_[plain_name $reference]"]
       set buffered [odb::dbNet_create $block "${eco_prefix}port_[plain_name $reference]"]
       [$buffer findITerm A] connect [$bterm getNet]
       [$buffer findITerm X] connect $buffered
@@ -912,13 +912,31 @@ proc timing_clean {table} {
   return 1
 }
 
-for {set round 1} {$round <= $eco_rounds && ![timing_clean [lrange $lines end-9 end]]} {incr round} {
+# Pins over their slew, capacitance or fanout limit, with scan_en free so that its tree counts as in the
+# shift mode of the sign-off
+proc limit_violations {} {
+  set count 0
+  with_ports_free scan_en {
+    foreach option {-max_slew -max_capacitance -max_fanout} {
+      sta::redirect_string_begin
+      report_check_types $option -violators
+      set count [expr {$count + [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]}]
+    }
+  }
+  return $count
+}
+lappend lines "pins over their slew, capacitance or fanout limit: [limit_violations]"
+
+for {set round 1} {$round <= $eco_rounds && !([timing_clean [lrange $lines end-10 end]] && [limit_violations] == 0)} {incr round} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
   hold_base 1
+  with_ports_free scan_en {
+    repair_design
+  }
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   repair_hold
   hold_base 0
@@ -950,6 +968,73 @@ for {set round 1} {$round <= $eco_rounds && ![timing_clean [lrange $lines end-9 
   }
   extract_corners $report_dir
   lappend lines "extracted, after repair round $round:" {*}[report_stage_timing $report_dir timing.rpt]
+  lappend lines "pins over their slew, capacitance or fanout limit: [limit_violations]"
+}
+
+# Antennas as the sign-off checks them, with the kit's abstracts of the flow platform, which fault nets that
+# the router's own check passes: a cell input on such a net gets a buf_8 beside it, as in the base's ECO
+proc signoff_antenna_pins {report_dir} {
+  set def [file join $report_dir antenna_check.def]
+  write_def $def
+  set pins_file [file join $report_dir antenna_pins.txt]
+  exec env TECH_LEF_FILE=$::env(ECO_ANTENNA_TECH_LEF) CELL_LEF_FILE=$::env(ECO_ANTENNA_CELL_LEF) \
+    MACRO_LEF_FILE=$::sram_lef ROUTED_DEF=$def ANTENNA_REPORT=[file join $report_dir antenna.rpt] \
+    ANTENNA_PINS=$pins_file $::env(ECO_ANTENNA_TIMER) -no_init -exit [file join $::flow_root scripts antenna_nets.tcl] \
+    > [file join $report_dir antenna.log] 2>@1
+  file delete $def
+  set stream [open $pins_file]
+  set pins [lsearch -all -inline -not [split [string trim [read $stream]] "\n"] {}]
+  close $stream
+  return $pins
+}
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set pins [signoff_antenna_pins $report_dir]
+  lappend lines "sign-off antenna check, round $round: [llength $pins] pins on nets that break a rule"
+  if {[llength $pins] == 0} {
+    break
+  }
+  global_route -start_incremental
+  set round_touched [dict create]
+  foreach entry $pins {
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)$} $entry -> net_name instance pin]} {
+      flow_fail "unread antenna entry: $entry"
+    }
+    set inst [$block findInst [string map {\\ {}} $instance]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $instance]
+    }
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      flow_fail "antenna pin $instance/$pin is no cell input that the ECO can guard"
+    }
+    lassign [[$inst findITerm $pin] getAvgXY] - x y
+    set buffer [insert_buffer -buffer_cell $repeater_master -load_pins [get_pins "[string map {\\ {}} [$inst getName]]/$pin"] \
+      -location [list [microns $x] [microns $y]] -buffer_name ${eco_prefix}antenna_buf -net_name ${eco_prefix}antenna_net]
+    set_dont_touch $buffer
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        dict set round_touched [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+  }
+  legalize_new $base_insts
+  foreach inst [$block getInsts] {
+    if {[regexp "^${eco_prefix}antenna_buf" [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          dict set round_touched [[$iterm getNet] getName] [$iterm getNet]
+          dict set touched [[$iterm getNet] getName] [$iterm getNet]
+        }
+      }
+    }
+  }
+  set markers [route_touched $round_touched $report_dir]
+  if {$markers > 0} {
+    write_report [file join $report_dir eco.rpt] [join $lines "\n"]
+    flow_fail "$markers router markers after antenna round $round"
+  }
+  extract_corners $report_dir
+  lappend lines "extracted, after antenna round $round:" {*}[report_stage_timing $report_dir timing.rpt]
 }
 set new_set [dict create]
 foreach inst $register_insts {

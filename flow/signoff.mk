@@ -12,21 +12,26 @@ OWN_CHECKS ?=
 .PHONY: signoff signoff-quick setup-checksum
 
 # Sign-off of the whole block, both modes and every corner, then the project's own checks, first of the base
-# and then of each ECO on it. The checks run even when a sign-off fails, and the target fails if any did.
+# and then of each ECO on it, whose layout is built once the base's is signed off. The checks run even when a
+# sign-off fails, and the target fails if any did.
 # Each sign-off's exit status goes through a file, so that its command stays apart from the line that calls
 # make again.
 SIGNOFF_ECOS := eco1
 
-signoff: backend $(addsuffix -backend,$(SIGNOFF_ECOS))
+signoff: backend
 	mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/run.log 2>&1; echo $$? > $(BUILD)/signoff/run.status; \
 	  tail -n 40 $(BUILD)/signoff/run.log
 	$(MAKE) setup-checksum
 	status=0; for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; echo $$status > $(BUILD)/signoff/checks.status
 	for eco in $(SIGNOFF_ECOS); do \
-	  $(SIGNOFF) run signoff/$(TOP)_$$eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$eco.log 2>&1; \
-	  echo $$? > $(BUILD)/signoff/$$eco.status; tail -n 40 $(BUILD)/signoff/$$eco.log; \
-	  $(MAKE) $$eco-checks; echo $$? > $(BUILD)/signoff/$$eco-checks.status; \
+	  if $(MAKE) $$eco-backend; then \
+	    $(SIGNOFF) run signoff/$(TOP)_$$eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$eco.log 2>&1; \
+	    echo $$? > $(BUILD)/signoff/$$eco.status; tail -n 40 $(BUILD)/signoff/$$eco.log; \
+	    $(MAKE) $$eco-checks; echo $$? > $(BUILD)/signoff/$$eco-checks.status; \
+	  else \
+	    echo 1 > $(BUILD)/signoff/$$eco.status; echo 1 > $(BUILD)/signoff/$$eco-checks.status; \
+	  fi; \
 	done
 	test "$$(cat $(BUILD)/signoff/run.status $(BUILD)/signoff/checks.status \
 	  $(foreach eco,$(SIGNOFF_ECOS),$(BUILD)/signoff/$(eco).status $(BUILD)/signoff/$(eco)-checks.status) | tr -d '0\n')" = ""

@@ -13,13 +13,13 @@ synth = "${eco_build}/synth/ictcp_tmo.v"
 def = "${eco_build}/final/ictcp_tmo.def"
 gds = "${eco_build}/final/ictcp_tmo.gds"
 
-# The ECO starts from the base's final layout. Fill gives way to the new cells and is placed again, so the
-# fill cells are left out of the comparison; the new flip-flops are the clock trees' only new sinks.
+# The ECO starts from the base's final layout. The count's flip-flops and the new clock buffers that they hang
+# on are the clock trees' only new cells and sinks.
 [frozen]
 start = "build/final/ictcp_tmo.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_gamut_count.*", "eco1_*"]
-reason = "fill is removed before the ECO and placed again after it; the count's flip-flops hang on new leaf buffers (eco1_clkbuf_*) fed from nets of the clk_pix and clk_apb trees"
+except = ["u_gamut_count.*", "eco1_*"]
+reason = "the count's flip-flops hang on new branch and leaf buffers (eco1_clkbuf_*) fed from nets of the clk_pix and clk_apb trees"
 
 # The out-of-gamut count's handshake between the pixel and APB domains
 [[crossing]]
@@ -34,3 +34,24 @@ scheme = "qualified"
 from = ["u_gamut_count.held_q"]
 to = ["u_gamut_count.value_q"]
 reason = "held count of the last complete frame, unchanged from the request toggle to the acknowledge; the APB end copies it when its request synchronizer shows the toggle"
+
+# The ECO's own targets, from the estimate of its plan (Functional ECO 1, Estimate)
+[[goal]]
+figure = "cells_added"
+max = 600
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 700
