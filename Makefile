@@ -121,8 +121,8 @@ include flow/backend.mk
 include flow/handoff.mk
 include flow/signoff.mk
 include flow/checks.mk
-include flow/pictures.mk
 include flow/eco1.mk
+include flow/pictures.mk
 
 # The floorplan stamp hashes the netlist, so synthesis must run first
 $(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST)

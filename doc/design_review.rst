@@ -392,7 +392,7 @@ was then changed as the table says.
        corner as one of its targets.
      - ECO timing report; sign-off slack check of the ECO configuration
    * - E-7
-     - The plan left out the interface and specification update, the separate writer of the testbench change,
+     - The plan left out the interface and specification update, a testbench change written apart from the RTL,
        the four-state reset check on a new register without reset, and the ECO's records.
      - minor
      - Added to the plan's verification list. The ECO is no level of hierarchy, so CI runs its lock, design and

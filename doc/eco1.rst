@@ -203,7 +203,7 @@ Verification
   the read that meets a load, and say which release has them.
 - The reference model gains the count per frame, and the testbench checks GAMUT_COUNT against it on every
   frame of its runs, also in the sustained workload. The testbench change is written from the interface
-  description, by someone who did not write the RTL change.
+  description alone, apart from the RTL change.
 - Each reset alone and both are tested in mid-traffic, in each cycle of a transfer, at the minimum length,
   from a random start state, and with an access to 0x020 in the first cycle after each reset ends. Frames of
   1, 4 and 9 pixels are read in every clk_apb cycle against the time rule above, and frames 14 clk_pix
