@@ -307,3 +307,21 @@ record of each run gives its causes and what followed.
      - 0
      - 578,856
      - 11
+   * - release 1.4, base rebuilt (release 1.3's layout), make signoff on a clean checkout, recorded
+     - GDS, sign-off pass
+     - +1.114
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 578,856
+     - 12
+   * - release 1.4, functional ECO 1 on it, same run
+     - GDS, sign-off fail (equivalence undecided), goals open
+     - +0.509 (on an APB read path; the ECO stage read +1.050 on clk_pix)
+     - 0
+     - +0.050
+     - no full route
+     - 0
+     - 584,249
+     - 12

@@ -8,34 +8,36 @@ gamut boundary. The chip's 144-bit frame-store bus passes through it from north 
 clock, and an APB3 port on a 50 MHz clock loads the tables and parameters. It is one flat hardened block in the
 sky130 hd library. Because the block is one flat level, its own timing is the flat timing.
 
-![routed layout](doc/pictures/routed.png)
+![routed layout](doc/pictures/routed_eco1.png)
 
-The routed layout: three SRAMs in each column, the channels between them, and the central band with the
-frame-store corridor on its centre line. The placed layout and the trial route's congestion map are
-in doc/pictures/.
+The routed layout of release 1.4: three SRAMs in each column, the channels between them, and the central band
+with the frame-store corridor on its centre line; the count's registers stand in channel E2 (east, middle).
+Release 1.3's routed and placed layouts and the trial route's congestion map are in doc/pictures/.
 
 ## Release
 
-Release 1.3 is commit 2508fe5 (2508fe5f684432a5de123090f00232c9a4a08983).
-`make signoff SIGNOFF_FLAGS=--record` ran once on a clean checkout of it, with build/ linked to an empty
-folder, and its record is runs/11-release-1.3.rst and runs/signoff.csv. The technology set-up that it signed
-off with is the one of releases 1.0 to 1.2, with the same content checksum in runs/setup.sha256
-(56b97937a6142d9c...), and make ended with exit status 0. CI passed on the same commit, on a clean clone with
-an empty HOME (12 minutes). Every figure below comes from that run unless the table names another.
-Release 1.2 was commit d95705a (runs/10-release-1.2.rst), release 1.1 commit da44582 (runs/09), release 1.0
-commit 1aed198 (runs/08).
+Release 1.4 is commit 70200ff (70200ffcb0a7dcd7091ea7474b5b8cc32ca0e3e4) and adds one read-only register, GAMUT_COUNT (0x020), with the number of
+valid pixels of the last complete frame whose chroma lay outside the gamut boundary, and the ID 0x544D_4F02.
+It is release 1.3 with functional ECO 1 (doc/eco1.rst): the base's RTL and scripts are unchanged, the RTL,
+model, case and testbench changes are patches in eco/eco1/, and flow/eco1.tcl adds 419 cells to the signed-off
+database without moving, resizing or removing any of its cells. `make signoff SIGNOFF_FLAGS=--record` ran once
+on a clean checkout of it, with build/ linked to an empty folder; it rebuilt the base (final DEF and GDS equal
+to release 1.3's), signed it off, built the ECO on it and signed that off. Its record is
+runs/12-release-1.4.rst and runs/signoff.csv; make ended with exit status 2, because the ECO's sign-off failed
+(below). CI passed on the same commit, on a clean clone with an empty HOME (20 minutes, beside the release
+run). The technology set-up checksum is unchanged (56b97937...).
 
-Release 1.3 cuts the scatter of the pre-route estimate at its causes, which `make rc-diagnosis` now shares
-out for the worst endpoints: a drive rule on the global routes resizes weak drivers of wired nets near the
-worst slack (about 5,400 drivers, no cells added), and the nets near the worst slack get length bounds ahead
-of the global route. The hand-off views are now timed by the cells' tables alone, as the top and the
-sign-off time them. The RC correlation meets both limits on the release layout, and over three placement
-draws of the released configuration its worst endpoint lay at 1.52% to 2.54% of the period (release 1.2:
-2.59% to 4.09%).
+Release 1.3 (the base) is commit 2508fe5 (runs/11-release-1.3.rst). Release 1.2 was commit d95705a
+(runs/10), release 1.1 commit da44582 (runs/09), release 1.0 commit 1aed198 (runs/08).
 
-**The block is not signed off in the requirements' sense.** The sign-off command gave SIGNOFF PASS and every
-project check passed, but one limit of the specification is still missed, in signoff/pending: the gamut
-boundary lies up to 19.1% inside BT.709 where 15% is allowed.
+**Neither release is signed off in the requirements' sense.** The base gave SIGNOFF PASS again, with every
+project check passing, but the gamut boundary lies up to 19.1% inside BT.709 where 15% is allowed. The ECO's
+configuration ended SIGNOFF FAIL in the release run: its equivalence check against a fresh synthesis of the
+patched RTL left 42 registers undecided, although the project's own proof of the ECO's final netlist against
+the patched RTL passed, and it changed the wires of 3,978 nets against its plan's 700. Both misses now stand in
+signoff/pending, where the configuration gives SIGNOFF OPEN. Everything else of the ECO passed: frozen
+ports, pins, pin order, outline, placement and clock tree, slack, clocks, crossings, DRC, LVS, the bench,
+coverage and mutants.
 
 ## Targets and results
 
@@ -68,6 +70,21 @@ registers by name and the reference left values open (runs/09).
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% | sign-off mutants, runs/11 |
 | Power at tt_025C_1v80 | reported | 122.3 mW on the workload | sign-off, runs/11 |
 
+Release 1.4 (functional ECO 1), from the release run of runs/12; where a target is not listed it is release
+1.3's.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Sign-off of the ECO | SIGNOFF PASS | SIGNOFF FAIL: equivalence against the resynthesized RTL undecided on 42 registers; goals open | sign-off, runs/12 |
+| ECO's netlist against the patched RTL | proved | proved, register by register | equivalence tool, runs/12 |
+| Base untouched | no base cell moved, resized or removed; ports, pins, outline, clock tree kept | 0 moved, 0 resized, 0 removed; frozen check passed | sign-off frozen, runs/12 |
+| Cells added, nets rerouted | plan: up to 600 and 700 | 419 and 3,978 | sign-off goals, runs/12, open |
+| Setup at ss_100C_1v60, hold at ff_n40C_1v95 | no negative slack | +0.509 ns setup, +0.050 ns hold | sign-off, runs/12 |
+| Clock-pin slew, port skew | at most 150 ps, 0.5 ns | 82.4 ps, 0.337 ns | sign-off clocks, runs/12 |
+| Static IR drop, power | at most 3%; reported | 0.20%; 124.0 mW | sign-off, runs/12 |
+| Coverage, mutants | 90%; 85% and 70% | 100% and 99.6%; 96.7% and 100% | sign-off, runs/12 |
+| Scan chains | one clock each | chain 5 (clk_pix) 1,340, chain 6 (clk_apb) 2,101; flush passes | own check, runs/12 |
+
 The SRAM timing at the slow and fast corners rests on the kit's typical view scaled by the standard cells'
 corner ratios, so those figures are estimates, as are power and IR drop, which take the macros' power from the
 requirements' 6 mW.
@@ -81,7 +98,20 @@ this block (doc/setup.rst), the flow to GDS, the proof of the placed and final n
 hand-off views with their comparison against the block (`make handoff`), the RC correlation on the release
 layout (closed in release 1.3), and the sign-off run of release 1.3.
 
+Closed in release 1.4: the count and the new ID as functional ECO 1, with its plan and review, the patched
+RTL, model, cases and testbench (eleven runs), the ECO stage on the signed-off database, the proof of the ECO's
+final netlist against the patched RTL, its own sign-off configuration, and the hand-off views of the ECO'd
+block in build/eco1/handoff.
+
 Open, with its figure and cause in signoff/pending:
+
+- The ECO's sign-off equivalence check, against a fresh synthesis of the whole patched RTL, left 42 registers
+  of u_chroma_scale undecided, because that synthesis built its multipliers differently from the base's. The
+  ECO's final netlist is proved equal to the patched RTL by the project's own run (make equiv-eco1); the
+  check would compare it with the base's netlist with the patch wired in, which the flow does not write yet.
+- The ECO changes the wires of 3,978 nets, against the 700 of its plan: the detailed route rips up and
+  reroutes the base's neighbours of the about 420 nets whose pins changed. Cells added (419), removed, moved
+  and resized (0) meet the plan's bounds.
 
 - The tabulated gamut boundary lies up to 19.1% inside the exact BT.709 boundary (0.2% of the test pixels
   beyond 15%), on the cyan ridge near white and the blue-magenta ridge near black. The cyan ridge is under a
@@ -93,7 +123,16 @@ Open, with its figure and cause in signoff/pending:
   study of runs/07 (the built design 19.67% there, 19.1% in the model test). The specification states this
   where the search is described.
 
-Known weaknesses, not mended: one mutant survives the bench, argued in runs/05; the Liberty models carry no
+Known weaknesses of release 1.4, not mended: the count's saturation at 2,097,151 is tested in the model
+only, since a frame that long is far beyond the testbench's time; the bench has no delays, so the transfer's
+worst round trip of 14 clk_pix cycles and the crossing delay are checked by the stated bounds only; one
+mutant of the new logic survives (the asynchronous reset of the APB end's request synchronizer tail, which
+the specified 1.0 us reset with running clocks hides); the ECO's clock branches raise the slew of the two
+tree nets that feed them (clk_apb 0.07 to 0.26 ns, clk_pix 0.09 to 0.15 ns) and put the new clk_pix registers
+up to 0.36 ns after their clock's mean arrival; the ECO stage's timing is read in one session of both corners,
+which the sign-off does not do.
+
+Known weaknesses of the base, not mended: one mutant survives the bench, argued in runs/05; the Liberty models carry no
 on-chip variation on their clock-to-output arcs, and neither times a change of scan_en between shift and
 capture (doc/integration.rst); the gated shadow-register pattern is written out for each group of the APB
 register file, and the commit and table handshake ends repeat one toggle-and-synchronizer structure, where
@@ -113,10 +152,12 @@ Netgen), the team's synthesis, place-and-route, simulation and equivalence tools
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model test, `signoff run --only lock,design,bench,mutants,coverage`, the bench in the team's simulator, the flow through placement, the floorplan check and its self-test, the placed netlist proved against the RTL and the proof's self-test on a netlist with one gate changed, and `signoff run --early` on the placed DEF |
+| `make ci` | the test command: model test, `signoff run --only lock,design,bench,mutants,coverage`, the bench in the team's simulator, the flow through placement, the floorplan check and its self-test, the placed netlist proved against the RTL and the proof's self-test on a netlist with one gate changed, `signoff run --early` on the placed DEF, and the ECO's lock, design and bench checks on its patched sources |
 | `make place` | technology set-up, synthesis, floorplan, power grid, scan swap and placement |
 | `make handoff` | the hand-off views in build/handoff from the final database, checked against one another |
-| `make signoff` | the whole flow to GDS and the hand-off views, the full `signoff run`, the set-up checksum and the project's own checks, the proof of the final netlist against the RTL among them; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv and runs/setup.sha256 |
+| `make eco1-backend` | functional ECO 1 on the base's final database: patched sources, patch netlist, ECO stage, final stage, GDS and views in build/eco1 |
+| `make eco1-checks` | the ECO's final netlist proved against the patched RTL, the scan flush, the four-state reset check, the exception report and the floorplan check on the ECO's layout |
+| `make signoff` | the whole flow to GDS and the hand-off views, the full `signoff run`, the set-up checksum and the project's own checks, the proof of the final netlist against the RTL among them; then the same for functional ECO 1 (signoff/ictcp_tmo_eco1.toml); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv and runs/setup.sha256 |
 | `make rc-diagnosis` | after `make rc-correlation`: where the pre-route estimate and the extraction part, by layer, net length, place and driver, with the worst path's stages and the 20 worst endpoints' slack differences shared out by cause |
 | `make doc-pictures` | the pictures in doc/pictures from the build |
 
@@ -127,7 +168,8 @@ Netgen), the team's synthesis, place-and-route, simulation and equivalence tools
 | Folder | Contents |
 |---|---|
 | doc/ | specification, interface, integration notes, technology set-up, design review |
-| rtl/ | SystemVerilog, one module per file |
+| rtl/ | SystemVerilog, one module per file, as frozen at release 1.3 |
+| eco/ | functional ECO 1: patches to the RTL, model, cases and testbench, the patch module, its constraints and its connections to the base |
 | tb/ | testbench and its list of misses |
 | model/ | reference model, table generators, model test |
 | tests/ | generated test cases, scan-flush bench |
