@@ -227,7 +227,6 @@ global_route -start_incremental
 set clock_buffers {__clkbuf_[0-9]+$}
 set signal_buffers {__(clk)?buf_[0-9]+$|__dlygate|__clkdlybuf|__dlymetal}
 set port_nets [dict create]
-set port_buffers {}
 set intercepted {}
 set touched [dict create]
 dict for {port connection} $eco_connections {
@@ -253,7 +252,6 @@ dict for {port connection} $eco_connections {
       lassign [box_centre $bterm] x y
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      lappend port_buffers $buffer
       dict set touched [[$bterm getNet] getName] [$bterm getNet]
       dict set port_nets $port [list $buffered]
     }
@@ -832,14 +830,19 @@ proc hold_base {on} {
   }
 }
 
-estimate_parasitics -placement
-hold_base 1
-with_ports_free scan_en {
-  repair_design
+# Repairs of the new cells and nets, with scan_en free so that its tree's limits count as in the shift mode
+proc repair_new_cells {} {
+  hold_base 1
+  with_ports_free scan_en {
+    repair_design
+  }
+  repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap
+  repair_hold
+  hold_base 0
 }
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-repair_hold
-hold_base 0
+
+estimate_parasitics -placement
+repair_new_cells
 set base_set [dict create]
 foreach inst $base_insts {
   dict set base_set $inst 1
@@ -877,7 +880,9 @@ proc route_touched {touched report_dir} {
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $drc_file -verbose 1
   set markers 0
   if {[file exists $drc_file]} {
-    set markers [regexp -all -line {^\s*violation type} [read [open $drc_file]]]
+    set stream [open $drc_file]
+    set markers [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
   }
   return $markers
 }
@@ -895,7 +900,7 @@ set markers [route_touched $touched $report_dir]
 lappend lines "nets routed again: [dict size $touched], router markers: $markers" "fill removed: $fill_before cells"
 if {$markers > 0} {
   write_report [file join $report_dir eco.rpt] [join $lines "\n"]
-  flow_fail "$markers router markers after the ECO, see $drc_file"
+  flow_fail "$markers router markers after the ECO, see [file join $report_dir drc.rpt]"
 }
 
 extract_corners $report_dir
@@ -925,21 +930,16 @@ proc limit_violations {} {
   }
   return $count
 }
-lappend lines "pins over their slew, capacitance or fanout limit: [limit_violations]"
+set limits [limit_violations]
+lappend lines "pins over their slew, capacitance or fanout limit: $limits"
 
-for {set round 1} {$round <= $eco_rounds && !([timing_clean [lrange $lines end-10 end]] && [limit_violations] == 0)} {incr round} {
+for {set round 1} {$round <= $eco_rounds && !([timing_clean [lrange $lines end-10 end]] && $limits == 0)} {incr round} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
-  hold_base 1
-  with_ports_free scan_en {
-    repair_design
-  }
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-  repair_hold
-  hold_base 0
+  repair_new_cells
   legalize_new $base_insts
   set round_touched [dict create]
   set changed 0
@@ -968,7 +968,8 @@ for {set round 1} {$round <= $eco_rounds && !([timing_clean [lrange $lines end-1
   }
   extract_corners $report_dir
   lappend lines "extracted, after repair round $round:" {*}[report_stage_timing $report_dir timing.rpt]
-  lappend lines "pins over their slew, capacitance or fanout limit: [limit_violations]"
+  set limits [limit_violations]
+  lappend lines "pins over their slew, capacitance or fanout limit: $limits"
 }
 
 # Antennas as the sign-off checks them, with the kit's abstracts of the flow platform, which fault nets that
