@@ -18,6 +18,9 @@ LENGTH_BOUND_TCL := tools/length_bound.tcl
 # Timing by the tables alone for the hand-off views, a command of the layout tool's own
 TABLE_TIMING_TCL := tools/table_timing.tcl
 
+# Detailed route that returns the pins the router reports as walled in, for the functional ECO's route
+WALLED_PINS_TCL := tools/walled_pins.tcl
+
 # Synthesis
 define run_synthesis
 mkdir -p $(SYNTH_DIR)
