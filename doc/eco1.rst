@@ -163,8 +163,19 @@ registers they join most. The read data gates stand beside the apb_prdata regist
 APB ports through buffers of its own, so that it puts no load on the base's port buffers, which start the
 tightest APB paths. Fill cells give way and are counted, decap and tap cells stay, and no other cell of the
 base moves or is removed. The base gates whose outputs the read data gates take may be resized, in place,
-where the added gate would leave their paths short. Only the nets whose pins changed are routed again. Fill is
-then placed again and the GDS is merged.
+where the added gate would leave their paths short. Fill is then placed again and the GDS is merged.
+
+Only the nets whose pins changed are routed again, incrementally among the others: the global route may move
+other nets and the detailed route may rip up neighbours to clear its violations, and in the release run of
+release 1.4 3,978 nets had other wires after the ECO, against the 700 of the estimate below. A route among
+held wires was tried against that: while the changed nets are routed, every other routed net is made
+special, its wire set aside and its shapes copied into special wires, which the global and the detailed
+route take as fixed, and the wires are put back afterwards. The base was routed before the new cells stood
+where they do, so its wires cover some of their pins; the held nets that block them, and those around pins
+that the router still finds walled in or near the markers that it leaves, are routed again with the changed
+nets. Where that route converged, its first route alone took 848 to 895 nets, and in other trials it did
+not converge at all, so it stays in the ECO stage switched off (eco_route_held). The record of release 1.4.1
+gives the trials.
 
 Estimate
 --------
@@ -215,6 +226,10 @@ Verification
 - The ECO's final netlist is proved equal to the patched RTL register by register. The patch netlist is
   synthesized from the new unit's RTL and a small patch module for the read data, with the block's synthesis
   settings, so its registers carry the names of the patched RTL.
+- The sign-off's equivalence check compares the ECO's final netlist with the ECO's synthesized reference:
+  the base's synthesized netlist, which the layout carries, with the patch netlist wired in by the same
+  connections, without layout. A fresh synthesis of the whole patched RTL built the chroma multipliers
+  differently from the base's, and 42 of their registers stayed undecided against it.
 - The ECO has its own sign-off configuration, with the same limits, a [frozen] table from the base layout,
   its own goals for the cells and nets that it changes, the new crossing, and the patched testbench. The
   project's scan flush, four-state reset check, floorplan check and exception report run on the ECO layout.

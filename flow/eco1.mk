@@ -45,8 +45,8 @@ $(ECO1_PATCH_NETLIST): $(ECO1_PATCH_DIR)/inputs.sha
 .PHONY: eco1-patch
 eco1-patch: $(ECO1_PATCH_NETLIST)
 
-# The patched RTL synthesized whole, with the base's recipe: the netlist that the sign-off's equivalence
-# check compares the ECO's final netlist with
+# The patched RTL synthesized whole, with the base's recipe. It names the patch's registers in the layout and
+# is the reference of make equiv-eco1.
 ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
 ECO1_SYNTH_NETLIST := $(ECO1_SYNTH_DIR)/$(TOP).v
 
@@ -71,7 +71,7 @@ eco1-synth: $(ECO1_SYNTH_NETLIST)
 # ECO's folder. The base's timing and antenna ECO (flow/eco.tcl) is not run: it legalizes every cell, and on a
 # first trial it moved 39 base cells and resized one.
 ECO1_ENV = $(BACKEND_ENV) FLOW_BUILD_DIR=$(ECO1_DIR) HANDOFF_DIR=$(ECO1_DIR)/handoff ECO_BASE_DIR=$(BUILD) \
-  ECO_PATCH_NETLIST=$(ECO1_PATCH_NETLIST) ECO_SYNTH_NETLIST=$(ECO1_SYNTH_NETLIST) ECO_CONNECTIONS=eco/eco1/connections.tcl \
+  ECO_PATCH_NETLIST=$(ECO1_PATCH_NETLIST) ECO_SYNTH_NETLIST=$(ECO1_SYNTH_NETLIST) ECO_CONNECTIONS=eco/eco1/connections.tcl WALLED_PINS_TCL=$(WALLED_PINS_TCL) \
   ECO_ANTENNA_TECH_LEF=$(SIGNOFF_LEF_DIR)/sky130_fd_sc_hd.tlef ECO_ANTENNA_CELL_LEF=$(SIGNOFF_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
   ECO_ANTENNA_TIMER=$(OPENROAD)
 ECO1_BASE_FILES := $(BUILD)/final/$(TOP).odb $(BUILD)/stitch/chains.txt $(HANDOFF_DIR)/$(TOP).ss_100C_1v60.spef \
@@ -93,7 +93,7 @@ eco1-layout: $(ECO1_DIR)/final/$(TOP).odb
 eco1-gds: $(ECO1_DIR)/final/$(TOP).gds
 
 $(ECO1_DIR)/eco/inputs.sha: $(ECO1_PATCH_NETLIST) $(ECO1_SYNTH_NETLIST) $(ECO1_BASE_FILES) FORCE
-	$(call eco1_stamp,flow/eco1.tcl eco/eco1/connections.tcl scripts/antenna_nets.tcl $(ECO1_PATCH_NETLIST) $(ECO1_SYNTH_NETLIST) $(BUILD)/final/$(TOP).def \
+	$(call eco1_stamp,flow/eco1.tcl flow/eco_patch.tcl $(WALLED_PINS_TCL) eco/eco1/connections.tcl scripts/antenna_nets.tcl $(ECO1_PATCH_NETLIST) $(ECO1_SYNTH_NETLIST) $(BUILD)/final/$(TOP).def \
 	  $(BUILD)/stitch/chains.txt $(LIB_FF) $(SRAM_LIB_FF))
 
 $(ECO1_DIR)/eco/$(TOP).odb $(ECO1_DIR)/eco/$(TOP).def $(ECO1_DIR)/eco/chains.txt &: $(ECO1_DIR)/eco/inputs.sha
@@ -123,6 +123,23 @@ $(ECO1_DIR)/final/$(TOP).gds: $(ECO1_DIR)/final/$(TOP).def scripts/merge_gds.py
 	  || { tail -n 20 $(ECO1_DIR)/final/gds.log; exit 1; }
 	tail -n 1 $(ECO1_DIR)/final/gds.log
 
+# The ECO's synthesized reference, which the sign-off's equivalence check compares the ECO's final netlist
+# with: the base's synthesized netlist, which the layout still carries, with the patch netlist wired in by the
+# ECO's connections. A fresh synthesis of the whole patched RTL builds the chroma multipliers differently,
+# and the check could not pair 42 of their registers.
+ECO1_NETLIST := $(ECO1_DIR)/netlist/$(TOP).v
+
+.PHONY: eco1-netlist
+eco1-netlist: $(ECO1_NETLIST)
+
+$(ECO1_DIR)/netlist/inputs.sha: $(ECO1_PATCH_NETLIST) $(ECO1_SYNTH_NETLIST) $(SYNTH_NETLIST) FORCE
+	$(call eco1_stamp,flow/eco1_netlist.tcl flow/eco_patch.tcl eco/eco1/connections.tcl $(ECO1_PATCH_NETLIST) \
+	  $(ECO1_SYNTH_NETLIST) $(SYNTH_NETLIST))
+
+$(ECO1_NETLIST): $(ECO1_DIR)/netlist/inputs.sha
+	$(call eco1_run,netlist,flow/eco1_netlist.tcl)
+	cat $(ECO1_DIR)/netlist/netlist.rpt
+
 # The ECO's final netlist against the patched RTL, register by register
 EQUIV_ECO1_DIR = $(realpath $(BUILD))/eco1/equiv_final
 
@@ -151,4 +168,4 @@ eco1-checks: $(ECO1_DIR)/final/$(TOP).v $(ECO1_DIR)/eco/chains.txt
 eco1-handoff: $(ECO1_DIR)/final/$(TOP).odb $(ECO1_DIR)/final/$(TOP).gds
 	$(MAKE) handoff H_BUILD=$(ECO1_DIR) H_DIR=$(ECO1_DIR)/handoff
 
-eco1-backend: $(ECO1_DIR)/final/$(TOP).gds $(ECO1_DIR)/final/antenna_pins.txt eco1-handoff
+eco1-backend: $(ECO1_DIR)/final/$(TOP).gds $(ECO1_DIR)/final/antenna_pins.txt eco1-handoff $(ECO1_NETLIST)

@@ -7,14 +7,7 @@ source [file join [file dirname [info script]] backend.tcl]
 set ::clock_tree_built 1
 set eco_dir $build_dir
 set base_dir [flow_path ECO_BASE_DIR build]
-set patch_netlist [flow_path ECO_PATCH_NETLIST build/eco1/patch/patch.v]
-set connections_file [flow_path ECO_CONNECTIONS eco/eco1/connections.tcl]
-set synth_netlist [flow_path ECO_SYNTH_NETLIST build/eco1/synth/$design_top.v]
-set eco_prefix eco1_
-require_file $patch_netlist
-require_file $connections_file
-require_file $synth_netlist
-source $connections_file
+source [file join [file dirname [info script]] eco_patch.tcl]
 
 # The base database, with both corners
 set build_dir $base_dir
@@ -59,58 +52,8 @@ foreach name [read_pins] {
   dict set read_slack_before $name [pin_figure $name slack_max]
 }
 
-# Patch netlist: its ports, as bits, and its cells with their pin connections
-proc read_patch {file} {
-  set stream [open $file]
-  set text [read $stream]
-  close $stream
-  set ports [dict create]
-  foreach {- direction range name} [regexp -all -inline -line {^\s*(input|output)\s+(\[[0-9]+:[0-9]+\]\s+)?(\S+?)\s*;} $text] {
-    if {$range eq ""} {
-      dict set ports $name $direction
-    } else {
-      regexp {\[([0-9]+):([0-9]+)\]} $range -> high low
-      for {set bit $low} {$bit <= $high} {incr bit} {
-        dict set ports "$name\[$bit\]" $direction
-      }
-    }
-  }
-  set cells {}
-  foreach {- master name body} [regexp -all -inline {\n\s*(sky130_fd_sc_hd__\S+)\s+(\\\S+|\S+)\s*\(([^;]*)\);} $text] {
-    set pins [dict create]
-    foreach {- pin net} [regexp -all -inline {\.(\w+)\(\s*(\\\S+|[^)\s]+)\s*\)} $body] {
-      dict set pins $pin [string trimleft $net \\]
-    }
-    lappend cells [list [string trimleft $name \\] $master $pins]
-  }
-  if {[regexp {\massign\M} $text]} {
-    flow_fail "the patch netlist has an assign, which the ECO does not map"
-  }
-  return [list $ports $cells]
-}
-
-proc odb_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-
-proc plain_name {name} {
-  return [regsub -all {[^A-Za-z0-9_]} $name _]
-}
-
-proc find_pin {reference} {
-  if {![regexp {^(.*)/([^/]+)$} $reference -> instance pin]} {
-    flow_fail "no pin in the reference $reference"
-  }
-  set inst [[ord::get_db_block] findInst $instance]
-  if {$inst eq "NULL"} {
-    flow_fail "no instance $instance in the base"
-  }
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    flow_fail "no pin $pin on $instance"
-  }
-  return $iterm
-}
+# The detailed route of the ECO, which names the pins that it finds walled in and adds no antenna cells
+source [flow_path WALLED_PINS_TCL tools/walled_pins.tcl]
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -194,17 +137,7 @@ proc inst_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-lassign [read_patch $patch_netlist] patch_ports patch_cells
-dict for {port direction} $patch_ports {
-  if {![dict exists $eco_connections $port]} {
-    flow_fail "the patch port $port has no connection"
-  }
-}
-dict for {port connection} $eco_connections {
-  if {![dict exists $patch_ports $port]} {
-    flow_fail "the connection of $port names no port of the patch"
-  }
-}
+lassign [read_patch $patch_netlist $eco_connections] patch_ports patch_cells
 
 # Fill gives way to the new cells; it is placed again in the final stage
 set fill_before 0
@@ -221,7 +154,9 @@ foreach inst $base_insts {
   dict set base_status $inst [$inst getPlacementStatus]
   dict set base_cells $inst [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-global_route -start_incremental
+if {!$eco_route_held} {
+  global_route -start_incremental
+}
 
 # Base nets of each port: a fixed net, or a set of nets of one signal that each new pin picks from
 set clock_buffers {__clkbuf_[0-9]+$}
@@ -329,12 +264,7 @@ dict for {port connection} $eco_connections {
 
 # Register names of the patched RTL's own netlist. The suffix after the register's name tells the kind of
 # flip-flop that synthesis found, which the patch's synthesis, on its own, may see differently.
-set stream [open $synth_netlist]
-set synthesized [dict create]
-foreach {- name kind} [regexp -all -inline {\\(\S+?)(\$_[A-Z0-9_]+_)\s} [read $stream]] {
-  dict set synthesized $name $name$kind
-}
-close $stream
+set synthesized [synthesized_registers $synth_netlist]
 
 # Cells of the patch. Registers take the names of the patched RTL's netlist, which the equivalence proof
 # pairs with the RTL; other cells and nets take a prefix.
@@ -351,25 +281,7 @@ foreach cell $patch_cells {
   if {[is_register $master_name] && ![regexp $eco_unscanned_pattern $name]} {
     set master_name [string map {__df __sdf __edf __sedf} $master_name]
   }
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    flow_fail "no master $master_name"
-  }
-  if {[is_register $master_name]} {
-    if {![regexp {^(.*?)(\$_[A-Z0-9_]+_)$} $name -> register]} {
-      flow_fail "the patch register $name has no kind"
-    }
-    if {![dict exists $synthesized $register]} {
-      flow_fail "the patched RTL's netlist has no register $register"
-    }
-    set inst_name [odb_name [dict get $synthesized $register]]
-  } else {
-    set inst_name "$eco_prefix[plain_name $name]"
-  }
-  if {[$block findInst $inst_name] ne "NULL"} {
-    flow_fail "the base has an instance $inst_name already"
-  }
-  set inst [odb::dbInst_create $block $master $inst_name]
+  set inst [patch_cell $name $master_name $synthesized $eco_prefix]
   lappend new_insts $inst
   if {[is_register $master_name]} {
     lappend register_insts $inst
@@ -802,7 +714,9 @@ close $stream
 
 # Repair on the placement estimate, with the base's cells and untouched nets left alone. A trial that let the
 # repairs on the extracted wires resize the base gates ahead of the read data gates resized ten and moved
-# four of them, to reach the setup margin on paths that met timing without them.
+# four of them, to reach the setup margin on paths that met timing without them. With the route among held
+# wires, the base's cells are also locked in place: with the nets that it freed open to it, a repair round
+# moved eight base cells to make room for its buffers.
 proc hold_base {on} {
   set block [ord::get_db_block]
   if {$on} {
@@ -817,10 +731,14 @@ proc hold_base {on} {
     }
     foreach inst $::base_insts {
       $inst setDoNotTouch 1
+      if {$::eco_route_held && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
     }
   } else {
     foreach inst $::base_insts {
       $inst setDoNotTouch 0
+      $inst setPlacementStatus [dict get $::base_status $inst]
     }
     foreach net [$block getNets] {
       if {[$net isDoNotTouch] && ![$net isSpecial]} {
@@ -868,7 +786,386 @@ proc extract_corners {report_dir} {
   read_constraints
 }
 
-proc route_touched {touched report_dir} {
+# Route among held wires (eco_route_held): the other nets' wires stay as they are. While the changed nets are
+# routed, every other routed net is made special, with its wire set aside and its shapes copied into special
+# wires, which the global and the detailed route both take as fixed. The incremental route had 3,978 nets
+# with other wires after the ECO, since the global route moved nets out of the congestion at the mouth of
+# channel E2 and the detailed route ripped up neighbours to clear its violations. Trials of this route are
+# in the record of release 1.4.1; it is off, since its route did not converge in three of five of them.
+# Routed nets that are neither special nor free, with their wires
+proc routed_others {free} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL" && ![dict exists $free [$net getName]]} {
+      lappend nets $net $wire
+    }
+  }
+  return $nets
+}
+
+# Layers of a wire shape: a via's lower and upper layer, or a segment's layer twice
+proc shape_layers {shape} {
+  if {![$shape isVia]} {
+    set name [[$shape getTechLayer] getName]
+    return [list $name $name]
+  }
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+proc hold_wires {free} {
+  set held {}
+  set iterator [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  foreach {net wire} [routed_others $free] {
+    set swire [odb::dbSWire_create $net ROUTED]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    $wire detach
+    $net setSpecial
+    lappend held $net $wire
+  }
+  odb::delete_dbWireShapeItr $iterator
+  odb::delete_dbShape $shape
+  return $held
+}
+
+proc release_wires {held} {
+  foreach {net wire} $held {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+# Held nets to free so that each of the pins can be reached. A pin is reached from met1 at a point on a met1
+# track over it (at the pin's middle or on a met2 track); a held met1 wire or via closer than the met1
+# spacing to the landing there blocks that point. A pin whose every point is blocked frees the nets that
+# block its least blocked point. This stands for the router's own pin access, which finds none on a pin
+# that base wires cover: the base was routed before the new cells stood there.
+proc access_frees {iterms free} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set rows [[$block findTrackGrid [$tech findLayer met1]] getGridY]
+  set columns [[$block findTrackGrid [$tech findLayer met2]] getGridX]
+  set reach [ord::microns_to_dbu [expr {0.085 + 0.14}]]
+  set step [ord::microns_to_dbu 5.0]
+  set grid [dict create]
+  set points [dict create]
+  set index 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set xs [list [expr {([$box xMin] + [$box xMax]) / 2}]]
+    foreach x $columns {
+      if {$x > [$box xMin] && $x < [$box xMax]} {
+        lappend xs $x
+      }
+    }
+    set ys {}
+    foreach y $rows {
+      if {$y >= [$box yMin] && $y <= [$box yMax]} {
+        lappend ys $y
+      }
+    }
+    set pin_points {}
+    foreach y $ys {
+      foreach x [lsort -unique -integer $xs] {
+        set landing [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+        dict set points $index [list $landing {}]
+        lappend pin_points $index
+        lassign $landing x0 y0 x1 y1
+        for {set gx [expr {$x0 / $step}]} {$gx <= $x1 / $step} {incr gx} {
+          for {set gy [expr {$y0 / $step}]} {$gy <= $y1 / $step} {incr gy} {
+            dict lappend grid "$gx,$gy" $index
+          }
+        }
+        incr index
+      }
+    }
+    dict set pin_points_of $iterm $pin_points
+  }
+  set nets_of [dict create]
+  set iterator [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  foreach {net wire} [routed_others $free] {
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {"met1" ni [shape_layers $shape]} {
+        continue
+      }
+      set sx0 [$shape xMin]
+      set sy0 [$shape yMin]
+      set sx1 [$shape xMax]
+      set sy1 [$shape yMax]
+      set seen {}
+      for {set gx [expr {$sx0 / $step}]} {$gx <= $sx1 / $step} {incr gx} {
+        for {set gy [expr {$sy0 / $step}]} {$gy <= $sy1 / $step} {incr gy} {
+          if {![dict exists $grid "$gx,$gy"]} {
+            continue
+          }
+          foreach point [dict get $grid "$gx,$gy"] {
+            if {$point in $seen} {
+              continue
+            }
+            lappend seen $point
+            lassign [lindex [dict get $points $point] 0] x0 y0 x1 y1
+            if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+              dict lappend nets_of $point [$net getName]
+            }
+          }
+        }
+      }
+    }
+  }
+  odb::delete_dbWireShapeItr $iterator
+  odb::delete_dbShape $shape
+  set found [dict create]
+  set blocked 0
+  foreach iterm $iterms {
+    set best ""
+    foreach point [dict get $pin_points_of $iterm] {
+      set nets {}
+      if {[dict exists $nets_of $point]} {
+        set nets [lsort -unique [dict get $nets_of $point]]
+      }
+      if {$best eq "" || [llength $nets] < [llength $best]} {
+        set best $nets
+      }
+    }
+    if {[llength $best] > 0} {
+      incr blocked
+    }
+    foreach name $best {
+      dict set found $name [$block findNet $name]
+    }
+  }
+  return [list $blocked $found]
+}
+
+# Held nets with wires or vias on the layers (a via by its lower layer) that cross one of the boxes (x0 y0 x1
+# y1, database units)
+proc nets_in_boxes {boxes layers free} {
+  set step [ord::microns_to_dbu 10.0]
+  set grid [dict create]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    for {set gx [expr {$x0 / $step}]} {$gx <= $x1 / $step} {incr gx} {
+      for {set gy [expr {$y0 / $step}]} {$gy <= $y1 / $step} {incr gy} {
+        dict lappend grid "$gx,$gy" $box
+      }
+    }
+  }
+  set found [dict create]
+  set iterator [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  foreach {net wire} [routed_others $free] {
+    $iterator begin $wire
+    set hit 0
+    while {!$hit && [$iterator next $shape]} {
+      if {[lindex [shape_layers $shape] 0] ni $layers} {
+        continue
+      }
+      set sx0 [$shape xMin]
+      set sy0 [$shape yMin]
+      set sx1 [$shape xMax]
+      set sy1 [$shape yMax]
+      for {set gx [expr {$sx0 / $step}]} {$gx <= $sx1 / $step && !$hit} {incr gx} {
+        for {set gy [expr {$sy0 / $step}]} {$gy <= $sy1 / $step && !$hit} {incr gy} {
+          if {![dict exists $grid "$gx,$gy"]} {
+            continue
+          }
+          foreach box [dict get $grid "$gx,$gy"] {
+            lassign $box x0 y0 x1 y1
+            if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      dict set found [$net getName] $net
+    }
+  }
+  odb::delete_dbWireShapeItr $iterator
+  odb::delete_dbShape $shape
+  return $found
+}
+
+proc grown_box {x0 y0 x1 y1 distance} {
+  set grow [ord::microns_to_dbu $distance]
+  return [list [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+}
+
+# Held nets on met1 and met2 within a distance (um) of one of the pins
+proc nets_near {iterms distance free} {
+  set boxes {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    lappend boxes [grown_box [$box xMin] [$box yMin] [$box xMax] [$box yMax] $distance]
+  }
+  return [nets_in_boxes $boxes {li1 met1 met2} $free]
+}
+
+# Pins of the walled or unreachable pins that the router names
+proc named_iterms {pins} {
+  set block [ord::get_db_block]
+  set iterms {}
+  foreach name $pins {
+    if {![regexp {^(.*)/([^/]+)$} $name -> instance pin]} {
+      flow_fail "unread walled pin $name"
+    }
+    set inst [$block findInst $instance]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [odb_name $instance]]
+    }
+    if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+      flow_fail "no walled pin $name in the block"
+    }
+    lappend iterms [$inst findITerm $pin]
+  }
+  return $iterms
+}
+
+# Markers of the detailed route's report, the nets that they name and their boxes (database units)
+proc route_markers {drc_file} {
+  set count 0
+  set nets {}
+  set boxes {}
+  if {[file exists $drc_file]} {
+    set stream [open $drc_file]
+    set text [read $stream]
+    close $stream
+    set count [regexp -all -line {^\s*violation type} $text]
+    foreach {- names} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+      foreach name $names {
+        if {[regexp {^net:(.+)$} $name -> net_name]} {
+          lappend nets $net_name
+        }
+      }
+    }
+    set pattern {^\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)}
+    foreach {- x0 y0 x1 y1} [regexp -all -inline -line $pattern $text] {
+      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
+    }
+    if {[llength $boxes] != $count} {
+      flow_fail "[llength $boxes] marker boxes read of $count markers in $drc_file"
+    }
+  }
+  return [list $count [lsort -unique $nets] $boxes]
+}
+
+# Routes the changed nets among held wires. The held nets that leave a new cell's pin no point of access go
+# with them (access_frees); a trial that did the same for every pin of the changed nets and of the nets so
+# freed, three times over, freed 1,300 nets and did not converge in eight routes. Where the router
+# still finds a pin walled in, the held nets that block it are freed, or those within eco_wall_distance of it
+# where the model sees no blocker; where it leaves markers, the held nets that they name, or where they name
+# none, those within eco_marker_distance of them. Either way the route runs again, up to eco_route_attempts
+# times, and every net routed again joins the ECO's touched nets. Markers left after that go to a detailed
+# route with every wire free. A trial that freed every net with met1 within the spacing of a changed net's
+# pin freed 468 at the start, and the router then found 20 of their own pins walled in by their neighbours.
+proc route_held {touched report_dir} {
+  set block [ord::get_db_block]
+  set new_pins {}
+  dict for {name net} $touched {
+    foreach iterm [$net getITerms] {
+      if {![dict exists $::base_set [$iterm getInst]]} {
+        lappend new_pins $iterm
+      }
+    }
+  }
+  lassign [access_frees $new_pins $touched] blocked more
+  set freed_access [dict size $more]
+  set free [dict merge $touched $more]
+  set freed_walls 0
+  set freed_markers 0
+  set drc_file [file join $report_dir drc.rpt]
+  set unrouted $free
+  for {set attempt 1} {1} {incr attempt} {
+    dict for {name net} $unrouted {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    set held [hold_wires $free]
+    global_route -allow_congestion
+    file delete -force $drc_file
+    set walled [detailed_route_walled -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $drc_file -verbose 1]
+    release_wires $held
+    lassign [route_markers $drc_file] markers marker_nets marker_boxes
+    lappend ::lines [format "  route attempt %d: %d nets routed, %d pins walled in, %d markers" $attempt [dict size $free] \
+      [llength $walled] $markers]
+    utl::report [lindex $::lines end]
+    if {$markers == 0 || $attempt >= $::eco_route_attempts} {
+      break
+    }
+    if {[llength $walled] > 0} {
+      set more [lindex [access_frees [named_iterms $walled] $free] 1]
+      if {[dict size $more] == 0} {
+        set more [nets_near [named_iterms $walled] $::eco_wall_distance $free]
+      }
+      incr freed_walls [dict size $more]
+    } else {
+      set more [dict create]
+      foreach name $marker_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $free $name]} {
+          dict set more $name $net
+        }
+      }
+      if {[dict size $more] == 0} {
+        set boxes [lmap box $marker_boxes {grown_box {*}$box $::eco_marker_distance}]
+        set more [nets_in_boxes $boxes {li1 met1 met2 met3 met4} $free]
+      }
+      incr freed_markers [dict size $more]
+    }
+    if {[dict size $more] == 0} {
+      break
+    }
+    set free [dict merge $free $more]
+    # After walled pins the router made no rounds, and its wires are a poor start: all are routed anew
+    set unrouted [expr {[llength $walled] > 0 ? $free : $more}]
+  }
+  dict for {name net} $free {
+    dict set ::touched $name $net
+  }
+  lappend ::lines [format "route: %d changed nets; freed: %d for %d blocked new pins, %d around walled pins, %d by markers; %d attempts" \
+    [dict size $touched] $freed_access $blocked $freed_walls $freed_markers $attempt]
+  # Where the held wires leave markers after the last attempt, a detailed route with every wire free goes on
+  # from the wires, and may move neighbours to clear them
+  if {$markers > 0} {
+    detailed_route_walled -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $drc_file -verbose 1
+    set markers [lindex [route_markers $drc_file] 0]
+    lappend ::lines "  route with every wire free, after the held ones left markers: $markers markers"
+  }
+  return $markers
+}
+
+# Routes the changed nets incrementally among the others, which the global route may move and the detailed
+# route may rip up. It routes the whole ECO unless eco_route_held is set, and the repair and antenna rounds
+# after a route among held wires, whose few changed cells stand among wires routed around the first route's
+# nets: a trial that held the other wires in the repair rounds too left 1,700 to 2,000 markers after six
+# routes, and freeing what the markers named then took 3,571 more nets.
+proc route_incremental {touched report_dir} {
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -877,14 +1174,13 @@ proc route_touched {touched report_dir} {
   }
   global_route -end_incremental
   set drc_file [file join $report_dir drc.rpt]
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $drc_file -verbose 1
-  set markers 0
-  if {[file exists $drc_file]} {
-    set stream [open $drc_file]
-    set markers [regexp -all -line {^\s*violation type} [read $stream]]
-    close $stream
+  set options [list -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $drc_file -verbose 1]
+  if {$::eco_route_held} {
+    detailed_route_walled {*}$options
+  } else {
+    detailed_route {*}$options
   }
-  return $markers
+  return [lindex [route_markers $drc_file] 0]
 }
 
 # Nets to route again: every net of a new cell, and the base nets whose pins changed
@@ -896,7 +1192,11 @@ foreach inst $added {
     }
   }
 }
-set markers [route_touched $touched $report_dir]
+if {$eco_route_held} {
+  set markers [route_held $touched $report_dir]
+} else {
+  set markers [route_incremental $touched $report_dir]
+}
 lappend lines "nets routed again: [dict size $touched], router markers: $markers" "fill removed: $fill_before cells"
 if {$markers > 0} {
   write_report [file join $report_dir eco.rpt] [join $lines "\n"]
@@ -960,7 +1260,7 @@ for {set round 1} {$round <= $eco_rounds && !([timing_clean [lrange $lines end-1
     lappend lines "repair round $round: nothing left that the new cells can mend"
     break
   }
-  set markers [route_touched $round_touched $report_dir]
+  set markers [route_incremental $round_touched $report_dir]
   lappend lines "repair round $round: $changed new cells added or changed, [dict size $round_touched] nets routed again, router markers: $markers"
   if {$markers > 0} {
     write_report [file join $report_dir eco.rpt] [join $lines "\n"]
@@ -1029,7 +1329,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       }
     }
   }
-  set markers [route_touched $round_touched $report_dir]
+  set markers [route_incremental $round_touched $report_dir]
   if {$markers > 0} {
     write_report [file join $report_dir eco.rpt] [join $lines "\n"]
     flow_fail "$markers router markers after antenna round $round"

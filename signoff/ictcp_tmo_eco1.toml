@@ -3,13 +3,15 @@ name = "ictcp_tmo-eco1"
 design = "${eco_src}/design.json"
 patience = 3
 
-# The patched sources (make eco1-src) and the ECO's own layout, which starts from the base's final one
+# The patched sources (make eco1-src) and the ECO's own layout, which starts from the base's final one. The
+# synthesized reference (make eco1-netlist) is the base's synthesized netlist with the patch wired in, so
+# that the unchanged logic is compared with the synthesis that the layout carries.
 [vars]
 eco_src = "build/eco1/src"
 eco_build = "build/eco1"
 
 [files]
-synth = "${eco_build}/synth/ictcp_tmo.v"
+synth = "${eco_build}/netlist/ictcp_tmo.v"
 def = "${eco_build}/final/ictcp_tmo.def"
 gds = "${eco_build}/final/ictcp_tmo.gds"
 

@@ -82,5 +82,24 @@ set eco_targets {
 # Repair rounds on the extracted wires, at most
 set eco_rounds 3
 
+# Route of the changed nets among the held wires of the others (1), or incrementally among them (0). The held
+# route is off: in three of five trials it did not converge, and where it did its first route alone took
+# 848 nets; the record of release 1.4.1 has the trials.
+set eco_route_held 0
+
+# Routes of the changed nets among the held wires of the others, at most; each further one frees the held
+# nets around the pins that the last one found walled in, or else those that its markers name
+set eco_route_attempts 8
+
+# Distance (um) from a pin that the router finds walled in, within which held nets on met1 and met2 are freed
+# where the model of its points of access sees no blocker: base pins of nets routed again stayed walled in
+# after the blockers that the model saw were freed
+set eco_wall_distance 0.6
+
+# Distance (um) from a marker that the router leaves among the nets routed again, within which held nets are
+# freed: the markers gathered at the APB port buffers and beside the read data registers, where the held
+# wires left too few tracks. At 1.0 um, 119 markers freed 426 nets at once, at 0.3 um 323 and at 0.15 um 276.
+set eco_marker_distance 0.15
+
 # Buffer of the patch's own on each port that it reads
 set eco_port_buffer sky130_fd_sc_hd__buf_2
