@@ -325,3 +325,30 @@ record of each run gives its causes and what followed.
      - 0
      - 584,249
      - 12
+   * - ECO route among held wires, the trials of runs/13 on release 1.3's database (development)
+     - ECO stage
+     - not kept
+     - not kept
+     - not kept
+     - no full route
+     - 0 to 12,961 router markers
+     - not kept
+     - 13
+   * - release 1.4.1, base rebuilt (release 1.3's layout), make signoff on a clean checkout, recorded
+     - GDS, sign-off pass
+     - +1.114
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 578,856
+     - 13
+   * - release 1.4.1, functional ECO 1 on it (release 1.4's layout), same run
+     - GDS, sign-off open (goal nets_rerouted)
+     - +0.509 (on an APB read path)
+     - 0
+     - +0.050
+     - no full route
+     - 0
+     - 584,249
+     - 13

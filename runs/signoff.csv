@@ -48,6 +48,6 @@ ictcp_tmo-eco1,max_delays_ns,52.698
 ictcp_tmo-eco1,period_ns,12.698
 ictcp_tmo-eco1,power_mw,123.955
 ictcp_tmo-eco1,setup_slack_ns,0.508733
-ictcp_tmo-eco1,synth_cells,38437
+ictcp_tmo-eco1,synth_cells,38215
 ictcp_tmo-eco1,timed_endpoints,44464
 ictcp_tmo-eco1,wire_length_um,2.90885e+06

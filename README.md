@@ -10,34 +10,36 @@ sky130 hd library. Because the block is one flat level, its own timing is the fl
 
 ![routed layout](doc/pictures/routed_eco1.png)
 
-The routed layout of release 1.4: three SRAMs in each column, the channels between them, and the central band
-with the frame-store corridor on its centre line; the count's registers stand in channel E2 (east, middle).
-Release 1.3's routed and placed layouts and the trial route's congestion map are in doc/pictures/.
+The routed layout of release 1.4 and 1.4.1 (the same layout): three SRAMs in each column, the channels between
+them, and the central band with the frame-store corridor on its centre line; the count's registers stand in
+channel E2 (east, middle). Release 1.3's routed and placed layouts and the trial route's congestion map are in
+doc/pictures/.
 
 ## Release
 
-Release 1.4 is commit 70200ff (70200ffcb0a7dcd7091ea7474b5b8cc32ca0e3e4) and adds one read-only register, GAMUT_COUNT (0x020), with the number of
-valid pixels of the last complete frame whose chroma lay outside the gamut boundary, and the ID 0x544D_4F02.
-It is release 1.3 with functional ECO 1 (doc/eco1.rst): the base's RTL and scripts are unchanged, the RTL,
-model, case and testbench changes are patches in eco/eco1/, and flow/eco1.tcl adds 419 cells to the signed-off
-database without moving, resizing or removing any of its cells. `make signoff SIGNOFF_FLAGS=--record` ran once
-on a clean checkout of it, with build/ linked to an empty folder; it rebuilt the base (final DEF and GDS equal
-to release 1.3's), signed it off, built the ECO on it and signed that off. Its record is
-runs/12-release-1.4.rst and runs/signoff.csv; make ended with exit status 2, because the ECO's sign-off failed
-(below). CI passed on the same commit, on a clean clone with an empty HOME (20 minutes, beside the release
-run). The technology set-up checksum is unchanged (56b97937...).
+Release 1.4.1 is commit c018348 (c018348af50bc524e10383741f6df0d1eef7c7e9); its record is runs/13-release-1.4.1.rst
+and runs/signoff.csv. It is release 1.4 with the ECO's sign-off mended: the equivalence check now compares the
+ECO's final netlist with the ECO's synthesized reference, the base's synthesized netlist with the patch wired
+in (`make eco1-netlist`), and a route among held wires was tried twice against the ECO's routed-net count
+(switched off; runs/13 gives the trials). The layouts are release 1.4's. `make signoff
+SIGNOFF_FLAGS=--record` ran once on a clean checkout of it, with build/ linked to an empty folder; it rebuilt
+the base (final DEF and GDS equal to release 1.3's) and the ECO on it (final DEF equal to release 1.4's), and
+signed both off. CI passed on the same commit, on a clean clone with an empty HOME (17 minutes). The
+technology set-up checksum is unchanged (56b97937...).
 
-Release 1.3 (the base) is commit 2508fe5 (runs/11-release-1.3.rst). Release 1.2 was commit d95705a
-(runs/10), release 1.1 commit da44582 (runs/09), release 1.0 commit 1aed198 (runs/08).
+Release 1.4 is commit 70200ff (runs/12-release-1.4.rst): release 1.3 with functional ECO 1 (doc/eco1.rst),
+which adds one read-only register, GAMUT_COUNT (0x020), with the number of valid pixels of the last complete
+frame whose chroma lay outside the gamut boundary, and the ID 0x544D_4F02. The base's RTL and scripts are
+unchanged, the RTL, model, case and testbench changes are patches in eco/eco1/, and flow/eco1.tcl adds 419
+cells to the signed-off database without moving, resizing or removing any of its cells. Release 1.3 (the base)
+is commit 2508fe5 (runs/11-release-1.3.rst). Release 1.2 was commit d95705a (runs/10), release 1.1 commit
+da44582 (runs/09), release 1.0 commit 1aed198 (runs/08).
 
-**Neither release is signed off in the requirements' sense.** The base gave SIGNOFF PASS again, with every
-project check passing, but the gamut boundary lies up to 19.1% inside BT.709 where 15% is allowed. The ECO's
-configuration ended SIGNOFF FAIL in the release run: its equivalence check against a fresh synthesis of the
-patched RTL left 42 registers undecided, although the project's own proof of the ECO's final netlist against
-the patched RTL passed, and it changed the wires of 3,978 nets against its plan's 700. Both misses now stand in
-signoff/pending, where the configuration gives SIGNOFF OPEN. Everything else of the ECO passed: frozen
-ports, pins, pin order, outline, placement and clock tree, slack, clocks, crossings, DRC, LVS, the bench,
-coverage and mutants.
+**Neither configuration is signed off in the requirements' sense.** The base gave SIGNOFF PASS (29 checks, the
+lock among them), with every project check passing, but the gamut boundary lies up to 19.1% inside BT.709
+where 15% is allowed. The ECO's configuration gave SIGNOFF OPEN: 29 checks passed, its equivalence check
+among them, and only its goal nets_rerouted is missed (3,978 nets with other wires, against its plan's 700),
+which stands in signoff/pending after three attempts.
 
 ## Targets and results
 
@@ -70,20 +72,21 @@ registers by name and the reference left values open (runs/09).
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% | sign-off mutants, runs/11 |
 | Power at tt_025C_1v80 | reported | 122.3 mW on the workload | sign-off, runs/11 |
 
-Release 1.4 (functional ECO 1), from the release run of runs/12; where a target is not listed it is release
-1.3's.
+Release 1.4.1 (functional ECO 1), from the release run of runs/13; the base's figures above are also this
+run's, equal to runs/11's. Where a target is not listed it is release 1.3's.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off of the ECO | SIGNOFF PASS | SIGNOFF FAIL: equivalence against the resynthesized RTL undecided on 42 registers; goals open | sign-off, runs/12 |
-| ECO's netlist against the patched RTL | proved | proved, register by register | equivalence tool, runs/12 |
-| Base untouched | no base cell moved, resized or removed; ports, pins, outline, clock tree kept | 0 moved, 0 resized, 0 removed; frozen check passed | sign-off frozen, runs/12 |
-| Cells added, nets rerouted | plan: up to 600 and 700 | 419 and 3,978 | sign-off goals, runs/12, open |
-| Setup at ss_100C_1v60, hold at ff_n40C_1v95 | no negative slack | +0.509 ns setup, +0.050 ns hold | sign-off, runs/12 |
-| Clock-pin slew, port skew | at most 150 ps, 0.5 ns | 82.4 ps, 0.337 ns | sign-off clocks, runs/12 |
-| Static IR drop, power | at most 3%; reported | 0.20%; 124.0 mW | sign-off, runs/12 |
-| Coverage, mutants | 90%; 85% and 70% | 100% and 99.6%; 96.7% and 100% | sign-off, runs/12 |
-| Scan chains | one clock each | chain 5 (clk_pix) 1,340, chain 6 (clk_apb) 2,101; flush passes | own check, runs/12 |
+| Sign-off of the ECO | SIGNOFF PASS | SIGNOFF OPEN: 29 checks passed; the goal nets_rerouted open | sign-off, runs/13 |
+| ECO's netlist against its synthesized reference | proved | proved: 10,111 registers, 225 outputs, 354 macro inputs | sign-off equiv, runs/13 |
+| ECO's netlist against the patched RTL | proved | proved, register by register | equivalence tool, runs/13 |
+| Base untouched | no base cell moved, resized or removed; ports, pins, outline, clock tree kept | 0 moved, 0 resized, 0 removed; frozen check passed | sign-off frozen, runs/13 |
+| Cells added, nets rerouted | plan: up to 600 and 700 | 419 and 3,978 | sign-off goals, runs/13, open |
+| Setup at ss_100C_1v60, hold at ff_n40C_1v95 | no negative slack | +0.509 ns setup, +0.050 ns hold | sign-off, runs/13 |
+| Clock-pin slew, port skew | at most 150 ps, 0.5 ns | 82.4 ps, 0.337 ns | sign-off clocks, runs/13 |
+| Static IR drop, power | at most 3%; reported | 0.20%; 124.0 mW | sign-off, runs/13 |
+| Coverage, mutants | 90%; 85% and 70% | 100% and 99.6%; 96.7% and 100% | sign-off, runs/13 |
+| Scan chains | one clock each | chain 5 (clk_pix) 1,340, chain 6 (clk_apb) 2,101; flush passes | own check, runs/13 |
 
 The SRAM timing at the slow and fast corners rests on the kit's typical view scaled by the standard cells'
 corner ratios, so those figures are estimates, as are power and IR drop, which take the macros' power from the
@@ -101,17 +104,17 @@ layout (closed in release 1.3), and the sign-off run of release 1.3.
 Closed in release 1.4: the count and the new ID as functional ECO 1, with its plan and review, the patched
 RTL, model, cases and testbench (eleven runs), the ECO stage on the signed-off database, the proof of the ECO's
 final netlist against the patched RTL, its own sign-off configuration, and the hand-off views of the ECO'd
-block in build/eco1/handoff.
+block in build/eco1/handoff. Closed in release 1.4.1: the ECO's sign-off equivalence check, against the ECO's
+synthesized reference (the base's synthesized netlist with the patch wired in).
 
 Open, with its figure and cause in signoff/pending:
 
-- The ECO's sign-off equivalence check, against a fresh synthesis of the whole patched RTL, left 42 registers
-  of u_chroma_scale undecided, because that synthesis built its multipliers differently from the base's. The
-  ECO's final netlist is proved equal to the patched RTL by the project's own run (make equiv-eco1); the
-  check would compare it with the base's netlist with the patch wired in, which the flow does not write yet.
-- The ECO changes the wires of 3,978 nets, against the 700 of its plan: the detailed route rips up and
-  reroutes the base's neighbours of the about 420 nets whose pins changed. Cells added (419), removed, moved
-  and resized (0) meet the plan's bounds.
+- The ECO changes the wires of 3,978 nets, against the 700 of its plan: the incremental global route moves
+  nets out of the congestion at the mouth of channel E2 and the detailed route rips up neighbours of the
+  about 420 nets whose pins changed. Two further attempts held the other wires as special wires while the
+  changed nets were routed; where that converged its first route alone took 841 to 895 nets and base cells
+  moved, and elsewhere it did not converge (runs/13). The held route stays in the ECO stage, off. Cells added
+  (419), removed, moved and resized (0) meet the plan's bounds.
 
 - The tabulated gamut boundary lies up to 19.1% inside the exact BT.709 boundary (0.2% of the test pixels
   beyond 15%), on the cyan ridge near white and the blue-magenta ridge near black. The cyan ridge is under a
@@ -123,7 +126,7 @@ Open, with its figure and cause in signoff/pending:
   study of runs/07 (the built design 19.67% there, 19.1% in the model test). The specification states this
   where the search is described.
 
-Known weaknesses of release 1.4, not mended: the count's saturation at 2,097,151 is tested in the model
+Known weaknesses of release 1.4 and 1.4.1, not mended: the count's saturation at 2,097,151 is tested in the model
 only, since a frame that long is far beyond the testbench's time; the bench has no delays, so the transfer's
 worst round trip of 14 clk_pix cycles and the crossing delay are checked by the stated bounds only; one
 mutant of the new logic survives (the asynchronous reset of the APB end's request synchronizer tail, which
