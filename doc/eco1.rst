@@ -173,7 +173,7 @@ special, its wire set aside and its shapes copied into special wires, which the 
 route take as fixed, and the wires are put back afterwards. The base was routed before the new cells stood
 where they do, so its wires cover some of their pins; the held nets that block them, and those around pins
 that the router still finds walled in or near the markers that it leaves, are routed again with the changed
-nets. Where that route converged, its first route alone took 848 to 895 nets, and in other trials it did
+nets. Where that route converged, its first route alone took 841 to 895 nets, and in other trials it did
 not converge at all, so it stays in the ECO stage switched off (eco_route_held). The record of release 1.4.1
 gives the trials.
 

@@ -791,7 +791,9 @@ proc extract_corners {report_dir} {
 # wires, which the global and the detailed route both take as fixed. The incremental route had 3,978 nets
 # with other wires after the ECO, since the global route moved nets out of the congestion at the mouth of
 # channel E2 and the detailed route ripped up neighbours to clear its violations. Trials of this route are
-# in the record of release 1.4.1; it is off, since its route did not converge in three of five of them.
+# in the record of release 1.4.1; it is off, since in twelve of them it either did not converge (seven, three
+# of them ending in a route with every wire free that changed over 11,000 nets) or moved base cells (five).
+
 # Routed nets that are neither special nor free, with their wires
 proc routed_others {free} {
   set nets {}

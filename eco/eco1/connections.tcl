@@ -83,8 +83,8 @@ set eco_targets {
 set eco_rounds 3
 
 # Route of the changed nets among the held wires of the others (1), or incrementally among them (0). The held
-# route is off: in three of five trials it did not converge, and where it did its first route alone took
-# 848 nets; the record of release 1.4.1 has the trials.
+# route is off: in twelve trials it either did not converge (seven) or moved base cells (five, whose first
+# routes alone took 841 to 895 nets); the record of release 1.4.1 has the trials.
 set eco_route_held 0
 
 # Routes of the changed nets among the held wires of the others, at most; each further one frees the held
