@@ -806,17 +806,34 @@ proc routed_others {free} {
   return $nets
 }
 
+# The via of a via shape: a technology via, or else a via of the block
+proc shape_via {shape} {
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  return $via
+}
+
 # Layers of a wire shape: a via's lower and upper layer, or a segment's layer twice
 proc shape_layers {shape} {
   if {![$shape isVia]} {
     set name [[$shape getTechLayer] getName]
     return [list $name $name]
   }
-  set via [$shape getTechVia]
-  if {$via eq "NULL"} {
-    set via [$shape getVia]
-  }
+  set via [shape_via $shape]
   return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+# Keys of the grid cells of side step (database units) that a box covers, by columns
+proc grid_keys {x0 y0 x1 y1 step} {
+  set keys {}
+  for {set gx [expr {$x0 / $step}]} {$gx <= $x1 / $step} {incr gx} {
+    for {set gy [expr {$y0 / $step}]} {$gy <= $y1 / $step} {incr gy} {
+      lappend keys "$gx,$gy"
+    }
+  }
+  return $keys
 }
 
 proc hold_wires {free} {
@@ -829,11 +846,7 @@ proc hold_wires {free} {
     while {[$iterator next $shape]} {
       if {[$shape isVia]} {
         lassign [$shape getViaXY] x y
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $swire $via $x $y NONE
+        odb::dbSBox_create $swire [shape_via $shape] $x $y NONE
       } else {
         odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
       }
@@ -892,11 +905,8 @@ proc access_frees {iterms free} {
         set landing [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
         dict set points $index [list $landing {}]
         lappend pin_points $index
-        lassign $landing x0 y0 x1 y1
-        for {set gx [expr {$x0 / $step}]} {$gx <= $x1 / $step} {incr gx} {
-          for {set gy [expr {$y0 / $step}]} {$gy <= $y1 / $step} {incr gy} {
-            dict lappend grid "$gx,$gy" $index
-          }
+        foreach key [grid_keys {*}$landing $step] {
+          dict lappend grid $key $index
         }
         incr index
       }
@@ -917,20 +927,18 @@ proc access_frees {iterms free} {
       set sx1 [$shape xMax]
       set sy1 [$shape yMax]
       set seen {}
-      for {set gx [expr {$sx0 / $step}]} {$gx <= $sx1 / $step} {incr gx} {
-        for {set gy [expr {$sy0 / $step}]} {$gy <= $sy1 / $step} {incr gy} {
-          if {![dict exists $grid "$gx,$gy"]} {
+      foreach key [grid_keys $sx0 $sy0 $sx1 $sy1 $step] {
+        if {![dict exists $grid $key]} {
+          continue
+        }
+        foreach point [dict get $grid $key] {
+          if {$point in $seen} {
             continue
           }
-          foreach point [dict get $grid "$gx,$gy"] {
-            if {$point in $seen} {
-              continue
-            }
-            lappend seen $point
-            lassign [lindex [dict get $points $point] 0] x0 y0 x1 y1
-            if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
-              dict lappend nets_of $point [$net getName]
-            }
+          lappend seen $point
+          lassign [lindex [dict get $points $point] 0] x0 y0 x1 y1
+          if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+            dict lappend nets_of $point [$net getName]
           }
         }
       }
@@ -967,11 +975,8 @@ proc nets_in_boxes {boxes layers free} {
   set step [ord::microns_to_dbu 10.0]
   set grid [dict create]
   foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    for {set gx [expr {$x0 / $step}]} {$gx <= $x1 / $step} {incr gx} {
-      for {set gy [expr {$y0 / $step}]} {$gy <= $y1 / $step} {incr gy} {
-        dict lappend grid "$gx,$gy" $box
-      }
+    foreach key [grid_keys {*}$box $step] {
+      dict lappend grid $key $box
     }
   }
   set found [dict create]
@@ -988,17 +993,18 @@ proc nets_in_boxes {boxes layers free} {
       set sy0 [$shape yMin]
       set sx1 [$shape xMax]
       set sy1 [$shape yMax]
-      for {set gx [expr {$sx0 / $step}]} {$gx <= $sx1 / $step && !$hit} {incr gx} {
-        for {set gy [expr {$sy0 / $step}]} {$gy <= $sy1 / $step && !$hit} {incr gy} {
-          if {![dict exists $grid "$gx,$gy"]} {
-            continue
-          }
-          foreach box [dict get $grid "$gx,$gy"] {
-            lassign $box x0 y0 x1 y1
-            if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
-              set hit 1
-              break
-            }
+      foreach key [grid_keys $sx0 $sy0 $sx1 $sy1 $step] {
+        if {$hit} {
+          break
+        }
+        if {![dict exists $grid $key]} {
+          continue
+        }
+        foreach box [dict get $grid $key] {
+          lassign $box x0 y0 x1 y1
+          if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+            set hit 1
+            break
           }
         }
       }
