@@ -1,7 +1,7 @@
 # Back-end stages: scan stitching, clock trees, routing, ECO, fill and GDS.
 # Included by the Makefile after the layout stages, and ahead of the hand-off views (handoff.mk).
 
-BACKEND_COMMON := flow/setup.tcl flow/platform.tcl flow/regions.tcl flow/backend.tcl $(BLOCK_DIR)/setup.tcl flow/backend.mk \
+BACKEND_COMMON := flow/setup.tcl flow/platform.tcl flow/regions.tcl flow/backend.tcl $(BLOCK_SETTINGS) flow/backend.mk \
   $(TECH_FILES)
 HANDOFF_DIR := $(BUILD)/handoff
 BACKEND_ENV = $(LAYOUT_ENV) FAST_LIB=$(LIB_FF) SRAM_FAST_LIB=$(SRAM_LIB_FF) HANDOFF_DIR=$(HANDOFF_DIR) \
@@ -39,7 +39,7 @@ $(BUILD)/stitch/$(TOP).odb $(BUILD)/stitch/$(TOP).def $(BUILD)/stitch/chains.txt
 	cat $(BUILD)/stitch/stitch.rpt
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/stitch/$(TOP).odb FORCE
-	$(call backend_stamp,flow/cts.tcl $(BLOCK_DIR)/clock.tcl flow/scan.tcl $(BUILD)/stitch/$(TOP).def $(LIB_FF) $(SRAM_LIB_FF))
+	$(call backend_stamp,flow/cts.tcl $(CLOCK_SETTINGS) flow/scan.tcl $(BUILD)/stitch/$(TOP).def $(LIB_FF) $(SRAM_LIB_FF))
 
 $(BUILD)/cts/$(TOP).odb $(BUILD)/cts/$(TOP).def &: $(BUILD)/cts/inputs.sha
 	$(call backend_run,cts,flow/cts.tcl)
@@ -70,7 +70,7 @@ $(BUILD)/eco/antenna_pins.txt: $(BUILD)/route/$(TOP).def scripts/antenna_nets.tc
 	$(call antenna_check,$<,$(BUILD)/eco/antenna_route.rpt,$@)
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(TOP).odb $(BUILD)/eco/antenna_pins.txt FORCE
-	$(call backend_stamp,flow/eco.tcl $(BLOCK_DIR)/eco.tcl $(BUILD)/route/$(TOP).def $(BUILD)/eco/antenna_pins.txt $(LIB_FF) $(SRAM_LIB_FF))
+	$(call backend_stamp,flow/eco.tcl $(ECO_SETTINGS) $(BUILD)/route/$(TOP).def $(BUILD)/eco/antenna_pins.txt $(LIB_FF) $(SRAM_LIB_FF))
 
 $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).def &: $(BUILD)/eco/inputs.sha
 	$(call backend_run,eco,flow/eco.tcl)
@@ -82,7 +82,7 @@ $(BUILD)/eco2/antenna_pins.txt: $(BUILD)/eco/$(TOP).def scripts/antenna_nets.tcl
 	$(call antenna_check,$<,$(BUILD)/eco2/antenna_route.rpt,$@)
 
 $(BUILD)/eco2/inputs.sha: $(BUILD)/eco/$(TOP).odb $(BUILD)/eco2/antenna_pins.txt FORCE
-	$(call backend_stamp,flow/eco.tcl $(BLOCK_DIR)/eco.tcl $(BUILD)/eco/$(TOP).def $(BUILD)/eco2/antenna_pins.txt $(LIB_FF) $(SRAM_LIB_FF))
+	$(call backend_stamp,flow/eco.tcl $(ECO_SETTINGS) $(BUILD)/eco/$(TOP).def $(BUILD)/eco2/antenna_pins.txt $(LIB_FF) $(SRAM_LIB_FF))
 
 $(BUILD)/eco2/$(TOP).odb $(BUILD)/eco2/$(TOP).def &: $(BUILD)/eco2/inputs.sha
 	ECO_FROM=eco ECO_STAGE=eco2 $(call backend_run,eco2,flow/eco.tcl)

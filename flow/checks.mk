@@ -184,7 +184,7 @@ rc-fit:
 STAGE_REPORT_PLACE ?= $(BUILD)/place/timing.rpt
 STAGE_REPORT_CTS ?= $(BUILD)/cts/timing.rpt
 STAGE_REPORT_GRT ?= $(BUILD)/route/timing_global.rpt
-STAGE_SETTINGS ?= $(BLOCK_DIR)/setup.tcl
+STAGE_SETTINGS ?= $(BLOCK_SETTINGS)
 STAGE_DIR := $(CHECKS_DIR)/stage_margins
 
 stage-margins:
@@ -215,15 +215,15 @@ ROUTE_GROWTH = $(PYTHON) scripts/route_growth.py --placed $(GROWTH_PLACED) --rou
 
 route-growth:
 	mkdir -p $(GROWTH_DIR)
-	$(ROUTE_GROWTH) --settings $(BLOCK_DIR)/setup.tcl > $(GROWTH_DIR)/route_growth.rpt; \
+	$(ROUTE_GROWTH) --settings $(BLOCK_SETTINGS) > $(GROWTH_DIR)/route_growth.rpt; \
 	  status=$$?; cat $(GROWTH_DIR)/route_growth.rpt; exit $$status
 
 # A copy of the settings with no reserve on any layer
 route-growth-selftest:
 	mkdir -p $(GROWTH_DIR)
-	sed -E 's/^set route_adjustments .*/set route_adjustments {met1 0 met2 0 met3 0 met4 0}/' $(BLOCK_DIR)/setup.tcl \
+	sed -E 's/^set route_adjustments .*/set route_adjustments {met1 0 met2 0 met3 0 met4 0}/' $(lastword $(BLOCK_SETTINGS)) \
 	  > $(GROWTH_DIR)/setup_no_reserve.tcl
-	@if $(ROUTE_GROWTH) --settings $(GROWTH_DIR)/setup_no_reserve.tcl > $(GROWTH_DIR)/selftest.log 2>&1; then \
+	@if $(ROUTE_GROWTH) --settings $(filter-out $(lastword $(BLOCK_SETTINGS)),$(BLOCK_SETTINGS)) $(GROWTH_DIR)/setup_no_reserve.tcl > $(GROWTH_DIR)/selftest.log 2>&1; then \
 	  cat $(GROWTH_DIR)/selftest.log; echo "self-test failed: the check passed a trial route with no reserve"; exit 1; \
 	elif grep -q "^FAIL: met2: reserve 0.000 under" $(GROWTH_DIR)/selftest.log; then \
 	  grep "^FAIL" $(GROWTH_DIR)/selftest.log; echo "self-test passed: the check refused the missing reserve"; \

@@ -29,11 +29,16 @@ def read_band(plan_path):
     return x0, x1
 
 
-def read_reserve(settings_path, name):
-    text = pathlib.Path(settings_path).read_text()
-    match = re.search(r"^\s*set\s+" + re.escape(name) + r"\s+\{([^}]*)\}", text, re.MULTILINE)
-    if not match:
-        raise ValueError(f"{settings_path}: no setting {name}")
+def read_reserve(settings_paths, name):
+    """The last setting of name in the settings files, which are read in order as the flow sources them."""
+    found = None
+    for settings_path in settings_paths:
+        text = pathlib.Path(settings_path).read_text()
+        for match in re.finditer(r"^\s*set\s+" + re.escape(name) + r"\s+\{([^}]*)\}", text, re.MULTILINE):
+            found = (settings_path, match)
+    if not found:
+        raise ValueError(f"{' '.join(settings_paths)}: no setting {name}")
+    settings_path, match = found
     fields = match.group(1).split()
     if len(fields) % 2:
         raise ValueError(f"{settings_path}: {name} is not layer and share pairs")
@@ -74,7 +79,7 @@ def main():
     parser.add_argument("--placed", required=True, help="guides of the placed design on full capacity")
     parser.add_argument("--routed", required=True, help="guides after the tree and the global-route repairs")
     parser.add_argument("--plan", required=True, help="plan.tcl of the floorplan")
-    parser.add_argument("--settings", default="flow/ictcp_tmo/setup.tcl")
+    parser.add_argument("--settings", nargs="+", default=["flow/ictcp_tmo/setup.tcl"])
     parser.add_argument("--reserve", default="route_adjustments", help="setting of the trial route's reserve")
     parser.add_argument("--directions", default="met1:h met2:v met3:h met4:v",
                         help="preferred direction of each routing layer, as layer:h or layer:v")

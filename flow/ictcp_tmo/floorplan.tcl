@@ -50,6 +50,15 @@ if {$channel_height < $channel_min} {
     $channel_height $channel_min $core_height]
 }
 
+# The upper channels (W1, E1) take up to upper_channel_cells more router cells where the south channel can
+# spare them
+set upper_cells 0
+while {$upper_cells < $upper_channel_cells && $south_channel - $gcell_pitch >= $south_channel_min} {
+  incr upper_cells
+  set south_channel [expr {$south_channel - $gcell_pitch}]
+}
+set upper_channel_height [expr {$channel_height + $upper_cells * $gcell_pitch}]
+
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
@@ -63,13 +72,13 @@ set plan_macros {}
 foreach {side column} $macro_columns {
   set x [expr {$side eq "west" ? $west_x : $east_x}]
   set y [expr {$core_y1 - $macro_height}]
-  foreach {wrapper orient} $column {
+  foreach {wrapper orient} $column gap [list $upper_channel_height $channel_height 0] {
     set inst [macro_of_wrapper $wrapper]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     dict set plan_macros $wrapper [dict create name [$inst getName] side $side orient $orient \
       x $x y $y x1 [expr {$x + $macro_width}] y1 [expr {$y + $macro_height}]]
-    set y [expr {$y - $channel_height - $macro_height}]
+    set y [expr {$y - $gap - $macro_height}]
   }
 }
 
@@ -350,7 +359,7 @@ set plan [dict create \
   netlist_area $netlist_area scan_area_increase $scan_increase cell_area $cell_area_scan \
   macro_area $macro_area utilization $utilization \
   target_utilization $target_utilization aspect_ratio $aspect_ratio \
-  channel_height $channel_height south_channel $south_channel macro_halo $macro_halo macro_edge_gap $macro_edge_gap \
+  channel_height $channel_height upper_channel_height $upper_channel_height south_channel $south_channel macro_halo $macro_halo macro_edge_gap $macro_edge_gap \
   gcell_pitch $gcell_pitch macro_top_window $macro_top_window corridor [list $corridor_x0 $corridor_x1] \
   signal_layers {met1 met2 met3 met4} supply_layers {met1 met4 met5}]
 set text "{\n"
@@ -393,7 +402,8 @@ set lines [list \
   [format "core                   %.2f x %.2f um at (%.2f, %.2f), aspect %.3f" $core_width $core_height $core_x0 $core_y0 [expr {$core_width / $core_height}]] \
   [format "die                    %.2f x %.2f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]] \
   [format "utilization            %.2f%% (target %.0f%%)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]] \
-  [format "channels W1 W2 E1 E2   %.2f um (macro pitch %d x %.1f um)" $channel_height $pitch_cells $gcell_pitch] \
+  [format "channels W1 W2 E1 E2   %.2f %.2f %.2f %.2f um (macro pitch %d x %.1f um, W1 and E1 %d more)" \
+    $upper_channel_height $channel_height $upper_channel_height $channel_height $pitch_cells $gcell_pitch $upper_cells] \
   [format "south channel          %.2f um" $south_channel] \
   [format "macro top offset       %.2f um above a router line" [expr {fmod($core_y1, $gcell_pitch)}]]]
 foreach wrapper [dict keys $plan_macros] {

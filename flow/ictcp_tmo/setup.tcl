@@ -26,6 +26,7 @@ set macro_edge_gap 10.0
 set macro_halo 4.0
 set south_channel_min 40.0
 set channel_min 60.0
+set upper_channel_cells 0
 set corridor_width 120.0
 
 # The router's cells are 15 met2 pitches (6.9 um) on a grid from the die origin. SRAM columns whose top
