@@ -1,7 +1,8 @@
 # ictcp_tmo build. Stages are redone when the content of their inputs changes (scripts/stamp.py).
 
 TOP := ictcp_tmo
-BLOCK_DIR := flow/$(TOP)
+CONFIG := $(TOP)
+BLOCK_DIR := flow/$(CONFIG)
 include $(BLOCK_DIR)/block.mk
 BUILD := build
 THREADS ?= 8
@@ -114,7 +115,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 # The project's own checks that make signoff runs after the sign-off command, with the report that reads
 # where the RC correlation's estimate and extraction part
 OWN_CHECKS := equiv-final check-floorplan scan-flush reset-xcheck rc-correlation rc-diagnosis stage-margins \
-  route-growth exception-report
+  route-growth exception-report $(BLOCK_CHECKS)
 
 include $(LAYOUT_MK)
 include flow/backend.mk
@@ -122,6 +123,7 @@ include flow/handoff.mk
 include flow/signoff.mk
 include flow/checks.mk
 include flow/eco1.mk
+include flow/compact.mk
 include flow/pictures.mk
 
 # The floorplan stamp hashes the netlist, so synthesis must run first
@@ -158,11 +160,11 @@ equiv-selftest: $(PLACED_NETLIST)
 
 # The sign-off command's RTL check on the placed layout, for a look between layouts
 rtl-check: $(PLACED_DEF) $(SYNTH_NETLIST)
-	signoff run signoff/$(TOP).toml --only rtl -j $(THREADS) -D layout_def=$(PLACED_DEF) --out $(RTL_CHECK_DIR)
+	signoff run signoff/$(CONFIG).toml --only rtl -j $(THREADS) -D layout_def=$(PLACED_DEF) --out $(RTL_CHECK_DIR)
 
 # Early sign-off: constraints and taps of the placed layout
 early: $(PLACED_DEF)
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+	signoff run signoff/$(CONFIG).toml --early $(PLACED_DEF)
 
 # The bench's runs in the team's four-state simulator, beside the sign-off's own runs
 BENCH_SIM_DIR := $(BUILD)/bench_sim
@@ -183,3 +185,6 @@ ci:
 	$(MAKE) early
 	$(MAKE) eco1-src
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(BUILD)/signoff_eco1_ci
+	signoff run signoff/$(TOP)_compact.toml --only lock --out $(BUILD)/signoff_compact_ci
+	$(MAKE) compact-place
+	$(MAKE) compact-check-floorplan compact-check-floorplan-slot-selftest compact-early

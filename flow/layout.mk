@@ -5,9 +5,9 @@ LAYOUT_SDC ?= $(SDC_FUNC)
 LAYOUT_ENV = FLOW_BUILD_DIR=$(BUILD) SYNTH_NETLIST=$(LAYOUT_NETLIST) FLOW_SDC=$(LAYOUT_SDC) \
   SLOW_LIB=$(LIB_SS) SRAM_SLOW_LIB=$(SRAM_LIB_SS) SRAM_LEF=$(SRAM_LEF) DONT_USE_TCL=$(DONT_USE_TCL) \
   TRACKS_TCL=$(TRACKS_TCL) LAYER_RC_TCL=$(LAYER_RC_TCL)
-LAYOUT_COMMON := flow/setup.tcl flow/platform.tcl flow/regions.tcl $(BLOCK_DIR)/setup.tcl flow/layout.mk $(TECH_FILES)
+LAYOUT_COMMON := flow/setup.tcl flow/platform.tcl flow/regions.tcl $(BLOCK_SETTINGS) flow/layout.mk $(TECH_FILES)
 
-.PHONY: floorplan pdn scan place layout-pictures check-floorplan check-floorplan-selftest
+.PHONY: floorplan pdn scan place layout-pictures check-floorplan check-floorplan-selftest check-floorplan-slot-selftest
 
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 pdn: $(BUILD)/pdn/$(TOP).odb
@@ -27,7 +27,7 @@ define layout_run
 endef
 
 $(BUILD)/floorplan/inputs.sha: $(TECH_FILES) FORCE
-	$(call layout_stamp,$(BLOCK_DIR)/floorplan.tcl flow/scan.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(SDC_FILES))
+	$(call layout_stamp,$(FLOORPLAN_FILES) flow/scan.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(SDC_FILES))
 
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
 	$(call layout_run,floorplan,$(BLOCK_DIR)/floorplan.tcl)
@@ -85,4 +85,21 @@ check-floorplan-selftest: $(BUILD)/place/$(TOP).def $(BUILD)/scan/$(TOP).odb
 	  grep "FAIL" $(BUILD)/check_floorplan/selftest.log; echo "self-test passed: the check refused the moved pin"; \
 	else \
 	  cat $(BUILD)/check_floorplan/selftest.log; echo "self-test failed: the check stopped for another reason"; exit 1; \
+	fi
+
+# The check of a derivative's die against its slot, on a copy of its settings whose slot is 10 um narrower
+SLOT_SELFTEST_DIR := $(BUILD)/check_floorplan/slot
+
+check-floorplan-slot-selftest: $(BUILD)/place/$(TOP).def $(BUILD)/scan/$(TOP).odb
+	@mkdir -p $(SLOT_SELFTEST_DIR)
+	printf 'source %s\nset outline_slot [list [expr {[lindex $$outline_slot 0] - 10.0}] [lindex $$outline_slot 1]]\n' \
+	  $(abspath $(BLOCK_DIR)/setup.tcl) > $(SLOT_SELFTEST_DIR)/setup.tcl
+	@if BLOCK_DIR=$(SLOT_SELFTEST_DIR) $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(TOP).def \
+	    --scan-def $(BUILD)/scan/$(TOP).def > $(SLOT_SELFTEST_DIR)/selftest.log 2>&1; then \
+	  cat $(SLOT_SELFTEST_DIR)/selftest.log; echo "self-test failed: the check passed a die wider than its slot"; exit 1; \
+	elif grep -q "^FAIL: die .* exceeds the slot" $(SLOT_SELFTEST_DIR)/selftest.log \
+	    && [ $$(grep -c "^FAIL" $(SLOT_SELFTEST_DIR)/selftest.log) -eq 1 ]; then \
+	  grep "FAIL" $(SLOT_SELFTEST_DIR)/selftest.log; echo "self-test passed: the check refused the die against the narrower slot"; \
+	else \
+	  cat $(SLOT_SELFTEST_DIR)/selftest.log; echo "self-test failed: the check stopped for another reason"; exit 1; \
 	fi

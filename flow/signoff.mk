@@ -2,23 +2,33 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
 # Checks of the project's own, as make targets, run after the sign-off
 OWN_CHECKS ?=
 
-.PHONY: signoff signoff-quick setup-checksum
+.PHONY: signoff signoff-block signoff-quick setup-checksum
 
 # Sign-off of the whole block, both modes and every corner, then the project's own checks, first of the base
-# and then of each ECO on it, whose layout is built once the base's is signed off. The checks run even when a
+# and then of each ECO on it, whose layout is built once the base's is signed off. Each derivative is signed
+# off beside them in its own build folder (make -j2 runs the two at once). The checks run even when a
 # sign-off fails, and the target fails if any did.
 # Each sign-off's exit status goes through a file, so that its command stays apart from the line that calls
 # make again.
 SIGNOFF_ECOS := eco1
+SIGNOFF_DERIVATIVES := compact
+SIGNOFF_STATUS = $(BUILD)/signoff/run.status $(BUILD)/signoff/checks.status \
+  $(foreach eco,$(SIGNOFF_ECOS),$(BUILD)/signoff/$(eco).status $(BUILD)/signoff/$(eco)-checks.status) \
+  $(foreach derivative,$(SIGNOFF_DERIVATIVES),$(BUILD)/signoff/$(derivative).status)
+SIGNOFF_DERIVATIVE_TARGETS := $(addprefix signoff-,$(SIGNOFF_DERIVATIVES))
+.PHONY: $(SIGNOFF_DERIVATIVE_TARGETS)
 
-signoff: backend
+signoff: signoff-block $(SIGNOFF_DERIVATIVE_TARGETS)
+	test "$$(cat $(SIGNOFF_STATUS) | tr -d '0\n')" = ""
+
+signoff-block: backend
 	mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/run.log 2>&1; echo $$? > $(BUILD)/signoff/run.status; \
 	  tail -n 40 $(BUILD)/signoff/run.log
@@ -33,8 +43,11 @@ signoff: backend
 	    echo 1 > $(BUILD)/signoff/$$eco.status; echo 1 > $(BUILD)/signoff/$$eco-checks.status; \
 	  fi; \
 	done
-	test "$$(cat $(BUILD)/signoff/run.status $(BUILD)/signoff/checks.status \
-	  $(foreach eco,$(SIGNOFF_ECOS),$(BUILD)/signoff/$(eco).status $(BUILD)/signoff/$(eco)-checks.status) | tr -d '0\n')" = ""
+
+# A derivative's layout is built with the base's (make backend), and its sign-off and checks run in its folder
+$(SIGNOFF_DERIVATIVE_TARGETS): signoff-%: backend
+	mkdir -p $(BUILD)/signoff
+	$(MAKE) $*-signoff; echo $$? > $(BUILD)/signoff/$*.status
 
 # Content checksum of the technology set-up that a sign-off ran on: the files that make builds from the kit
 # and the platform's cell settings, one sum a file and one over the list. A recorded run keeps the list in

@@ -24,6 +24,9 @@ def flow_settings(setup):
         'die_area core_area aspect_ratio gcell_pitch macro_top_window pin_interfaces signal_layers '
         'filler_pattern pdk_ref} {\n'
         '  puts [list $name [string map [list "\\n" { }] [set $name]]]\n'
+        '}\n'
+        'if {[info exists outline_slot]} {\n'
+        '  puts [list outline_slot $outline_slot]\n'
         '}\n')
     result = subprocess.run(['tclsh', '/dev/stdin', setup], input=script, capture_output=True, text=True,
                             env=dict(os.environ, PDK_ROOT=os.environ.get('PDK_ROOT', '/opt/pdk')))
@@ -184,6 +187,14 @@ def check(arguments):
         failures.append(f'die {die} differs from the frozen outline {frozen_die}')
     if any(abs(a - b) > 0.005 for a, b in zip(core, frozen_core)):
         failures.append(f'core {[round(value, 2) for value in core]} differs from the frozen core {frozen_core}')
+
+    # A derivative laid out in a slot of the chip's floorplan keeps to its width and height
+    if 'outline_slot' in settings:
+        slot_width, slot_height = (float(value) for value in tcl_list(settings['outline_slot']))
+        notes.append(f'slot {slot_width:.2f} x {slot_height:.2f} um')
+        if die[2] - die[0] > slot_width + 0.0005 or die[3] - die[1] > slot_height + 0.0005:
+            failures.append(f'die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um exceeds the slot of '
+                            f'{slot_width:.2f} x {slot_height:.2f} um')
 
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     notes.append(f'die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, aspect {aspect:.3f}')

@@ -1,4 +1,4 @@
-include = ["signoff/ictcp_tmo.limits.toml", "signoff/ictcp_tmo.common.toml"]
+include = ["signoff/ictcp_tmo.limits.toml", "signoff/ictcp_tmo.common.toml", "signoff/ictcp_tmo_eco1.crossings.toml"]
 name = "ictcp_tmo-eco1"
 design = "${eco_src}/design.json"
 patience = 3
@@ -22,20 +22,6 @@ start = "build/final/ictcp_tmo.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_gamut_count.*", "eco1_*"]
 reason = "the count's flip-flops hang on new branch and leaf buffers (eco1_clkbuf_*) fed from nets of the clk_pix and clk_apb trees"
-
-# The out-of-gamut count's handshake between the pixel and APB domains
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_gamut_count.request_q", "u_gamut_count.acknowledge_q"]
-stages = 3
-gated_by = ["u_apb_reset_to_pix.sync_tail_q", "u_pix_reset_to_apb.sync_tail_q", "u_gamut_count.u_reset_sync.sync_tail_q"]
-reason = "request and acknowledge toggles of the count's transfer, three stages, cleared synchronously while the other domain is in reset"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_gamut_count.held_q"]
-to = ["u_gamut_count.value_q"]
-reason = "held count of the last complete frame, unchanged from the request toggle to the acknowledge; the APB end copies it when its request synchronizer shows the toggle"
 
 # The ECO's own targets, from the estimate of its plan (Functional ECO 1, Estimate)
 [[goal]]
