@@ -398,3 +398,84 @@ was then changed as the table says.
      - Added to the plan's verification list. The ECO is no level of hierarchy, so CI runs its lock, design and
        bench checks on the patched copy; its layout checks run in make signoff.
      - the interface description, run record 12, this table
+
+Compact derivative
+------------------
+
+The floorplan plan of the derivative for the chip's 1,880 x 1,460 um slot (Compact derivative) was reviewed
+once, after its placement trials and before the layout work, by a reader who had no part in it and got only
+the requirements, the plan and the base's Memories, Clocks, Floorplan, Power and Layout estimates sections.
+The plan was then changed as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - The plan's only figure at the final geometry is the placement trial, which overflowed in 15 router
+       cells, 2 at the E1 mouth and 3 at E2. Counting a quarter of met1 and met3 in reserve and one met1 track
+       a row for the rails, the E1 mouth's 183 nets need 89% of the met1 left (58% in the base), E2's 130 nets
+       59% (28%).
+     - serious
+     - The trial keeps a reserve for the growth of the later stages, so the plan now takes the route after
+       the tree as the test and gives its result. Had it overflowed, E2 could take a router cell from the
+       south channel under the east column (37.10 um there).
+     - route stage of the derivative's build: no router cell over capacity, no marker after detailed
+       routing (run 14)
+   * - C-2
+     - The plan said that no met5 offset crosses the upper, lower and south channels and took 52.0 um, which
+       leaves the re-encode lane L's rails up to 700 um long. Offsets of 10.54 to 23.70 um from the core's
+       origin cross all three rows, the base's 22.5 um among them.
+     - serious
+     - The 4 um strap clearance inside each channel's edge was what closed the window. The derivative keeps
+       its straps 1 um inside the edge, where the vias still land on the channel's met4 straps, and the grid
+       takes an offset that crosses all five channels. The chip's phase of the met5 pattern at the slot is a
+       matter for integration, as in the base.
+     - power grid report of the derivative (5 of 5 channels crossed); sign-off grid and IR drop checks
+   * - C-3
+     - No channel is 93.2 um tall, so each holds one met5 strap and one of the two supplies; the other reaches
+       every channel, not only the south one, along rails of up to about 690 um from the band.
+     - moderate
+     - The power section says so. A met4 pair in the 10 um gap beside each column would feed the rails from
+       the outer end if the drop there were high.
+     - sign-off IR drop check of the derivative (every rail against 3%)
+   * - C-4
+     - 46% starting utilization and 1.3:1 are missed (51.21%, 1.288:1) with no recorded target for the
+       derivative, and 51.21% is not the least that the slot allows (50.54% with the core at the die's
+       edges).
+     - serious
+     - The plan states that the slot sets the derivative's outline, which its own limits hold (die at most
+       2,744,800 um2), and that its settings plan 1.29:1 and 51%, against which the floorplan check runs. It
+       says why the core stands a few sites in.
+     - floorplan check of the derivative in CI, which also holds the die to the slot's width and height
+   * - C-5
+     - No stage margin or slack figure backed the narrower floorplan, and the length bounds of the route
+       stage meet any overflow at the mouths.
+     - moderate
+     - The plan gives the first build's stage figures (+1.488, +0.809, +1.247 ns on clk_pix).
+     - stage-margin check of the derivative's release layout (run 14)
+   * - C-6
+     - No action was stated for a correlation miss on a set-up that may not change.
+     - minor
+     - The plan states it: the RC diagnosis shares the difference out by cause; a cause in the layout is
+       mended in the flow's settings, one in the fit is recorded for the next block.
+     - RC correlation and diagnosis on the release layout and three placement draws (run 14)
+   * - C-7
+     - Figures did not reproduce: the base's die area, the band's areas against width times core height, the
+       band's 41 um, 67.6% against the specification's 67.4%, the row edge 1463.36 um outside the slot, and
+       the tree branches 38 um shorter.
+     - minor
+     - Corrected: 3,027,395 um2; the band's area is defined with the south channel east of the corridor less
+       the fences, 34.5 um shorter; 67.6% is release 1.3's floorplan report; the row edges are those under
+       the slot's edge; the tree claim gave way to the tree report.
+     - this plan
+   * - C-8
+     - The plan cited documents by file name.
+     - minor
+     - Cited by title.
+     - this plan

@@ -17,6 +17,11 @@ doc/pictures/.
 
 ## Release
 
+The compact derivative ictcp_tmo_compact (the Compact derivative page in doc/), release 1.4's function laid out
+again for the next chip's 1,880 x 1,460 um slot, is built and checked by make but not yet released: its layout
+routed clean and a development sign-off passed all checks but the record of its figures (runs/14), and its RC
+correlation misses on one of three placement draws (signoff/pending).
+
 Release 1.4.1 is commit c018348 (c018348af50bc524e10383741f6df0d1eef7c7e9); its record is runs/13-release-1.4.1.rst
 and runs/signoff.csv. It is release 1.4 with the ECO's sign-off mended: the equivalence check now compares the
 ECO's final netlist with the ECO's synthesized reference, the base's synthesized netlist with the patch wired
@@ -155,12 +160,13 @@ Netgen), the team's synthesis, place-and-route, simulation and equivalence tools
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model test, `signoff run --only lock,design,bench,mutants,coverage`, the bench in the team's simulator, the flow through placement, the floorplan check and its self-test, the placed netlist proved against the RTL and the proof's self-test on a netlist with one gate changed, `signoff run --early` on the placed DEF, and the ECO's lock, design and bench checks on its patched sources |
+| `make ci` | the test command: model test, `signoff run --only lock,design,bench,mutants,coverage`, the bench in the team's simulator, the flow through placement, the floorplan check and its self-test, the placed netlist proved against the RTL and the proof's self-test on a netlist with one gate changed, `signoff run --early` on the placed DEF, the ECO's lock, design and bench checks on its patched sources, and the compact derivative's lock check, its flow through placement, its floorplan check with the self-test of the slot, and `signoff run --early` on its placed DEF |
 | `make place` | technology set-up, synthesis, floorplan, power grid, scan swap and placement |
-| `make handoff` | the hand-off views in build/handoff from the final database, checked against one another |
+| `make handoff` | the hand-off views in build/handoff from the final database, checked against one another, and those of the compact derivative in build/compact/handoff |
 | `make eco1-backend` | functional ECO 1 on the base's final database: patched sources, patch netlist, ECO stage, final stage, GDS and views in build/eco1 |
 | `make eco1-checks` | the ECO's final netlist proved against the patched RTL, the scan flush, the four-state reset check, the exception report and the floorplan check on the ECO's layout |
-| `make signoff` | the whole flow to GDS and the hand-off views, the full `signoff run`, the set-up checksum and the project's own checks, the proof of the final netlist against the RTL among them; then the same for functional ECO 1 (signoff/ictcp_tmo_eco1.toml); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv and runs/setup.sha256 |
+| `make signoff` | the whole flow to GDS and the hand-off views, the full `signoff run`, the set-up checksum and the project's own checks, the proof of the final netlist against the RTL among them; then the same for functional ECO 1 (signoff/ictcp_tmo_eco1.toml), and beside them for the compact derivative (signoff/ictcp_tmo_compact.toml, `make -j2` runs the two at once); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv and runs/setup.sha256 |
+| `make compact-TARGET` | TARGET (place, backend, signoff, rc-correlation and the rest) for the compact derivative, in build/compact with the settings of flow/ictcp_tmo_compact/ |
 | `make rc-diagnosis` | after `make rc-correlation`: where the pre-route estimate and the extraction part, by layer, net length, place and driver, with the worst path's stages and the 20 worst endpoints' slack differences shared out by cause |
 | `make doc-pictures` | the pictures in doc/pictures from the build |
 
@@ -170,14 +176,14 @@ Netgen), the team's synthesis, place-and-route, simulation and equivalence tools
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification, interface, integration notes, technology set-up, design review |
+| doc/ | specification, interface, integration notes, technology set-up, functional ECO 1, compact derivative, design review |
 | rtl/ | SystemVerilog, one module per file, as frozen at release 1.3 |
 | eco/ | functional ECO 1: patches to the RTL, model, cases and testbench, the patch module, its constraints and its connections to the base |
-| tb/ | testbench and its list of misses |
+| tb/ | testbench |
 | model/ | reference model, table generators, model test |
 | tests/ | generated test cases, scan-flush bench |
 | constraints/ | SDC of the func and shift modes |
-| flow/ | stage scripts, platform settings, set-up generators and make files; flow/ictcp_tmo/ holds the block's own setup, floorplan, clock and ECO settings |
+| flow/ | stage scripts, platform settings, set-up generators and make files; flow/ictcp_tmo/ holds the block's own setup, floorplan, clock and ECO settings, and flow/ictcp_tmo_compact/ the compact derivative's, which source them |
 | scripts/ | the project's own checks and small build scripts |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table and records |
