@@ -209,7 +209,11 @@ proc eco_round {round report_dir first} {
   # Limits hold in both modes: with scan_en free its tree's slews and loads count, as in the shift mode
   with_ports_free scan_en {
     set weak_drivers [buffer_weak_drivers]
-    repair_design
+    if {$::eco_slew_margin > 0} {
+      repair_design -slew_margin $::eco_slew_margin
+    } else {
+      repair_design
+    }
   }
   set antenna_pins [file join $report_dir antenna_pins.txt]
   if {$first && [file exists $antenna_pins]} {
