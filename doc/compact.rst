@@ -7,7 +7,8 @@ of 1983.98 x 1525.92 um (3,027,395 um2). The function, the ports, the constraint
 base's. The RTL is the base's with the patches of Functional ECO 1 (Functional ECO 1: out-of-gamut pixel
 count), which make applies to a copy, and the derivative gets its own synthesis, scan insertion, floorplan, power grid, clock trees and route,
 with nothing taken from the base's database. Its settings are in flow/ictcp_tmo_compact/, which sources the
-base's settings and sets the outline and the channel split. Every stage runs the base's scripts.
+base's settings and sets the outline, the channel split, the met5 strap clearance and a slew margin for the
+ECO rounds. Every stage runs the base's scripts.
 
 Most of the area that the slot takes away is margin. The base has 61.64 um between die and core on the west
 and east edges and 27.20 um on the north and south edges, because its outline was sized at 1.3:1 around a

@@ -66,7 +66,7 @@ RESET_MUTANT := rtl/tmo_video_out.sv tvalid_q
 
 reset-xcheck: check-models
 	rm -rf $(RESET_DIR)
-	$(PYTHON) scripts/reset_xcheck.py --models $(CHECK_MODELS) $(RESET_SOURCES) --out $(RESET_DIR)
+	$(PYTHON) scripts/reset_xcheck.py --design $(DESIGN_JSON) --models $(CHECK_MODELS) $(RESET_SOURCES) --out $(RESET_DIR)
 	$(call $(RESET_RUN),$(RESET_DIR)/sources.f,reset_xcheck_tb,$(RESET_DIR)/sim.log) \
 	  || { grep -v warning $(RESET_DIR)/sim.log | tail -n 25; exit 1; }
 	grep -q "X-CHECK PASSED" $(RESET_DIR)/sim.log

@@ -74,8 +74,20 @@ global route +1.247 ns, no router cell over capacity, no marker after detailed r
    SIGNOFF FAIL ictcp_tmo_compact (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
 with setup +1.206 ns, hold +0.069 ns and 122.3 mW at tt. The review's C-2 then changed the power grid, and the
-released settings were built again from the floorplan: placement +1.282 ns, tree +0.954 ns, global route
-+0.933 ns, no overflow, no marker, ECO rounds +0.998 ns extracted.
+settings were built again from the floorplan: placement +1.282 ns, tree +0.954 ns, global route +0.933 ns,
+no overflow, no marker, ECO rounds +0.998 ns extracted. The development sign-off of that layout failed one
+more check::
+
+   FAIL  electrical   17 of 19 items passed, 479 s
+           fail slew/func/ss_100C_1v60: 1 pins over; worst load_slew4813/A 1.522 ns (at most 1.5)
+   SIGNOFF FAIL ictcp_tmo_compact (not signed off): 28 passed; failed: electrical, record; ...
+
+The pin is the input of a buf_2 that the placement's load repair put at the far end of a 950 um net, from
+node_p1_word_q[27] in channel E1 to the south channel under the east column, and the ECO's own extraction had
+it within the limit. The ECO rounds now take a slew margin (setting ``eco_slew_margin``, 10% for the
+derivative, none for the base), and on that build the electrical check passed, 19 of 19 items
+(``signoff run ... --only electrical`` in a development folder). The synthesis, placed and routed DEFs of that
+folder, rebuilt from the floorplan at 8 threads, equal the development build's.
 
 RC correlation
 --------------
