@@ -23,6 +23,10 @@ SIGNOFF_STATUS = $(BUILD)/signoff/run.status $(BUILD)/signoff/checks.status \
   $(foreach eco,$(SIGNOFF_ECOS),$(BUILD)/signoff/$(eco).status $(BUILD)/signoff/$(eco)-checks.status) \
   $(foreach derivative,$(SIGNOFF_DERIVATIVES),$(BUILD)/signoff/$(derivative).status)
 SIGNOFF_DERIVATIVE_TARGETS := $(addprefix signoff-,$(SIGNOFF_DERIVATIVES))
+
+# One sign-off runs at a time, so that each run with --record finds the others' rows in runs/signoff.csv
+SIGNOFF_LOCK ?= $(abspath $(BUILD))/signoff.lock
+SIGNOFF_RUN = flock $(SIGNOFF_LOCK) $(SIGNOFF) run
 .PHONY: $(SIGNOFF_DERIVATIVE_TARGETS)
 
 signoff: signoff-block $(SIGNOFF_DERIVATIVE_TARGETS)
@@ -30,13 +34,13 @@ signoff: signoff-block $(SIGNOFF_DERIVATIVE_TARGETS)
 
 signoff-block: backend
 	mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/run.log 2>&1; echo $$? > $(BUILD)/signoff/run.status; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/run.log 2>&1; echo $$? > $(BUILD)/signoff/run.status; \
 	  tail -n 40 $(BUILD)/signoff/run.log
 	$(MAKE) setup-checksum
 	status=0; for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; echo $$status > $(BUILD)/signoff/checks.status
 	for eco in $(SIGNOFF_ECOS); do \
 	  if $(MAKE) $$eco-backend; then \
-	    $(SIGNOFF) run signoff/$(TOP)_$$eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$eco.log 2>&1; \
+	    $(SIGNOFF_RUN) signoff/$(TOP)_$$eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$eco.log 2>&1; \
 	    echo $$? > $(BUILD)/signoff/$$eco.status; tail -n 40 $(BUILD)/signoff/$$eco.log; \
 	    $(MAKE) $$eco-checks; echo $$? > $(BUILD)/signoff/$$eco-checks.status; \
 	  else \

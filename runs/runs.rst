@@ -352,3 +352,48 @@ record of each run gives its causes and what followed.
      - 0
      - 584,249
      - 13
+   * - compact derivative, first outline (core 9.66 um in, channels 66.46 um), development
+     - placement
+     - +0.620
+     - 0
+     - not run
+     - 76 (trial)
+     - not run
+     - 529,060
+     - 14
+   * - compact derivative, core at the die's edges, channels 66.46 um, development
+     - placement
+     - +1.463
+     - 0
+     - not run
+     - 87 (trial)
+     - not run
+     - 533,196
+     - 14
+   * - compact derivative, W1 and E1 73.36 um, met5 over 4 of 5 channels, development sign-off
+     - GDS, sign-off fail (record only)
+     - +1.206
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 587,290
+     - 14
+   * - compact derivative, met5 over all five channels, development sign-off
+     - GDS, sign-off fail (electrical, record)
+     - +1.070
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 584,100
+     - 14
+   * - compact derivative, placement draws seed 2 and 3 of the released settings (development)
+     - route
+     - +1.117 and +1.225 (global route)
+     - 0
+     - not run
+     - 0
+     - 0 router markers
+     - not kept
+     - 14
