@@ -185,6 +185,6 @@ ci:
 	$(MAKE) early
 	$(MAKE) eco1-src
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(BUILD)/signoff_eco1_ci
-	signoff run signoff/$(TOP)_compact.toml --only lock --out $(BUILD)/signoff_compact_ci
+	signoff run signoff/$(TOP)_compact.toml --only lock,design --out $(BUILD)/signoff_compact_ci
 	$(MAKE) compact-place
 	$(MAKE) compact-check-floorplan compact-check-floorplan-slot-selftest compact-early

@@ -160,7 +160,7 @@ Netgen), the team's synthesis, place-and-route, simulation and equivalence tools
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model test, `signoff run --only lock,design,bench,mutants,coverage`, the bench in the team's simulator, the flow through placement, the floorplan check and its self-test, the placed netlist proved against the RTL and the proof's self-test on a netlist with one gate changed, `signoff run --early` on the placed DEF, the ECO's lock, design and bench checks on its patched sources, and the compact derivative's lock check, its flow through placement, its floorplan check with the self-test of the slot, and `signoff run --early` on its placed DEF |
+| `make ci` | the test command: model test, `signoff run --only lock,design,bench,mutants,coverage`, the bench in the team's simulator, the flow through placement, the floorplan check and its self-test, the placed netlist proved against the RTL and the proof's self-test on a netlist with one gate changed, `signoff run --early` on the placed DEF, the ECO's lock, design and bench checks on its patched sources, and the compact derivative's lock and design checks, its flow through placement, its floorplan check with the self-test of the slot, and `signoff run --early` on its placed DEF |
 | `make place` | technology set-up, synthesis, floorplan, power grid, scan swap and placement |
 | `make handoff` | the hand-off views in build/handoff from the final database, checked against one another, and those of the compact derivative in build/compact/handoff |
 | `make eco1-backend` | functional ECO 1 on the base's final database: patched sources, patch netlist, ECO stage, final stage, GDS and views in build/eco1 |
