@@ -115,7 +115,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 # The project's own checks that make signoff runs after the sign-off command, with the report that reads
 # where the RC correlation's estimate and extraction part
 OWN_CHECKS := equiv-final check-floorplan scan-flush reset-xcheck rc-correlation rc-diagnosis stage-margins \
-  route-growth exception-report $(BLOCK_CHECKS)
+  route-growth exception-report handoff-check $(BLOCK_CHECKS)
 
 include $(LAYOUT_MK)
 include flow/backend.mk

@@ -18,7 +18,7 @@ eco: $(BUILD)/eco/$(TOP).odb
 eco2: $(BUILD)/eco2/$(TOP).odb
 final: $(BUILD)/final/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
-backend: gds handoff $(BUILD)/final/antenna_pins.txt
+backend: gds handoff-views $(BUILD)/final/antenna_pins.txt
 
 define backend_stamp
 	@mkdir -p $(dir $@)

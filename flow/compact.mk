@@ -12,7 +12,8 @@ ifeq ($(CONFIG)$(H_BUILD),$(TOP)$(BUILD))
 compact-%: $(ECO1_DESIGN) $(TECH_FILES) FORCE
 	$(COMPACT_MAKE) $*
 
-# make handoff writes the derivative's views too
+# make handoff writes and checks the derivative's views too, and make backend builds them
 handoff: compact-handoff
+handoff-views: compact-handoff-views
 
 endif

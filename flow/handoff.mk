@@ -17,12 +17,18 @@ HANDOFF_SDCS := $(foreach mode,$(SDC_MODES),$(foreach corner,$(VIEW_CORNERS),$(H
 HANDOFF_VIEWS := $(H_DIR)/$(TOP).gds $(H_DIR)/$(TOP).lef $(H_DIR)/$(TOP).v $(H_DIR)/$(TOP).pg.v \
   $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 
-.PHONY: handoff
+.PHONY: handoff handoff-views handoff-check
 
 MODEL_CHECKS := $(foreach mode,$(SDC_MODES),$(foreach corner,$(VIEW_CORNERS),$(H_BUILD)/views_$(corner)/model_check_$(mode).txt))
 
-handoff: $(HANDOFF_VIEWS) $(MODEL_CHECKS)
+# The views, and their checks against the block's own timing and against one another, which make signoff
+# runs among the project's checks
+handoff-views: $(HANDOFF_VIEWS)
+
+handoff-check: $(HANDOFF_VIEWS) $(MODEL_CHECKS)
 	$(CHECK_VIEWS)
+
+handoff: handoff-check
 
 # GDS and netlists as the final stage wrote them; the LEF abstract comes from the final stage itself
 $(addprefix $(H_DIR)/$(TOP).,gds v pg.v): $(H_DIR)/$(TOP).%: $(H_BUILD)/final/$(TOP).%
