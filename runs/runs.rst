@@ -397,3 +397,30 @@ record of each run gives its causes and what followed.
      - 0 router markers
      - not kept
      - 14
+   * - release 1.5, base rebuilt (release 1.3's layout), make signoff on a clean checkout, recorded
+     - GDS, sign-off pass
+     - +1.114
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 578,856
+     - 14
+   * - release 1.5, functional ECO 1 on it (release 1.4's layout), same run
+     - GDS, sign-off open (goal nets_rerouted)
+     - +0.509 (on an APB read path)
+     - 0
+     - +0.050
+     - no full route
+     - 0
+     - 584,249
+     - 14
+   * - release 1.5, compact derivative, same run
+     - GDS, sign-off pass; own checks: shift-mode model comparison fails, RC over draws open
+     - +1.070
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 584,103
+     - 14

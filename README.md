@@ -8,19 +8,26 @@ gamut boundary. The chip's 144-bit frame-store bus passes through it from north 
 clock, and an APB3 port on a 50 MHz clock loads the tables and parameters. It is one flat hardened block in the
 sky130 hd library. Because the block is one flat level, its own timing is the flat timing.
 
-![routed layout](doc/pictures/routed_eco1.png)
+![routed layout](doc/pictures/routed_compact.png)
 
-The routed layout of release 1.4 and 1.4.1 (the same layout): three SRAMs in each column, the channels between
-them, and the central band with the frame-store corridor on its centre line; the count's registers stand in
-channel E2 (east, middle). Release 1.3's routed and placed layouts and the trial route's congestion map are in
+The routed layout of release 1.5, the compact derivative in the next chip's 1,880 x 1,460 um slot: three SRAMs
+in each column, the channels between them (W1 and E1, the upper pair, one router cell taller), and the central
+band with the frame-store corridor on its centre line. The routed layouts of release 1.3 (the base) and of
+releases 1.4 and 1.4.1 (functional ECO 1), the placed layout and the trial route's congestion map are in
 doc/pictures/.
 
 ## Release
 
-The compact derivative ictcp_tmo_compact (the Compact derivative page in doc/), release 1.4's function laid out
-again for the next chip's 1,880 x 1,460 um slot, is built and checked by make but not yet released: its layout
-routed clean and a development sign-off passed all checks but the record of its figures (runs/14), and its RC
-correlation misses on one of three placement draws (signoff/pending).
+Release 1.5 is commit b835939 (b835939819b86df666cb1433ff69682eacc96d5d); its record is
+runs/14-release-1.5.rst and runs/signoff.csv. It adds the compact derivative ictcp_tmo_compact (the Compact
+derivative page in doc/): release 1.4's function (GAMUT_COUNT at 0x020, ID 0x544D_4F02), synthesized and laid out again from the ECO's patched sources for the
+next chip's slot of 1,880 x 1,460 um, on the same technology set-up, limits, constraints and flow, with
+settings of its own in flow/ictcp_tmo_compact/. `make -j2 signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10` ran
+once on a clean checkout of it, with build/ linked to an empty folder, from 15:54 to 17:31 (make ended with exit status 2, because a project check of the derivative failed); it rebuilt the base (final
+DEF and GDS equal to release 1.3's), the ECO on it (final DEF equal to release 1.4's) and the derivative, and
+ran the sign-off on all three: the base and the derivative gave SIGNOFF PASS, the ECO SIGNOFF OPEN as in
+release 1.4.1. CI passed on the same commit, on a clean clone with an empty HOME (15 minutes). The
+technology set-up checksum is unchanged (56b97937...).
 
 Release 1.4.1 is commit c018348 (c018348af50bc524e10383741f6df0d1eef7c7e9); its record is runs/13-release-1.4.1.rst
 and runs/signoff.csv. It is release 1.4 with the ECO's sign-off mended: the equivalence check now compares the
@@ -40,11 +47,14 @@ cells to the signed-off database without moving, resizing or removing any of its
 is commit 2508fe5 (runs/11-release-1.3.rst). Release 1.2 was commit d95705a (runs/10), release 1.1 commit
 da44582 (runs/09), release 1.0 commit 1aed198 (runs/08).
 
-**Neither configuration is signed off in the requirements' sense.** The base gave SIGNOFF PASS (29 checks, the
-lock among them), with every project check passing, but the gamut boundary lies up to 19.1% inside BT.709
-where 15% is allowed. The ECO's configuration gave SIGNOFF OPEN: 29 checks passed, its equivalence check
-among them, and only its goal nets_rerouted is missed (3,978 nets with other wires, against its plan's 700),
-which stands in signoff/pending after three attempts.
+**No configuration is signed off in the requirements' sense.** The base gave SIGNOFF PASS (29 checks, the lock
+among them), with every project check passing, but the gamut boundary lies up to 19.1% inside BT.709 where 15%
+is allowed. The ECO's configuration gave SIGNOFF OPEN: 29 checks passed, its equivalence check among them, and
+only its goal nets_rerouted is missed (3,978 nets with other wires, against its plan's 700), which stands in
+signoff/pending after three attempts. The derivative gave SIGNOFF PASS (29 checks, both modes, every corner),
+but two of the project's checks on it are open: the RC correlation misses its limit on one of three placement
+draws, and the comparison of its shift-mode Liberty model with the block fails at three scan ports, where the
+comparison's own timer leaves them untimed (signoff/pending).
 
 ## Targets and results
 
@@ -93,6 +103,21 @@ run's, equal to runs/11's. Where a target is not listed it is release 1.3's.
 | Coverage, mutants | 90%; 85% and 70% | 100% and 99.6%; 96.7% and 100% | sign-off, runs/13 |
 | Scan chains | one clock each | chain 5 (clk_pix) 1,340, chain 6 (clk_apb) 2,101; flush passes | own check, runs/13 |
 
+Release 1.5 (the compact derivative), from the release run of runs/14, beside the base of the same run.
+
+| Target | Required | Base | Derivative | Run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 29 checks, both modes, every corner | sign-off, runs/14 |
+| Die | within the slot of 1,880 x 1,460 um (2,744,800 um2) | 1983.98 x 1525.92 um | 1880.00 x 1460.00 um, 2,744,800 um2 | floorplan check, runs/14 |
+| Utilization, starting and after placement | (46% in the base's outline) | 48.19%, 51.11% | 51.21%, 54.26% | floorplan and placement, runs/14 |
+| Stage margins on clk_pix | 0.8, 0.5, 0.25 ns | +1.084, +1.223, +1.211 ns | +1.282, +0.954, +0.933 ns | flow reports, runs/14 |
+| Setup at ss_100C_1v60, hold at ff_n40C_1v95 | no negative slack | +1.114, +0.050 ns | +1.070, +0.058 ns | sign-off, runs/14 |
+| RC correlation, total wire capacitance | within 5% | -2.62% | -1.78% (-2.52% and -2.32% on two other draws) | own check, runs/14 |
+| RC correlation, 100 worst setup slacks | within 3% of the period | 1.52% (1.88% and 2.54%) | 2.93%; 1.94% and 3.38% on two other draws, open | own check, runs/14 |
+| Port skew, clock-pin slew | at most 0.5 ns, 150 ps | 0.250 ns, 80.8 ps | 0.468 ns, 96.5 ps | sign-off clocks, runs/14 |
+| Static IR drop, power at tt | at most 3%; reported | 0.20%, 122.3 mW | 0.24%, 122.5 mW | sign-off, runs/14 |
+| Hand-off models against the block | agree | agree | func mode agrees at every corner; shift mode at ss: 3 scan ports untimed in the block's session, open | make handoff, runs/14 |
+
 The SRAM timing at the slow and fast corners rests on the kit's typical view scaled by the standard cells'
 corner ratios, so those figures are estimates, as are power and IR drop, which take the macros' power from the
 requirements' 6 mW.
@@ -112,7 +137,22 @@ final netlist against the patched RTL, its own sign-off configuration, and the h
 block in build/eco1/handoff. Closed in release 1.4.1: the ECO's sign-off equivalence check, against the ECO's
 synthesized reference (the base's synthesized netlist with the patch wired in).
 
+Closed in release 1.5: the compact derivative's floorplan plan from the data flow, with its review (C-1 to C-8
+in the design review), its settings folder on the base's scripts, its synthesis, layout and sign-off
+configuration, the floorplan check's hold of the die to the slot, CI's lock, design, placement, floorplan and
+early checks of the derivative, and its hand-off views in build/compact/handoff.
+
 Open, with its figure and cause in signoff/pending:
+
+- The derivative's RC correlation holds on its released layout (2.93% of the period at the worst of the 100
+  worst endpoints, total -1.78%) and on seed 2 (1.94%), but not on seed 3 (3.38% against 3%). The estimate
+  reads long nets beside the macro keep-outs and the clock's root net through channel W1 10% to 36% above the
+  extraction; the set-up's per-layer fit was made on the base's layout, where such nets weighed less. No mend
+  has been tried yet, and the set-up stays as it is.
+- The derivative's shift-mode Liberty model at ss_100C_1v60 does not agree with the block's own timing at
+  scan_in[3] and scan_out[1] and [2] (the tt and ff shift models were not compared after it): the
+  comparison's standalone timer passes no clock through the 96 clock gates whose enable the shift mode holds
+  at 0 while their test enable is 1, and the derivative's chains 1 to 3 start or end behind such gates. The layout tool's timer, which writes the models, and the sign-off time these ports.
 
 - The ECO changes the wires of 3,978 nets, against the 700 of its plan: the incremental global route moves
   nets out of the congestion at the mouth of channel E2 and the detailed route rips up neighbours of the
@@ -130,6 +170,13 @@ Open, with its figure and cause in signoff/pending:
   four levels of 16 segments would leave 32 nodes, whose best blend fell up to 31.4% inside BT.709 in the model
   study of runs/07 (the built design 19.67% there, 19.1% in the model test). The specification states this
   where the search is described.
+
+Known weaknesses of release 1.5, not mended: the derivative's port skew on clk_pix is 0.468 ns against the
+0.5 ns limit, with the video input registers at the west end of channel W1 the latest sinks; its sign-off
+clock skew figure is 0.622 ns (the base 0.416 ns); one placement draw (seed 3) overflowed its trial route in
+136 router cells, most of them in the south channel west of the corridor and in E1, though its route after the
+tree had none; the ECO rounds of the derivative repair slew with a 10% margin because the sign-off's
+extraction read one long net 1.5% over the flow's.
 
 Known weaknesses of release 1.4 and 1.4.1, not mended: the count's saturation at 2,097,151 is tested in the model
 only, since a frame that long is far beyond the testbench's time; the bench has no delays, so the transfer's
@@ -165,7 +212,7 @@ Netgen), the team's synthesis, place-and-route, simulation and equivalence tools
 | `make handoff` | the hand-off views in build/handoff from the final database, checked against one another, and those of the compact derivative in build/compact/handoff |
 | `make eco1-backend` | functional ECO 1 on the base's final database: patched sources, patch netlist, ECO stage, final stage, GDS and views in build/eco1 |
 | `make eco1-checks` | the ECO's final netlist proved against the patched RTL, the scan flush, the four-state reset check, the exception report and the floorplan check on the ECO's layout |
-| `make signoff` | the whole flow to GDS and the hand-off views, the full `signoff run`, the set-up checksum and the project's own checks, the proof of the final netlist against the RTL among them; then the same for functional ECO 1 (signoff/ictcp_tmo_eco1.toml), and beside them for the compact derivative (signoff/ictcp_tmo_compact.toml, `make -j2` runs the two at once); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv and runs/setup.sha256 |
+| `make signoff` | the whole flow to GDS and the hand-off views, the full `signoff run`, the set-up checksum and the project's own checks, the proof of the final netlist against the RTL and the hand-off views' comparison with the block among them; then the same for functional ECO 1 (signoff/ictcp_tmo_eco1.toml), and beside them for the compact derivative (signoff/ictcp_tmo_compact.toml, `make -j2` runs the two at once); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv and runs/setup.sha256 |
 | `make compact-TARGET` | TARGET (place, backend, signoff, rc-correlation and the rest) for the compact derivative, in build/compact with the settings of flow/ictcp_tmo_compact/ |
 | `make rc-diagnosis` | after `make rc-correlation`: where the pre-route estimate and the extraction part, by layer, net length, place and driver, with the worst path's stages and the 20 worst endpoints' slack differences shared out by cause |
 | `make doc-pictures` | the pictures in doc/pictures from the build |
