@@ -162,6 +162,14 @@ Correlation record
      - -2.62%
      - 1.52%
      - pass
+   * - compact derivative, release 1.5 layout (run 14), the same set-up
+     - -1.78%
+     - 2.93%
+     - pass
+   * - compact derivative, placement draws seed 2 and 3 (run 14)
+     - -2.52%, -2.32%
+     - 1.94%, 3.38%
+     - pass, fail
 
 The total holds on every layout. The worst slack difference does not: run record 10 finds the per-layer
 values right over the block and the guides within a few percent of the routed length, while single nets
@@ -173,6 +181,14 @@ length bounds on those nets (run record 11): over three placement draws the wors
 1.52% and 2.54%, with the standard deviation of the slack differences at 0.080 to 0.090 ns (release 1.2's
 configuration: 0.098 to 0.138 ns). ``make rc-diagnosis`` writes these figures for a routed build, with the
 worst endpoints' differences shared out by cause.
+
+The compact derivative (release 1.5) is the first floorplan that the fit meets without having been made on
+it: the same logic in a core 2% smaller with narrower channels. The total carried over (-1.78% to -2.52%),
+but the worst endpoint lay at 1.94% to 3.38% over three draws. Its differences sit on long nets beside the
+macro keep-outs and on the clock's root net through a sparse channel, which the estimate reads 10% to 36% high
+because they have fewer neighbours than the fit's average. A next block on this set-up should therefore expect
+the total to hold and the worst endpoints to scatter by up to about 3.5% of the period where long nets run
+beside macros, until it is fitted on its own first routed layout.
 
 Stage margins
 -------------
@@ -194,6 +210,8 @@ A new block
 
 A block keeps its own flow files in flow/NAME/: setup.tcl (names, clocks, scan, floorplan, power grid,
 placement settings and stage margins), floorplan.tcl (outline, macros, channels, regions, fences and pins),
-clock.tcl (tree settings), eco.tcl (ECO settings) and block.mk (its macro, constraint files and the pin that
-the floorplan check's self-test moves). TOP in the Makefile names the block. The stage scripts in flow/, the
+clock.tcl (tree settings), eco.tcl (ECO settings) and block.mk (its macro, constraint files, the pin that
+the floorplan check's self-test moves, and the settings files that the stages read). TOP in the Makefile
+names the block. A derivative of a block keeps a folder that sources the block's files and sets only what
+differs, as flow/ictcp_tmo_compact/ does, and runs in a build folder of its own (make compact-TARGET). The stage scripts in flow/, the
 platform settings and the set-up generators are shared.
