@@ -5,15 +5,18 @@
 # The pictures in doc/pictures: placed and routed layout, the routed layouts of functional ECO 1 and of the
 # compact derivative, and the trial route's congestion at placement
 DOC_PICTURES := doc/pictures
+
+# $(1) layout DEF, $(2) picture in doc/pictures, $(3) log
+define doc_picture
+QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(1) PICTURE=$(DOC_PICTURES)/$(2) PICTURE_WIDTH=640 \
+  $(LAYOUT_ENV) $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(3) 2>&1
+endef
+
 doc-pictures: $(BUILD)/place/$(TOP).def $(BUILD)/final/$(TOP).def $(ECO1_DIR)/final/$(TOP).def $(COMPACT_BUILD)/final/$(TOP).def
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/place/$(TOP).def PICTURE=$(DOC_PICTURES)/placed.png PICTURE_WIDTH=640 \
-	  $(LAYOUT_ENV) $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(BUILD)/place/doc_picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/final/$(TOP).def PICTURE=$(DOC_PICTURES)/routed.png PICTURE_WIDTH=640 \
-	  $(LAYOUT_ENV) $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(BUILD)/final/doc_picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO1_DIR)/final/$(TOP).def PICTURE=$(DOC_PICTURES)/routed_eco1.png PICTURE_WIDTH=640 \
-	  $(LAYOUT_ENV) $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(ECO1_DIR)/final/doc_picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(COMPACT_BUILD)/final/$(TOP).def PICTURE=$(DOC_PICTURES)/routed_compact.png PICTURE_WIDTH=640 \
-	  $(LAYOUT_ENV) $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(COMPACT_BUILD)/final/doc_picture.log 2>&1
+	$(call doc_picture,$(BUILD)/place/$(TOP).def,placed.png,$(BUILD)/place/doc_picture.log)
+	$(call doc_picture,$(BUILD)/final/$(TOP).def,routed.png,$(BUILD)/final/doc_picture.log)
+	$(call doc_picture,$(ECO1_DIR)/final/$(TOP).def,routed_eco1.png,$(ECO1_DIR)/final/doc_picture.log)
+	$(call doc_picture,$(COMPACT_BUILD)/final/$(TOP).def,routed_compact.png,$(COMPACT_BUILD)/final/doc_picture.log)
 	mkdir -p $(BUILD)/place/doc_congestion
 	$(PYTHON) scripts/congestion_picture.py --plan $(BUILD)/floorplan/plan.json --report $(BUILD)/place/congestion.rpt \
 	  --out $(BUILD)/place/doc_congestion --width 640
