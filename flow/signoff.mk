@@ -12,9 +12,9 @@ OWN_CHECKS ?=
 .PHONY: signoff signoff-block signoff-quick setup-checksum
 
 # Sign-off of the whole block, both modes and every corner, then the project's own checks, first of the base
-# and then of each ECO on it, whose layout is built once the base's is signed off. Each derivative is signed
-# off beside them in its own build folder (make -j2 runs the two at once). The checks run even when a
-# sign-off fails, and the target fails if any did.
+# and then of each ECO on it, whose layout is built once the base's is signed off. Each derivative is built
+# and checked beside them in its own build folder (make -j2 runs the two at once), and the sign-off runs take
+# turns under a lock. The checks run even when a sign-off fails, and the target fails if any did.
 # Each sign-off's exit status goes through a file, so that its command stays apart from the line that calls
 # make again.
 SIGNOFF_ECOS := eco1

@@ -279,8 +279,8 @@ had no mend tried yet, and neither has the timer's treatment of the held clock g
 The ECO's held route, rerun
 ---------------------------
 
-Commits 8c76a1e and 7bc3be2 changed flow/eco1.tcl after release 1.4.1 (comments, and two helpers of the held
-route). The ECO stage was run again on them, on release 1.3's database at 4 threads in a development folder
+Commits 8c76a1e and 7bc3be2 changed flow/eco1.tcl after release 1.4.1 (comments, and two procedures of the
+held route). The ECO stage was run again on them, on release 1.3's database at 4 threads in a development folder
 with the stage's own command line, once with ``eco_route_held 1`` set in a copy of eco/eco1/connections.tcl:
 it wrote the same report lines and DEF as the trial of runs/13 (sha256 68ab7f3b..., 6,938 markers after eight
 held routes, read data setup -0.803 ns). With the committed setting (0), the ECO stage of the base's
