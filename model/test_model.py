@@ -1,5 +1,6 @@
 """Checks of the reference model and the generated tables."""
 
+import re
 import sys
 import traceback
 from collections import Counter
@@ -170,7 +171,26 @@ def test_cordic_hue_error():
     assert worst < 1, "CORDIC chroma more than one code from the vector's magnitude"
 
 
-def test_boundary_accuracy():
+class LimitMiss(AssertionError):
+    """A limit missed by a measured figure: a signoff/pending row can list it up to the figure that the row gives."""
+
+    def __init__(self, figure, message):
+        super().__init__(message)
+        self.figure = figure
+
+
+SURVEY = {}
+
+
+def boundary_survey():
+    """Worst figures of the tabulated boundary against the exact BT.709 boundary, computed once for the tables
+    in TABLES and shared by the tests that judge them."""
+    if id(TABLES) not in SURVEY:
+        SURVEY[id(TABLES)] = survey_boundary()
+    return SURVEY[id(TABLES)]
+
+
+def survey_boundary():
     top = int(np.ceil(tables.white_intensity()))
     worst = dict(outside=0.0, inside=0.0, interpolation=0.0, end=0.0, end_interpolation=0.0)
     place = {}
@@ -253,8 +273,23 @@ def test_boundary_accuracy():
     print("boundary inside error against the exact boundary: worst {:.2f}% at sector {}, hue {:.2f} deg, I {}: "
           "exact {:.1f}, table {:.1f} codes (limit {}%)".format(worst["inside"], *place["inside"], INSIDE_LIMIT))
     print(f"boundary inside error over {INSIDE_LIMIT}%: {beyond} of {samples} pixels ({100 * beyond / samples:.3f}%)")
+    return worst
+
+
+def test_boundary_outside():
+    # Never outside BT.709: a plain assertion, which no signoff/pending row can list
+    worst = boundary_survey()
     assert worst["outside"] <= OUTSIDE_TOLERANCE, f"tabulated boundary {worst['outside']:.3f} codes outside BT.709"
-    assert worst["inside"] <= INSIDE_LIMIT, f"boundary falls {worst['inside']:.2f}% inside BT.709"
+    print(f"boundary never outside BT.709 by more than {OUTSIDE_TOLERANCE:.4f} codes")
+
+
+def test_boundary_accuracy():
+    # At most INSIDE_LIMIT percent inside BT.709
+    worst = boundary_survey()
+    if worst["inside"] > INSIDE_LIMIT:
+        raise LimitMiss(worst["inside"], f"boundary falls {worst['inside']:.2f}% inside BT.709 "
+                                         f"(limit {INSIDE_LIMIT}%)")
+    print(f"boundary at most {INSIDE_LIMIT}% inside BT.709")
 
 
 def test_hue_map_splits():
@@ -373,39 +408,81 @@ def test_lms_saturation():
 
 
 TESTS = [test_cases_current, test_identity_spline, test_precision, test_cordic_hue_error, test_hue_map_splits,
-         test_boundary_continuity, test_boundary_accuracy, test_breakpoint_fields, test_knee_bound,
-         test_overshoot_clamp, test_dark_linearization, test_lms_saturation]
+         test_boundary_continuity, test_boundary_outside, test_boundary_accuracy, test_breakpoint_fields,
+         test_knee_bound, test_overshoot_clamp, test_dark_linearization, test_lms_saturation]
 
 
 def listed_misses():
-    """Model tests that signoff/pending lists as known misses, by the key model.TEST."""
+    """Model tests that signoff/pending lists as known misses, by the key model.TEST, with the row's text."""
     path = CASES.parent.parent / "signoff" / "pending"
     rows = path.read_text().splitlines() if path.exists() else []
-    return {row.split()[0][len("model."):] for row in rows if row.startswith("model.")}
+    return {row.split()[0][len("model."):]: row for row in rows if row.startswith("model.")}
+
+
+def listed_figure(row):
+    """The figure up to which a pending row lists a miss: its first 'up to N%'."""
+    found = re.search(r"\bup to (\d+(?:\.\d+)?)%", row)
+    return float(found.group(1)) if found else None
+
+
+def covered(name, error, listed):
+    """Whether a pending row covers a failed test: only a LimitMiss, and only up to the row's figure."""
+    if name not in listed:
+        return False, "not listed"
+    if not isinstance(error, LimitMiss):
+        return False, "listed, but it fails a check that no row can list"
+    figure = listed_figure(listed[name])
+    if figure is None:
+        return False, "listed, but the row gives no figure 'up to N%' (unparsed)"
+    if round(error.figure, 2) > figure:
+        return False, f"listed up to {figure}%, but the figure is {error.figure:.2f}%"
+    return True, f"listed in signoff/pending, {error.figure:.2f}% within the row's {figure}%"
+
+
+BAD_INPUTS = {
+    # every boundary start raised by 40 chroma codes: outside BT.709
+    "lift": lambda word: (word & ~0xFFFF) | min(0xFFFF, (word & 0xFFFF) + 40 * 16),
+    # every boundary start and slope at 60%: 40% inside BT.709
+    "shrink": lambda word: ((((signed(16, word >> 16) * 3) // 5) & 0xFFFF) << 16) | ((word & 0xFFFF) * 3 // 5),
+}
 
 
 def main():
+    global TABLES
+    tests = TESTS
+    if len(sys.argv) == 3 and sys.argv[1] == "--bad" and sys.argv[2] in BAD_INPUTS:
+        # Self-test of the boundary checks on a bad boundary table; it must fail
+        change = BAD_INPUTS[sys.argv[2]]
+        TABLES = Tables(TABLES.eotf, TABLES.oetf, TABLES.node, [change(word) for word in TABLES.vertex],
+                        TABLES.levels)
+        tests = [test_boundary_outside, test_boundary_accuracy]
+        print(f"bad input {sys.argv[2]}: boundary table changed")
+    elif len(sys.argv) > 1:
+        print("usage: test_model.py [--bad " + "|".join(BAD_INPUTS) + "]")
+        return 2
     failed = []
-    for test in TESTS:
+    for test in tests:
         print(f"== {test.__name__}")
         try:
             test()
-        except AssertionError:
-            failed.append(test.__name__)
+        except AssertionError as error:
+            failed.append((test.__name__, error))
             print(f"FAIL {test.__name__}")
             traceback.print_exc(limit=1, file=sys.stdout)
-    print(f"model: {len(TESTS) - len(failed)} passed, {len(failed)} failed")
+    print(f"model: {len(tests) - len(failed)} passed, {len(failed)} failed")
 
-    # A failing test stays in; it passes CI only while signoff/pending lists it, and a listed test that
-    # passes again must have its row removed.
+    # A failing test stays in; it passes CI only while signoff/pending lists it up to the figure that its row
+    # gives, and a listed test that passes again must have its row removed.
     listed = listed_misses()
-    unlisted = [name for name in failed if name not in listed]
-    stale = sorted(listed - set(failed))
-    for name in failed:
-        print(f"MISS {name}" + (" (listed in signoff/pending)" if name in listed else " (not listed)"))
+    uncovered = 0
+    for name, error in failed:
+        ok, why = covered(name, error, listed)
+        uncovered += not ok
+        print(f"MISS {name} ({why})")
+    stale = sorted(set(listed) - {name for name, _ in failed}) if tests is TESTS else []
     for name in stale:
         print(f"STALE signoff/pending row model.{name}: the test passes")
-    return 1 if unlisted or stale else 0
+    return 1 if uncovered or stale else 0
 
 
 if __name__ == "__main__":

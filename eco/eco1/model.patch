@@ -75,7 +75,7 @@
  
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -7,10 +7,10 @@
+@@ -8,10 +8,10 @@
  import numpy as np
  
  import tables
@@ -90,7 +90,7 @@
  
  KNOTS = read_knots()
  I_LIMIT = 2
-@@ -372,9 +372,68 @@
+@@ -407,9 +407,69 @@
          assert patterns[lane] > 0, f"ramp.boost: {lane} never saturates alone"
  
  
@@ -154,9 +154,10 @@
 +
 +
  TESTS = [test_cases_current, test_identity_spline, test_precision, test_cordic_hue_error, test_hue_map_splits,
-          test_boundary_continuity, test_boundary_accuracy, test_breakpoint_fields, test_knee_bound,
--         test_overshoot_clamp, test_dark_linearization, test_lms_saturation]
-+         test_overshoot_clamp, test_dark_linearization, test_lms_saturation, test_gamut_count, test_outside_cases]
+          test_boundary_continuity, test_boundary_outside, test_boundary_accuracy, test_breakpoint_fields,
+-         test_knee_bound, test_overshoot_clamp, test_dark_linearization, test_lms_saturation]
++         test_knee_bound, test_overshoot_clamp, test_dark_linearization, test_lms_saturation, test_gamut_count,
++         test_outside_cases]
  
  
  def listed_misses():
