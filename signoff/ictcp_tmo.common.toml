@@ -24,12 +24,20 @@ name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
-# Shift mode: the tester's budget is 40% of the 40 ns shift period on each side of every port.
+# Shift mode, ports other than scan: no budget under 5 ns on either side (the SDC keeps each port's
+# functional budget, 5.0 to 11 ns).
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# Shift mode, scan ports: the tester's 40% of the 40 ns shift period on each side.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
 
 # Scan is stitched after placement, so the scan outputs and the chain order exist only in the layout.
 [[inserted]]
@@ -38,8 +46,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped after the floorplan and stitched by location after global placement"
 
-# Scan ports in the functional mode: chains are idle there, and the SDC gives them the tester's 40% of each
-# chain clock's period.
+# Scan ports in the functional mode: chains are idle there; the SDC gives them 40% of each chain clock's
+# period, and this entry holds them to 4 ns at least (40% of the 10 ns clk_fs period, the shortest).
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
