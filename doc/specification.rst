@@ -359,7 +359,10 @@ a switch bit travels with that pixel. The matrix, the spline and the knee each c
 into their active bank when the bit reaches them, and the acknowledge is sent when the bit leaves the knee.
 The shadow registers are refused to software until then, so every stage copies the same values.
 
-KNOTS is the RTL parameter of the spline, 16 as planned and 8 to 32 accepted. Each knot has a shadow bank of
+KNOTS is the RTL parameter of the spline. The requirements plan 16 knots and accept 8 to 32; the block is built
+at 14, the count whose placement came nearest the planned size of about 38,000 cells (38,074 placed cells at
+14 and 39,321 at 16, run 02). Software written for 16 knots gets apb_pslverr on the addresses of knots 14 and
+15, which are not in the map (ictcp_tmo interface, Register map). Each knot has a shadow bank of
 100 bits, an active bank of 112 bits and a comparator of the segment search, so it moves the size of the block
 most. The active bank holds the knot position twice, because the comparators and the segment's own position
 are read two stages apart, and each copy must switch with the start-of-frame pixel.
@@ -526,8 +529,7 @@ and its longer CORDIC (run 07) took synthesis from 35,130 to 38,285 cells, and t
 equivalence proof needed (run 09) brought it to 37,930. The buffers at the macro outputs (run 10) took the
 placed count from 41,448 to 41,164, because the load repair's buffer chains on those outputs went. The drive
 rule of release 1.3 (run 11) resizes about 5,400 weak drivers on the global routes and adds no cell: the final
-layout holds 44,233 standard cells (44,263 in release 1.2) with 578,856 um2 of cell area (568,303). KNOTS stays
-at 14. The sign-off size check judges the synthesized netlist against a ceiling of 76,000 cells, twice the
+layout holds 44,233 standard cells (44,263 in release 1.2) with 578,856 um2 of cell area (568,303). The sign-off size check judges the synthesized netlist against a ceiling of 76,000 cells, twice the
 plan, because synthesis settings alone can move the count by half.
 
 .. code-block:: text

@@ -70,7 +70,8 @@ registers by name and the reference left values open (runs/09).
 | Project checks | all pass | all pass | make signoff, runs/11 |
 | Throughput | 1 pixel per clock | 1000 pixels per 1000 cycles | bench run workload, runs/11 |
 | Latency | constant, at most 48 clocks | 42 in every run | bench, all ten runs, runs/11 |
-| Placed standard cells | about 38,000 (ceiling 76,000) | 41,164 at KNOTS 14; 44,233 in the final layout, 578,856 um2 | placement and final stage, runs/11 |
+| Spline knots | 16 planned, 8 to 32 accepted | 14 built, the count that placed nearest the planned size (38,074 cells; 39,321 at 16); software for 16 knots gets apb_pslverr on knots 14 and 15 | placement, runs/02 |
+| Placed standard cells | about 38,000 (ceiling 76,000) | 41,164; 44,233 in the final layout, 578,856 um2 | placement and final stage, runs/11 |
 | Outline | 1.3:1, 46% starting utilization | 1983.98 x 1525.92 um die, frozen at 46.01% (runs/02, runs/05); 48.19% as built | floorplan, runs/11 |
 | Stage margins on clk_pix | 0.8, 0.5, 0.25 ns | +1.084, +1.223, +1.211 ns | flow reports, runs/11 |
 | Setup at ss_100C_1v60, hold at ff_n40C_1v95, both modes | no negative slack | +1.114 ns setup, +0.050 ns hold | sign-off, runs/11 |
