@@ -84,9 +84,9 @@ A transfer's round trip, from one held_q load to the next one that can follow, t
 best (98 ns, 8 clk_pix cycles) and 2d + 5 T_apb + 5 T_pix at worst, with one late-settling first stage on
 each side (189 ns, 14 clk_pix cycles); in a simulation without delays it is 8 to 10 cycles. Every frame is
 delivered, in order, when each start-of-frame pixel comes at least 14 clk_pix cycles after the one before.
-Shorter frames skip counts, never tear them: at any time GAMUT_COUNT holds the count of the latest frame
-whose done_q load came at least 14 T_pix + d + 5 T_apb earlier (about 291 ns, 23 clk_pix cycles), or of a
-later one.
+Shorter frames skip counts, never tear them: from 250 ns after rst_apb_n last rose GAMUT_COUNT holds the
+count of the latest frame whose done_q load came at least 14 T_pix + d + 5 T_apb earlier (about 291 ns, 23
+clk_pix cycles), or of a later one, apart from a frame that a pixel reset loses.
 
 A read of GAMUT_COUNT whose setup phase ends on the clk_apb edge that loads value_q returns the earlier
 count, because apb_prdata is registered from the value before that edge.
@@ -113,19 +113,21 @@ Each reset alone, and both, as the interface description (Resets) requires for e
 ==================== ===================================================================================
 Reset                Effect on the count
 ==================== ===================================================================================
-rst_pix_n alone      count_q, open_q, done_q, fresh_q, request_q and the two input registers clear; the
-                     frame in progress is lost. held_q has no reset and keeps its value. GAMUT_COUNT keeps
-                     the last count it received. After the reset the first start-of-frame pixel opens a
-                     frame, and the next one delivers it.
+rst_pix_n alone      count_q, open_q, done_q, fresh_q, request_q and the two input registers clear. held_q
+                     has no reset and keeps its value. GAMUT_COUNT keeps its value from three clk_apb cycles
+                     after rst_pix_n falls; the frame in progress is lost, and so may be a frame completed
+                     less than 62 clk_pix cycles before the reset. After the reset the first start-of-frame
+                     pixel opens a frame, and the next one delivers it.
 rst_apb_n alone      value_q clears, so GAMUT_COUNT reads 0, and acknowledge_q and u_request_sync clear.
                      While the pixel end sees the APB domain in reset it clears request_q and its
                      acknowledge synchronizer and sets fresh_q, and the count goes on. Once the APB domain
-                     is out of reset, done_q is sent: the latest complete frame, or 0 if none has ended
+                     is out of reset, done_q is sent: the frame that done_q holds, or 0 if none has ended
                      since the last pixel reset. It arrives within 2d + 4 T_pix + 5 T_apb (176 ns) after
                      the pixel end sees the APB reset released, and within 250 ns after rst_apb_n rises,
                      the APB reset synchronizer included.
 both                 as for rst_pix_n in the pixel domain and rst_apb_n in the APB domain: GAMUT_COUNT
-                     reads 0 until the second start-of-frame pixel after the pixel reset.
+                     reads 0 until the second start-of-frame pixel after the pixel reset. It may do so too
+                     where rst_pix_n falls within 250 ns after rst_apb_n rises.
 ==================== ===================================================================================
 
 The APB end's request synchronizer and acknowledge_q also clear while the pixel domain is in reset, and the

@@ -91,7 +91,7 @@ supply straps. A chip-level fill or a met5 grid must keep the block's met5 spaci
 Clocks and resets
 -----------------
 
-clk_pix (78.75 MHz), clk_fs (100 MHz) and clk_apb (50 MHz) are mutually asynchronous and need no phase relation.
+clk_pix (74.25 to 78.75 MHz), clk_fs (100 MHz) and clk_apb (50 MHz) are mutually asynchronous and need no phase relation.
 The port budgets of the SDC (video in 5.7 ns, video out 5.1 ns, frame-store bus 5.0 ns each way, APB 11 ns) are
 counted from the mean clock arrival at the block's port registers, so the chip's clock tree should deliver
 each clock to the block's pin with the latency that its own registers at the other end see. The block's own
@@ -276,7 +276,8 @@ From release 1.4, ID reads 0x544D_4F02 and GAMUT_COUNT (0x020) gives the number 
 complete frame whose chroma lay outside the gamut boundary before the soft knee. Monitoring software reads it
 once a frame, for example in vertical blanking, and raises a gamut alarm above a threshold of its own. The
 count of a frame is there 40 clk_pix cycles plus five clk_apb cycles after the next frame's first pixel is
-accepted. Without tone mapping (the reset's identity parameters) most pixels above SDR white read as outside,
+accepted, when frames are at least 14 clk_pix cycles apart and no reset intervenes (interface description,
+Gamut count). Without tone mapping (the reset's identity parameters) most pixels above SDR white read as outside,
 because the boundary there falls to its floor, so the count is meaningful with a mapping loaded. Software that
 must work with both releases reads ID first: release 1.3 answers 0x020 with apb_pslverr high.
 

@@ -23,7 +23,7 @@ All outputs are driven straight from flip-flops.
      - in
      - 1
      -
-     - pixel clock, 78.75 MHz, west edge
+     - pixel clock, 74.25 to 78.75 MHz, west edge
    * - rst_pix_n
      - in
      - 1
@@ -151,7 +151,8 @@ Video
 One pixel is accepted in every clk_pix cycle in which vid_in_tvalid is high. The block has no back-pressure
 and never drops a pixel. Each accepted pixel leaves on vid_out after exactly LATENCY clk_pix cycles, with
 its tuser and tlast. LATENCY is 42 and is readable in the CONFIG register. While vid_out_tvalid is low,
-vid_out_tdata, vid_out_tuser and vid_out_tlast are zero.
+vid_out_tdata, vid_out_tuser and vid_out_tlast are zero. After rst_pix_n rises, the first pixel accepted is
+the one sampled on the third clk_pix edge, or on the fourth where the synchronizer's first stage resolves late.
 
 The value of vid_in_tdata, vid_in_tuser and vid_in_tlast in a cycle where vid_in_tvalid is low is ignored.
 The block does not check frame or line structure. Only tuser matters to it, because a commit is taken at
@@ -287,8 +288,9 @@ STATUS fields:
      - the last table access was abandoned by a pixel-domain reset; the word may or may not have been
        written, and TABLE_RDATA is not valid. Cleared by writing 1, and by rst_apb_n
    * - PIX_RESET
-     - the pixel domain has been in reset since this bit was last cleared. Set on the first cycle that
-       PIX_IN_RESET is seen high. Cleared by writing 1 while PIX_IN_RESET is low
+     - the pixel domain has been in reset since this bit was last cleared. Set one clk_apb cycle after
+       PIX_IN_RESET rises, on the edge on which a pixel reset also clears COMMIT_PENDING and TABLE_BUSY and
+       sets TABLE_ERROR. Cleared by writing 1 while PIX_IN_RESET is low
    * - PIX_IN_RESET
      - the synchronized rst_pix_n is asserted
 
@@ -307,13 +309,15 @@ A frame is complete when the next start-of-frame pixel is accepted, so the last 
 only once a further start-of-frame pixel arrives. After rst_pix_n the first start-of-frame pixel opens a frame
 and the second completes it; pixels before the first one are never reported.
 
-The count crosses to the APB domain by a handshake. GAMUT_COUNT gives a frame's count no later than 40 clk_pix
-cycles plus five clk_apb cycles after the start-of-frame pixel that completes it is accepted. A transfer takes
+The count crosses to the APB domain by a handshake. When each start-of-frame pixel comes at least 14 clk_pix
+cycles after the one before, and rst_apb_n is high from the one that completes a frame until then, GAMUT_COUNT
+gives the frame's count no later than 40 clk_pix cycles plus five clk_apb cycles after that pixel is accepted.
+A transfer takes
 8 to 14 clk_pix cycles from one count to the next (8 to 10 in a simulation without delays). Every frame is
 reported, in order, when each start-of-frame pixel comes at least 14 clk_pix cycles after the one before.
-Shorter frames may skip counts: at any time GAMUT_COUNT then holds the count of the latest frame whose
-completing start-of-frame pixel was accepted at least 62 clk_pix cycles earlier, or of a later frame. A count
-is always that of one whole frame.
+Shorter frames may skip counts: from 250 ns after rst_apb_n last rose GAMUT_COUNT then holds the count of the
+latest frame whose completing start-of-frame pixel was accepted at least 62 clk_pix cycles earlier, or of a
+later frame, apart from a frame that a pixel reset loses (Resets). A count is always that of one whole frame.
 
 A read of GAMUT_COUNT whose setup phase ends on the clk_apb edge that loads a new count returns the earlier
 count. A write to GAMUT_COUNT is ignored and ends with apb_pslverr low, as for every read-only register.
@@ -333,13 +337,14 @@ Commit
 ~~~~~~
 
 A write of 1 to COMMIT[0] is accepted when COMMIT_PENDING is 0 and PIX_IN_RESET is 0, and sets
-COMMIT_PENDING. Otherwise it ends with apb_pslverr high and has no effect. A write of 0 does nothing.
+COMMIT_PENDING. Otherwise it ends with apb_pslverr high and has no effect. A write of 0 does nothing and ends
+with apb_pslverr low.
 
 The request crosses to the pixel domain. The first start-of-frame pixel (vid_in_tvalid and vid_in_tuser
 high) that enters the input register after the request has arrived takes the commit: that pixel and every
 later one are processed with the new set. The stages load their active banks as that pixel reaches them,
-and COMMIT_PENDING falls once the last stage has loaded, about 45 clk_pix cycles plus three clk_apb cycles
-after the start-of-frame pixel. While no start of frame arrives, COMMIT_PENDING stays 1.
+and COMMIT_PENDING falls once the last stage has loaded, between 41 clk_pix cycles plus two clk_apb cycles
+and 42 clk_pix cycles plus four clk_apb cycles after the start-of-frame pixel is accepted. While no start of frame arrives, COMMIT_PENDING stays 1.
 
 Table access
 ~~~~~~~~~~~~
@@ -392,7 +397,7 @@ access has been applied, and for a read TABLE_RDATA then holds the word.
      - gamut_vertex
    * - 6
      - boundary level 1 and hue map
-     - registers, address [6:0]
+     - registers, address [6:0]; TABLE_ADDR[8:7] are ignored
      - registers
    * - 7
      - none
@@ -496,7 +501,8 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 must be held low for at least 1.0 us with clk_pix and clk_apb running. That covers the 42-cycle pipeline,
 the synchronizers of both domains and the handshakes, so that a reset of either domain alone always ends
 with both handshakes idle and no commit in flight. Both resets may be asserted together or overlap in any
-order.
+order. A clock may stop while no transfer of its domain and no handshake between the APB and pixel domains is
+in flight, but never while a reset is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -512,20 +518,23 @@ order.
      - PIX_IN_RESET rises and PIX_RESET is set. COMMIT_PENDING falls and the commit is lost. If a table
        access was busy, TABLE_BUSY falls and TABLE_ERROR is set. Commit and table writes are refused until
        PIX_IN_RESET falls. Shadow registers keep their values. APB transfers go on normally. GAMUT_COUNT
-       keeps its value; the frame in progress is lost, and the next count is that of the first frame
-       completed after the reset
+       keeps its value from three clk_apb cycles after rst_pix_n falls. The frame in progress is lost, and
+       so may be a frame completed less than 62 clk_pix cycles before the reset. The next count is that of
+       the first frame completed after the reset
    * - rst_apb_n alone
      - The pipeline runs on with its active banks. A commit whose start-of-frame pixel has entered finishes
        loading every stage, and no acknowledge is sent. A commit not yet taken, and a table access not yet
        applied, are dropped. Video is not disturbed
      - apb_pready is low until one cycle after the synchronized release. STATUS, TABLE_ADDR and TABLE_RDATA
        clear. Shadow registers keep their values. GAMUT_COUNT reads 0, and within 250 ns after rst_apb_n
-       rises it gives the count of the last frame completed since the last pixel reset, or stays 0 if none
-       has been. The pixel domain goes on counting
+       rises it gives the count of the last frame completed since the last pixel reset and at least 40
+       clk_pix cycles before the release, or of a later frame. If no frame qualifies, it reads 0 until the
+       first one is reported. The pixel domain goes on counting
    * - both
      - as for rst_pix_n
      - as for rst_apb_n. GAMUT_COUNT reads 0 until the first frame completed after the pixel reset is
-       reported
+       reported. Where rst_pix_n falls within 250 ns after rst_apb_n rises, GAMUT_COUNT may read 0 until
+       the first frame completed after the pixel reset is reported
 
 No transfer completes while the APB domain is in reset, and no commit or table access is accepted while
 the pixel domain is known to be in reset. apb_pslverr is decided at the end of the setup phase, so a commit

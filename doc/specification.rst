@@ -7,7 +7,7 @@ through a programmable cubic spline, rescales the chroma by the intensity ratio,
 of colours that lie outside the BT.709 gamut with a soft knee. A 12-bit ICtCp pixel leaves after exactly 42
 cycles. The block also carries the chip's 144-bit frame-store write bus through two register stages, and has
 an APB3 register port on its own clock. It is one flat hardened block in the sky130 hd library with six
-512 x 32 dual-port SRAMs, clocked at 78.75 MHz.
+512 x 32 dual-port SRAMs, clocked at 74.25 to 78.75 MHz.
 
 The ports, registers, table formats and reset outcomes are specified in the interface description
 (ictcp_tmo interface). This page specifies the arithmetic, the pipeline, the memories, the clocking and the
@@ -465,7 +465,7 @@ Clocks, resets and modes
      - Edge
      - Domain
    * - clk_pix
-     - 78.75 MHz, 12.698 ns
+     - 74.25 to 78.75 MHz, timed at 12.698 ns
      - west
      - pipeline, memories, active banks, table port
    * - clk_fs
@@ -477,7 +477,9 @@ Clocks, resets and modes
      - south
      - APB registers and shadow banks
 
-The three clocks are mutually asynchronous. The frame-store domain shares no signal with the others.
+The three clocks are mutually asynchronous. A clock may stop while no transfer of its domain and no handshake
+between the APB and pixel domains is in flight, but never while a reset is asserted. The frame-store domain
+shares no signal with the others.
 Between the APB and pixel domains there are two handshakes, the frame commit and the table access. Each is
 a request toggle with held data, and an acknowledge toggle back. Release 1.4 adds a third in the other
 direction, the out-of-gamut count's transfer (below).

@@ -3,7 +3,7 @@
 ictcp_tmo is the ICtCp HDR-to-SDR tone and gamut mapper of an HD broadcast converter. It takes BT.2100 PQ
 R'G'B' video at one 10-bit pixel per clock, linearizes it, converts it to ICtCp, maps the intensity through a
 programmable cubic spline, rescales the chroma by the intensity ratio and compresses colours outside BT.709 with
-a soft knee, all in a fixed 42-cycle pipeline at 78.75 MHz. Its six 512 x 32 SRAMs hold the PQ tables and the
+a soft knee, all in a fixed 42-cycle pipeline at 74.25 to 78.75 MHz. Its six 512 x 32 SRAMs hold the PQ tables and the
 gamut boundary. The chip's 144-bit frame-store bus passes through it from north to south on its own 100 MHz
 clock, and an APB3 port on a 50 MHz clock loads the tables and parameters. It is one flat hardened block in the
 sky130 hd library. Because the block is one flat level, its own timing is the flat timing.
