@@ -165,8 +165,8 @@ arrival at the block's port registers, which moves with the corner. The hand-off
 of one corner, so there is one file for each mode and corner, and it sources nothing. At the outputs the plain
 numbers lose the timer's credit for the clock path that a launching register shares with the reference
 register, so they are up to 0.4 ns more pessimistic at ss than the constraints in constraints/. Each file is
-read by a fresh OpenSTA session with ictcp_tmo.v and the SPEF, and its port slacks are compared with those of
-the mode's own constraints in the same timer.
+read by a fresh session of the flow's timer with ictcp_tmo.v and the SPEF, and its port slacks are compared with
+those of the mode's own constraints in the same timer.
 
 Liberty models
 --------------
@@ -179,8 +179,8 @@ uncertainty, which the chip adds with its own. The clock-to-output arcs carry no
 and late tables differ by under 5 ps), so the chip's derates must apply to them. The reset ports get a setup
 check against their clock in place of the block's one-period bound, and scan_en and scan_mode have no arcs.
 
-`make handoff` holds every model to the block at its corner and mode. Two fresh OpenSTA sessions read the
-hand-off SDC of that mode and corner without its driving cells, one with the netlist and SPEF and one with a
+`make handoff` holds every model to the block at its corner and mode. Two fresh sessions of the flow's timer,
+which writes the models, read the hand-off SDC of that mode and corner without its driving cells, one with the netlist and SPEF and one with a
 wrapper netlist that holds a single instance of the model cell. Both apply the SDC's clock uncertainty and
 derates, as the chip will, so the model must give the block's slack at every input and the block's late and
 early clock-to-output time at every output. The limits are 5 ps at an input, where the constraint tables are
@@ -234,10 +234,12 @@ clk_apb, because scan_mode takes them to every clear.
 The shift model has no arcs for scan_en and scan_mode, because the shift constraints hold both at 1, as the
 func constraints hold them at 0. Neither model therefore times a change of scan_en between shift and capture.
 
-Note that OpenSTA 3.1.0 stops the clock at the integrated clock gates (sky130_fd_sc_hd__sdlclkp) when scan_en
-is held at 1, so in the shift mode it leaves the 1056 scan inputs behind the gated registers unconstrained, with
-either SDC. The flow's own timer clocks them, and the models are written by it. No chain begins or ends at a
-gated register, so OpenSTA times every scan port of the block, and the comparison above holds there too.
+Note that OpenSTA 3.1.0 stops the clock at the integrated clock gates (sky130_fd_sc_hd__sdlclkp) whose enable
+the shift mode holds at 0 while scan_en holds their test enable at 1, so in the shift mode it leaves the scan
+inputs of the registers behind them unconstrained (1056 on the base's layout), with either SDC. The flow's own timer clocks them; it
+writes the models, and the comparisons above run in it. In the base and ECO layouts no chain begins or ends
+at a gated register. In the compact derivative chains 1, 2 and 3 do, so a top timed in OpenSTA 3.1.0 leaves
+scan_in[3], scan_out[1] and scan_out[2] untimed in shift there.
 
 Estimates
 ---------

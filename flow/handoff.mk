@@ -7,7 +7,13 @@ H_ENV = $(BACKEND_ENV) FLOW_BUILD_DIR=$(H_BUILD) HANDOFF_DIR=$(H_DIR)
 
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SDC_MODES := func shift
-STA ?= sta
+
+# The checks of the views time the block in fresh sessions of the flow's own timer, the one that writes the
+# views, with the same timing by the tables. The standalone OpenSTA 3.1.0 passes no clock through a clock gate
+# whose enable is held at 0 while its test enable is 1, as in the shift mode, and so leaves the registers
+# behind such gates and the scan ports of chains that start or end there untimed.
+BLOCK_TIMING_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+MODEL_TIMING_LEFS = $(TECH_LEF) $(H_DIR)/$(TOP).lef
 
 HANDOFF_FUNC_LIBS := $(foreach corner,$(VIEW_CORNERS),$(H_DIR)/$(TOP).$(corner).lib)
 HANDOFF_SHIFT_LIBS := $(foreach corner,$(VIEW_CORNERS),$(H_DIR)/$(TOP).shift.$(corner).lib)
@@ -64,14 +70,16 @@ CORNER_LIBS_ff_n40C_1v95 := $(LIB_FF) $(SRAM_LIB_FF)
 
 # $(1) mode, $(2) corner, $(3) SDC, $(4) 1 for the reference session
 define sdc_check
-CHECK_REFERENCE=$(4) CHECK_LIBS="$(CORNER_LIBS_$(2))" CHECK_NETLIST=$(H_DIR)/$(TOP).v \
-  CHECK_SPEF=$(H_DIR)/$(TOP).$(2).spef CHECK_SDC=$(3) CHECK_TABLE=$(H_BUILD)/views_$(2)/ports_$(1).txt \
-  $(STA) -no_init -no_splash -exit -threads $(THREADS) scripts/handoff_sdc_check.tcl
+CHECK_REFERENCE=$(4) CHECK_LEFS="$(BLOCK_TIMING_LEFS)" CHECK_LIBS="$(CORNER_LIBS_$(2))" \
+  CHECK_NETLIST=$(H_DIR)/$(TOP).v CHECK_SPEF=$(H_DIR)/$(TOP).$(2).spef CHECK_SDC=$(3) \
+  CHECK_TABLE=$(H_BUILD)/views_$(2)/ports_$(1).txt TABLE_TIMING_TCL=$(TABLE_TIMING_TCL) \
+  $(PNR) scripts/handoff_sdc_check.tcl
 endef
 
 define sdc_rule
 $(H_DIR)/$(TOP).$(1).$(2).sdc: $(H_BUILD)/final/$(TOP).odb $(H_DIR)/$(TOP).$(2).spef $(H_DIR)/$(TOP).v \
-    flow/handoff_sdc.tcl scripts/port_slack.tcl scripts/handoff_sdc_check.tcl $(SDC_FILES) $(SIGNOFF_DIR)/sdc.tcl
+    flow/handoff_sdc.tcl scripts/port_slack.tcl scripts/handoff_sdc_check.tcl $(SDC_FILES) $(SIGNOFF_DIR)/sdc.tcl \
+    $(TABLE_TIMING_TCL)
 	mkdir -p $(H_BUILD)/views_$(2)
 	SDC_MODE=$(1) VIEW_CORNER=$(2) $(H_ENV) $(PNR) -log $(H_BUILD)/views_$(2)/sdc_$(1).log flow/handoff_sdc.tcl \
 	  > $(H_BUILD)/views_$(2)/sdc_$(1).out 2>&1 || { grep -h 'ERROR\|Error' $(H_BUILD)/views_$(2)/sdc_$(1).out | tail -n 20; exit 1; }
@@ -91,9 +99,10 @@ MODEL_LIB_shift = $(H_DIR)/$(TOP).shift.$(1).lib
 
 # $(1) block or model, $(2) mode, $(3) corner, $(4) model, $(5) table
 define model_timing
-MODEL_ROLE=$(1) MODEL_LIBS="$(CORNER_LIBS_$(3))" MODEL_LIBERTY=$(4) MODEL_NETLIST=$(H_DIR)/$(TOP).v \
-  MODEL_SPEF=$(H_DIR)/$(TOP).$(3).spef MODEL_SDC=$(H_DIR)/$(TOP).$(2).$(3).sdc MODEL_TABLE=$(5) \
-  $(STA) -no_init -no_splash -exit -threads $(THREADS) scripts/model_timing.tcl
+MODEL_ROLE=$(1) MODEL_LEFS="$(if $(4),$(MODEL_TIMING_LEFS),$(BLOCK_TIMING_LEFS))" MODEL_LIBS="$(CORNER_LIBS_$(3))" \
+  MODEL_LIBERTY=$(4) MODEL_NETLIST=$(H_DIR)/$(TOP).v MODEL_SPEF=$(H_DIR)/$(TOP).$(3).spef \
+  MODEL_SDC=$(H_DIR)/$(TOP).$(2).$(3).sdc MODEL_TABLE=$(5) TABLE_TIMING_TCL=$(TABLE_TIMING_TCL) \
+  $(PNR) scripts/model_timing.tcl
 endef
 
 # $(1) mode, $(2) corner, $(3) model, $(4) its timing table, $(5) result
@@ -104,7 +113,8 @@ endef
 
 define model_check_rule
 $(H_BUILD)/views_$(2)/model_check_$(1).txt: $(call MODEL_LIB_$(1),$(2)) $(H_DIR)/$(TOP).$(1).$(2).sdc \
-    $(H_DIR)/$(TOP).$(2).spef $(H_DIR)/$(TOP).v scripts/model_timing.tcl scripts/port_slack.tcl scripts/model_check.py
+    $(H_DIR)/$(TOP).$(2).spef $(H_DIR)/$(TOP).v $(H_DIR)/$(TOP).lef scripts/model_timing.tcl scripts/port_slack.tcl \
+    scripts/model_check.py $(TABLE_TIMING_TCL)
 	@rm -f $$@ $(H_BUILD)/views_$(2)/model_check_$(1).failed.txt
 	$(call model_timing,block,$(1),$(2),,$(H_BUILD)/views_$(2)/model_block_$(1).txt) > $(H_BUILD)/views_$(2)/model_block_$(1).log 2>&1 \
 	  || { tail -n 20 $(H_BUILD)/views_$(2)/model_block_$(1).log; exit 1; }

@@ -1,7 +1,9 @@
 # Hand-off SDC against the mode's own constraints, each read in a fresh timer session with the hand-off netlist
 # and SPEF. With CHECK_REFERENCE=1 the session reads the mode's own files and writes the worst slack at each
 # port and the timing setup report into CHECK_TABLE. Otherwise it reads the hand-off SDC, which must stand
-# alone and read without a message, and holds its slacks and setup report to that table.
+# alone and read without a message, and holds its slacks and setup report to that table. CHECK_LEFS, where
+# given, are read first, and TABLE_TIMING_TCL, where given, defines time_by_tables, which the session calls
+# before it times, as the views' session does.
 
 source [file join [file dirname [info script]] port_slack.tcl]
 
@@ -17,6 +19,11 @@ foreach name {CHECK_LIBS CHECK_NETLIST CHECK_SPEF CHECK_SDC CHECK_TABLE} {
 }
 set reference [expr {[info exists ::env(CHECK_REFERENCE)] && $::env(CHECK_REFERENCE) eq "1"}]
 set inputs [concat $::env(CHECK_LIBS) [list $::env(CHECK_NETLIST) $::env(CHECK_SPEF) $::env(CHECK_SDC)]]
+foreach name {CHECK_LEFS TABLE_TIMING_TCL} {
+  if {[info exists ::env($name)]} {
+    lappend inputs {*}$::env($name)
+  }
+}
 if {!$reference} {
   lappend inputs $::env(CHECK_TABLE)
 }
@@ -37,12 +44,21 @@ if {!$reference} {
   }
 }
 
+if {[info exists ::env(CHECK_LEFS)]} {
+  foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+  }
+}
 foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }
 read_verilog $::env(CHECK_NETLIST)
 link_design ictcp_tmo
 read_spef $::env(CHECK_SPEF)
+if {[info exists ::env(TABLE_TIMING_TCL)] && $::env(TABLE_TIMING_TCL) ne ""} {
+  source $::env(TABLE_TIMING_TCL)
+  time_by_tables
+}
 
 sta::redirect_string_begin
 if {$reference} {

@@ -2,6 +2,9 @@
 # session. MODEL_ROLE=block times the hand-off netlist with the SPEF; MODEL_ROLE=model times a wrapper that
 # holds one instance of the model cell. Both read the hand-off SDC of the mode and corner without its
 # driving cells, since the models are written without them, and MODEL_TABLE gets one line per port.
+# MODEL_LEFS, where given, are read first (the kit's and the SRAM's for the block, the technology and the
+# block's abstract for the model), and TABLE_TIMING_TCL, where given, defines time_by_tables, which the
+# session calls before it times, as the views' session does.
 
 source [file join [file dirname [info script]] port_slack.tcl]
 
@@ -29,8 +32,10 @@ foreach name $names {
   }
 }
 set inputs [list $::env(MODEL_NETLIST) $::env(MODEL_SDC)]
-foreach name $names {
-  lappend inputs {*}$::env($name)
+foreach name [concat $names MODEL_LEFS TABLE_TIMING_TCL] {
+  if {[info exists ::env($name)]} {
+    lappend inputs {*}$::env($name)
+  }
 }
 foreach file $inputs {
   if {![file readable $file]} {
@@ -72,6 +77,11 @@ puts -nonewline $stream $text
 close $stream
 
 sta::redirect_string_begin
+if {[info exists ::env(MODEL_LEFS)]} {
+  foreach lef $::env(MODEL_LEFS) {
+    read_lef $lef
+  }
+}
 if {$role eq "block"} {
   foreach lib $::env(MODEL_LIBS) {
     read_liberty $lib
@@ -92,9 +102,15 @@ if {$role eq "block"} {
   link_design ictcp_tmo_model
 }
 read_sdc $sdc
-set messages [string trim [sta::redirect_string_end]]
+# Lines that only report what was read ([INFO ...]) may stand; any other line fails
+set messages [join [lsearch -all -inline -not -regexp [split [string trim [sta::redirect_string_end]] "\n"] \
+  {^\[INFO [^]]*\] }] "\n"]
 if {$messages ne ""} {
   fail "reading the $role views and [file tail $sdc] printed:\n$messages"
+}
+if {[info exists ::env(TABLE_TIMING_TCL)] && $::env(TABLE_TIMING_TCL) ne ""} {
+  source $::env(TABLE_TIMING_TCL)
+  time_by_tables
 }
 
 # Worst setup and hold slack at each port; at an output the arrival of the same paths is its clock-to-output
