@@ -201,3 +201,9 @@ placement draws shows whether the fit carries to another floorplan of the same l
 not changed in this job. Where a draw misses a limit, the RC diagnosis shares the differences out by cause:
 a cause in the layout (detours in a crowded band, weak drivers on long nets) is mended in the flow's settings,
 and a cause in the fit itself is recorded for the next block.
+
+Under the base's settings one of three draws missed the 3% limit (3.38%), on paths of size-1 and size-2 gates
+that drive 8 to 45 fF in the band, and a fit on the derivative's own routed layout moved the per-layer
+capacitances by under 1.3% and left that draw at 3.10%. The derivative's settings therefore hold a size-2
+driver to 20 fF of estimated wire, where the base allows 40, and the three draws then lay at 1.39% to 2.90%
+(Run 15: release 1.5.1).

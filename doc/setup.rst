@@ -184,11 +184,16 @@ worst endpoints' differences shared out by cause.
 
 The compact derivative (release 1.5) is the first floorplan that the fit meets without having been made on
 it: the same logic in a core 2% smaller with narrower channels. The total carried over (-1.78% to -2.52%),
-but the worst endpoint lay at 1.94% to 3.38% over three draws. Its differences sit on long nets beside the
-macro keep-outs and on the clock's root net through a sparse channel, which the estimate reads 10% to 36% high
-because they have fewer neighbours than the fit's average. A next block on this set-up should therefore expect
-the total to hold and the worst endpoints to scatter by up to about 3.5% of the period where long nets run
-beside macros, until it is fitted on its own first routed layout.
+but under the base's settings the worst endpoint lay at 1.94% to 3.38% over three draws, with the standard
+deviation of the slack differences at 0.108 to 0.130 ns on two of them. The worst paths ran through size-1 and
+size-2 gates driving 8 to 45 fF in the band, through long nets beside the macro keep-outs whose drivers are
+already of the largest size, and through the clock's branches into the channels. A fit on the derivative's own
+routed layout moved the per-layer capacitances by under 1.3% (resistance by up to 18% on met2 and met4) and
+left the worst draw at 3.10%, so the per-layer values are not the cause; the scatter of single nets is. The
+derivative's settings hold a size-2 driver to 20 fF of estimated wire, half the base's 40, and over the same
+three draws the worst endpoint then lay at 1.39% to 2.90%, with a deviation of 0.078 to 0.111 ns (run record
+15). A next block on this set-up should expect the total to hold and the worst endpoints to scatter by up to
+about 3.5% of the period where long nets run beside macros, until the drive rule is tightened to its scatter.
 
 Stage margins
 -------------

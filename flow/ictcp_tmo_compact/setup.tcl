@@ -22,3 +22,12 @@ set upper_channel_cells 1
 # channel's edge leaves no met5 offset that crosses all five channels. A strap 1 um inside the channel's edge
 # still lands its vias on the channel's met4 straps, which run to that edge.
 set strap_channel_clearance 1.0
+
+# Drive rule (flow/ictcp_tmo/setup.tcl). On this outline the slack differences between the estimate and the
+# extraction scatter more than on the base's (a standard deviation of 0.108 to 0.130 ns on two placement
+# draws under the base's rule, against 0.080 to 0.090 ns on the base), and on one draw the worst endpoint lay
+# at 3.38% of the period, on a path of size-1 and size-2 gates that drive 8 to 45 fF in the band. Here a
+# driver under size 4 drives at most 20 fF of estimated wire, in place of 40: 20 fF at size 2 (median
+# 8.6 ps/fF) is about 35 ps a stage at a fifth missed. Over three draws the worst endpoint then lay at 1.39% to
+# 2.90% of the period, with a deviation of 0.078 to 0.111 ns, for about 4,400 um2 more cells (run record 15).
+set drive_rule {2 3.0 4 20.0}
