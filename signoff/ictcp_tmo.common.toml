@@ -24,6 +24,14 @@ name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
+# Shift mode, scan ports: the tester's 40% of the 40 ns shift period on each side. For each limit the first
+# entry that matches a port binds, so this entry stands ahead of the shift mode's "*".
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
 # Shift mode, ports other than scan: no budget under 5 ns on either side (the SDC keeps each port's
 # functional budget, 5.0 to 11 ns).
 [[timing.port]]
@@ -31,13 +39,6 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
-
-# Shift mode, scan ports: the tester's 40% of the 40 ns shift period on each side.
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 16.0]
-output_ns = [0.0, 16.0]
 
 # Scan is stitched after placement, so the scan outputs and the chain order exist only in the layout.
 [[inserted]]
