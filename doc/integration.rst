@@ -94,32 +94,69 @@ Clocks and resets
 clk_pix (74.25 to 78.75 MHz), clk_fs (100 MHz) and clk_apb (50 MHz) are mutually asynchronous and need no phase relation.
 The port budgets of the SDC (video in 5.7 ns, video out 5.1 ns, frame-store bus 5.0 ns each way, APB 11 ns) are
 counted from the mean clock arrival at the block's port registers, so the chip's clock tree should deliver
-each clock to the block's pin with the latency that its own registers at the other end see. The block's own
-insertion delay to its port registers on the layout of release 1.0 (run record 08), midway between the early
-and late arrival with the 5% on-chip variation, is:
+each clock to the block's pin with the latency that its own registers at the other end see. The sign-off
+gives that mean for each delivered layout at each corner, and the port skew: the largest distance of a port
+register's clock arrival from the mean. The figures below are from the release run of 1.5.1 (run record 15),
+on the layouts of release 1.3 (the base), of release 1.4.1 (functional ECO 1, whose final DEF is release
+1.4's) and of release 1.5.1 (the compact derivative), in ns as mean (port skew):
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Layout
+     - Clock
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - clk_pix
-     - 3.54 ns
-     - 1.94 ns
-     - 1.27 ns
-   * - clk_fs
-     - 2.05 ns
-     - 1.15 ns
-     - 0.76 ns
-   * - clk_apb
-     - 2.39 ns
-     - 1.30 ns
-     - 0.85 ns
+   * - base
+     - clk_pix
+     - 3.646 (0.250)
+     - 2.012 (0.159)
+     - 1.312 (0.103)
+   * - base
+     - clk_fs
+     - 2.136 (0.031)
+     - 1.195 (0.020)
+     - 0.792 (0.013)
+   * - base
+     - clk_apb
+     - 2.388 (0.127)
+     - 1.308 (0.068)
+     - 0.851 (0.051)
+   * - functional ECO 1
+     - clk_pix
+     - 3.658 (0.243)
+     - 2.018 (0.155)
+     - 1.315 (0.100)
+   * - functional ECO 1
+     - clk_fs
+     - 2.146 (0.036)
+     - 1.200 (0.023)
+     - 0.795 (0.015)
+   * - functional ECO 1
+     - clk_apb
+     - 2.406 (0.337)
+     - 1.318 (0.162)
+     - 0.857 (0.091)
+   * - compact derivative
+     - clk_pix
+     - 3.501 (0.471)
+     - 1.937 (0.268)
+     - 1.262 (0.162)
+   * - compact derivative
+     - clk_fs
+     - 2.020 (0.031)
+     - 1.137 (0.019)
+     - 0.756 (0.012)
+   * - compact derivative
+     - clk_apb
+     - 2.402 (0.119)
+     - 1.314 (0.074)
+     - 0.854 (0.057)
 
-The port registers' arrivals lie within 0.18 ns of these means (the sign-off's port skew). The hand-off SDC of
-each corner gives the early arrival as the ports' minimum delay, and the late arrival plus the budget as
+The clk_pix port registers farthest from the mean are the video input registers at the west end of channel
+W1 in every layout (3.896 ns at ss in the base, 3.972 ns in the derivative); on clk_apb in the ECO it is a
+coefficient register, u_apb_regs.g_coef[8].value_q, at 2.743 ns. The hand-off SDC of each corner gives the early arrival as the ports' minimum delay, and the late arrival plus the budget as
 their maximum delay.
 
 rst_pix_n and rst_apb_n may be asserted asynchronously, alone or together, and must be held low for at least
@@ -190,8 +227,8 @@ the model's slack may exceed the block's by up to the latest clock arrival at a 
 timed in one session only, a port missing from either, or a line that the comparison cannot read fails the
 target. Each comparison writes its table to build/views_CORNER/model_check_MODE.txt.
 
-On the layout of release 1.3 (run 11), `make handoff` gave these largest differences, the same in both modes
-apart from the reset ports. The models and the views' timing take the inputs of each gate one by one, by
+On the layout of release 1.3, in the release run of 1.5.1 (run 15), `make handoff` gave these largest
+differences, the same in both modes apart from the reset ports. The models and the views' timing take the inputs of each gate one by one, by
 the cells' tables alone, as the top's timer and the sign-off do (design review L-6):
 
 .. list-table::
@@ -203,14 +240,14 @@ the cells' tables alone, as the top's timer and the sign-off do (design review L
      - Reset ports, func and shift (limit)
      - Without derates, late above and early below
    * - ss_100C_1v60
-     - 1.5 ps
-     - 9.0 ps
+     - 0.7 ps
+     - 6.9 ps
      - 3.33 and 2.87 ns (3.56 ns)
      - 0.32 and 0.30 ns
    * - tt_025C_1v80
-     - 1.1 ps
+     - 1.0 ps
      - 2.8 ps
-     - 1.82 and 1.56 ns (1.98 ns)
+     - 1.82 and 1.57 ns (1.98 ns)
      - 0.17 and 0.16 ns
    * - ff_n40C_1v95
      - 1.1 ps

@@ -424,3 +424,48 @@ record of each run gives its causes and what followed.
      - 0
      - 584,103
      - 14
+   * - compact derivative, pre-route RC fitted on its own layout, placement draw seed 3 (development)
+     - route
+     - +1.116 (global route)
+     - 0
+     - not run
+     - 0
+     - 0 router markers
+     - not kept
+     - 15
+   * - compact derivative, drive rule at 20 fF for size-2 drivers, draws own, seed 2 and seed 3 (development)
+     - route
+     - +0.882, +1.084 and +1.148 (global route)
+     - 0
+     - not run
+     - 0
+     - 0 router markers
+     - not kept
+     - 15
+   * - release 1.5.1, base rebuilt (release 1.3's layout), make signoff on a clean checkout, recorded
+     - GDS, sign-off pass
+     - +1.114
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 578,856
+     - 15
+   * - release 1.5.1, functional ECO 1 on it (release 1.4's layout), same run
+     - GDS, sign-off open (goal nets_rerouted)
+     - +0.509 (on an APB read path)
+     - 0
+     - +0.050
+     - no full route
+     - 0
+     - 584,249
+     - 15
+   * - release 1.5.1, compact derivative with the drive rule at 20 fF, same run
+     - GDS, sign-off pass; own checks pass
+     - +1.020
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 591,748
+     - 15

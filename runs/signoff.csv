@@ -67,16 +67,16 @@ ictcp_tmo_compact,bench_latency_cycles,42
 ictcp_tmo_compact,bench_output_pixels,16385
 ictcp_tmo_compact,bench_pixels_per_kcycle,1000
 ictcp_tmo_compact,bench_workload_pixels,16384
-ictcp_tmo_compact,cell_area_um2,584103
+ictcp_tmo_compact,cell_area_um2,591748
 ictcp_tmo_compact,core_area_um2,2.68632e+06
 ictcp_tmo_compact,die_area_um2,2.7448e+06
 ictcp_tmo_compact,excepted_endpoints,16948
 ictcp_tmo_compact,exceptions,10
-ictcp_tmo_compact,hold_slack_ns,0.058344
+ictcp_tmo_compact,hold_slack_ns,0.051678
 ictcp_tmo_compact,max_delays_ns,52.698
 ictcp_tmo_compact,period_ns,12.698
-ictcp_tmo_compact,power_mw,122.475
-ictcp_tmo_compact,setup_slack_ns,1.06981
+ictcp_tmo_compact,power_mw,122.882
+ictcp_tmo_compact,setup_slack_ns,1.01988
 ictcp_tmo_compact,synth_cells,38437
 ictcp_tmo_compact,timed_endpoints,44502
-ictcp_tmo_compact,wire_length_um,2.84713e+06
+ictcp_tmo_compact,wire_length_um,2.84881e+06

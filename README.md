@@ -10,13 +10,26 @@ sky130 hd library. Because the block is one flat level, its own timing is the fl
 
 ![routed layout](doc/pictures/routed_compact.png)
 
-The routed layout of release 1.5, the compact derivative in the next chip's 1,880 x 1,460 um slot: three SRAMs
+The routed layout of release 1.5.1, the compact derivative in the next chip's 1,880 x 1,460 um slot: three SRAMs
 in each column, the channels between them (W1 and E1, the upper pair, one router cell taller), and the central
 band with the frame-store corridor on its centre line. The routed layouts of release 1.3 (the base) and of
 releases 1.4 and 1.4.1 (functional ECO 1), the placed layout and the trial route's congestion map are in
 doc/pictures/.
 
 ## Release
+
+Release 1.5.1 is commit 71ce188 (71ce18823b46218846137c3037217c4c7f2b9c29); its record is
+runs/15-release-1.5.1.rst and runs/signoff.csv. It is release 1.5 with three checks made as strict as the
+requirements say (the boundary test's never-outside check on its own, the shift mode's scan budget of 16 ns in
+the sign-off configuration, the knot count stated beside the plan), the interface statements made exact, the
+hand-off comparisons timed in the flow's own timer, and the compact derivative's drive rule at 20 fF for size-2
+drivers, which changes its layout from the route stage on. `make -j2 signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=10` ran once on a clean checkout of it, with build/ linked to an empty folder, from 02:52 to 04:47
+(1 h 55 min; make ended with exit status 0); it rebuilt the base (final DEF and GDS equal to release 1.3's), the
+ECO on it (final DEF equal to release 1.4's) and the derivative, and ran the sign-off on all three: the base and
+the derivative gave SIGNOFF PASS, the ECO SIGNOFF OPEN as in release 1.4.1, and every project check passed. CI
+passed on the same commit, on a clean clone with an empty HOME (32 minutes, beside the release run). The
+technology set-up checksum is unchanged (56b97937...).
 
 Release 1.5 is commit b835939 (b835939819b86df666cb1433ff69682eacc96d5d); its record is
 runs/14-release-1.5.rst and runs/signoff.csv. It adds the compact derivative ictcp_tmo_compact (the Compact
@@ -47,14 +60,11 @@ cells to the signed-off database without moving, resizing or removing any of its
 is commit 2508fe5 (runs/11-release-1.3.rst). Release 1.2 was commit d95705a (runs/10), release 1.1 commit
 da44582 (runs/09), release 1.0 commit 1aed198 (runs/08).
 
-**No configuration is signed off in the requirements' sense.** The base gave SIGNOFF PASS (29 checks, the lock
-among them), with every project check passing, but the gamut boundary lies up to 19.1% inside BT.709 where 15%
-is allowed. The ECO's configuration gave SIGNOFF OPEN: 29 checks passed, its equivalence check among them, and
-only its goal nets_rerouted is missed (3,978 nets with other wires, against its plan's 700), which stands in
-signoff/pending after three attempts. The derivative gave SIGNOFF PASS (29 checks, both modes, every corner),
-but two of the project's checks on it are open: the RC correlation misses its limit on one of three placement
-draws, and the comparison of its shift-mode Liberty model with the block fails at three scan ports, where the
-comparison's own timer leaves them untimed (signoff/pending).
+**No configuration is signed off in the requirements' sense.** The base and the derivative gave SIGNOFF PASS
+(29 checks, the lock among them), with every project check passing, but both carry the gamut boundary that lies
+up to 19.1% inside BT.709 where 15% is allowed. The ECO's configuration gave SIGNOFF OPEN: 29 checks passed,
+its equivalence check among them, and only its goal nets_rerouted is missed (3,978 nets with other wires,
+against its plan's 700), which stands in signoff/pending after three attempts.
 
 ## Targets and results
 
@@ -104,20 +114,21 @@ run's, equal to runs/11's. Where a target is not listed it is release 1.3's.
 | Coverage, mutants | 90%; 85% and 70% | 100% and 99.6%; 96.7% and 100% | sign-off, runs/13 |
 | Scan chains | one clock each | chain 5 (clk_pix) 1,340, chain 6 (clk_apb) 2,101; flush passes | own check, runs/13 |
 
-Release 1.5 (the compact derivative), from the release run of runs/14, beside the base of the same run.
+Release 1.5.1 (the compact derivative), from the release run of runs/15, beside the base of the same run.
 
 | Target | Required | Base | Derivative | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 29 checks, both modes, every corner | sign-off, runs/14 |
-| Die | within the slot of 1,880 x 1,460 um (2,744,800 um2) | 1983.98 x 1525.92 um | 1880.00 x 1460.00 um, 2,744,800 um2 | floorplan check, runs/14 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 29 checks, both modes, every corner | sign-off, runs/15 |
+| Die | within the slot of 1,880 x 1,460 um (2,744,800 um2) | 1983.98 x 1525.92 um | 1880.00 x 1460.00 um, 2,744,800 um2 | floorplan check, runs/15 |
 | Utilization, starting and after placement | (46% in the base's outline) | 48.19%, 51.11% | 51.21%, 54.26% | floorplan and placement, runs/14 |
-| Stage margins on clk_pix | 0.8, 0.5, 0.25 ns | +1.084, +1.223, +1.211 ns | +1.282, +0.954, +0.933 ns | flow reports, runs/14 |
-| Setup at ss_100C_1v60, hold at ff_n40C_1v95 | no negative slack | +1.114, +0.050 ns | +1.070, +0.058 ns | sign-off, runs/14 |
-| RC correlation, total wire capacitance | within 5% | -2.62% | -1.78% (-2.52% and -2.32% on two other draws) | own check, runs/14 |
-| RC correlation, 100 worst setup slacks | within 3% of the period | 1.52% (1.88% and 2.54%) | 2.93%; 1.94% and 3.38% on two other draws, open | own check, runs/14 |
-| Port skew, clock-pin slew | at most 0.5 ns, 150 ps | 0.250 ns, 80.8 ps | 0.468 ns, 96.5 ps | sign-off clocks, runs/14 |
-| Static IR drop, power at tt | at most 3%; reported | 0.20%, 122.3 mW | 0.24%, 122.5 mW | sign-off, runs/14 |
-| Hand-off models against the block | agree | agree | func mode agrees at every corner; shift mode at ss: 3 scan ports untimed in the block's session, open | make handoff, runs/14 |
+| Stage margins on clk_pix | 0.8, 0.5, 0.25 ns | +1.084, +1.223, +1.211 ns | +1.282, +0.954, +0.882 ns | flow reports, runs/15 |
+| Setup at ss_100C_1v60, hold at ff_n40C_1v95 | no negative slack | +1.114, +0.050 ns | +1.020, +0.052 ns | sign-off, runs/15 |
+| RC correlation, total wire capacitance | within 5% | -2.62% | -1.50% (-2.35% and -2.03% on two other draws) | own check, runs/15 |
+| RC correlation, 100 worst setup slacks | within 3% of the period | 1.52% (1.88% and 2.54%) | 2.90%; 1.39% and 2.20% on two other draws | own check, runs/15 |
+| Port skew, clock-pin slew | at most 0.5 ns, 150 ps | 0.250 ns, 80.8 ps | 0.471 ns, 101.1 ps | sign-off clocks, runs/15 |
+| Static IR drop, power at tt | at most 3%; reported | 0.20%, 122.3 mW | 0.24%, 122.9 mW | sign-off, runs/15 |
+| Standard-cell area, final | reported | 578,856 um2 | 591,748 um2 (584,103 in release 1.5) | sign-off, runs/15 |
+| Hand-off models against the block | agree | agree | agree, both modes, every corner | make handoff, runs/15 |
 
 The SRAM timing at the slow and fast corners rests on the kit's typical view scaled by the standard cells'
 corner ratios, so those figures are estimates, as are power and IR drop, which take the macros' power from the
@@ -143,17 +154,17 @@ in the design review), its settings folder on the base's scripts, its synthesis,
 configuration, the floorplan check's hold of the die to the slot, CI's lock, design, placement, floorplan and
 early checks of the derivative, and its hand-off views in build/compact/handoff.
 
-Open, with its figure and cause in signoff/pending:
+Closed in release 1.5.1: the derivative's RC correlation over three placement draws (2.90%, 1.39% and 2.20% of
+the period, with its drive rule at 20 fF for size-2 drivers; a fit of the pre-route RC on its own layout was
+tried first and left one draw at 3.10%), the comparison of its shift-mode models with the block (both
+comparison sessions now in the flow's own timer, which clocks the registers behind the clock gates that the
+shift mode holds shut), the boundary test's never-outside check as a test that no pending row can list, the
+shift mode's scan budget of 16 ns in the sign-off configuration (seen to fail on a shift SDC with 12 ns), the
+knot count beside the plan, and eleven interface statements (COMMIT, select 6, PIX_RESET, COMMIT_PENDING,
+first pixel, stopping a clock, clk_pix rate, GAMUT_COUNT bounds and resets) with the clock insertion delays of
+every delivered layout in the integration notes.
 
-- The derivative's RC correlation holds on its released layout (2.93% of the period at the worst of the 100
-  worst endpoints, total -1.78%) and on seed 2 (1.94%), but not on seed 3 (3.38% against 3%). The estimate
-  reads long nets beside the macro keep-outs and the clock's root net through channel W1 10% to 36% above the
-  extraction; the set-up's per-layer fit was made on the base's layout, where such nets weighed less. No mend
-  has been tried yet, and the set-up stays as it is.
-- The derivative's shift-mode Liberty model at ss_100C_1v60 does not agree with the block's own timing at
-  scan_in[3] and scan_out[1] and [2] (the tt and ff shift models were not compared after it): the
-  comparison's standalone timer passes no clock through the 96 clock gates whose enable the shift mode holds
-  at 0 while their test enable is 1, and the derivative's chains 1 to 3 start or end behind such gates. The layout tool's timer, which writes the models, and the sign-off time these ports.
+Open, with its figure and cause in signoff/pending:
 
 - The ECO changes the wires of 3,978 nets, against the 700 of its plan: the incremental global route moves
   nets out of the congestion at the mouth of channel E2 and the detailed route rips up neighbours of the
@@ -172,9 +183,17 @@ Open, with its figure and cause in signoff/pending:
   study of runs/07 (the built design 19.67% there, 19.1% in the model test). The specification states this
   where the search is described.
 
-Known weaknesses of release 1.5, not mended: the derivative's port skew on clk_pix is 0.468 ns against the
-0.5 ns limit, with the video input registers at the west end of channel W1 the latest sinks; its sign-off
-clock skew figure is 0.622 ns (the base 0.416 ns); one placement draw (seed 3) overflowed its trial route in
+Known weaknesses of release 1.5.1, not mended: the derivative's released draw meets the correlation limit by
+0.012 ns (2.90% against 3%), on long nets at the band's west edge whose drivers are already of the largest
+size and on a clock branch into W2, which the drive rule does not resize; the model check's self-test and the
+sdc check's failure on a short scan budget were run by hand, not by make signoff; a sign-off configuration
+entry placed after a matching * entry binds nothing and passes the sign-off's unmatched check, which the
+first placement of the scan entry showed (runs/15).
+
+Known weaknesses of release 1.5, not mended: the derivative's port skew on clk_pix is 0.471 ns against the
+0.5 ns limit (0.468 ns in release 1.5), with the video input registers at the west end of channel W1 the
+latest sinks; its sign-off clock skew figure is 0.595 ns (the base 0.416 ns); one placement draw (seed 3)
+overflowed its trial route in
 136 router cells, most of them in the south channel west of the corridor and in E1, though its route after the
 tree had none; the ECO rounds of the derivative repair slew with a 10% margin because the sign-off's
 extraction read one long net 1.5% over the flow's.
@@ -198,7 +217,8 @@ that keeps it in one place was not tried (runs/10); the RC correlation holds wit
 over three draws, and the length bounds did not measurably cut the share of detoured global routes, so the
 scatter of single nets stays its limit (runs/11); the setup repair and the incremental routes leave 2,272
 drivers over the drive rule at the end of the route stage, counted and not mended; the slow-corner Liberty
-models differ from the block by up to 9.0 ps at scan_out[1], against the 10 ps limit (runs/11).
+models differ from the block by up to 6.9 ps at scan_out[1], against the 10 ps limit (9.0 ps in OpenSTA up to
+release 1.5; runs/15).
 
 ## Building and testing
 
