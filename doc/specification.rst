@@ -505,7 +505,7 @@ three-stage synchronizer shows the toggle, and toggles the acknowledge back. hel
 transfer is idle, so a copy is never torn. The count's pixel end is reset on clk_pix edges, from a two-stage
 copy of the synchronized pixel reset, so that no asynchronous reset lands on the edge at which held_q loads.
 While it sees the APB domain in reset it clears its request and acknowledge synchronizer and marks done_q as
-new, so the last complete frame's count is sent again once the APB domain is back. The interface
+new, so the count that done_q holds is sent again once the APB domain is back. The interface
 description (Gamut count) gives the bounds, and the plan of the ECO (Functional ECO 1) derives them.
 
 There are two modes. In func every clock runs at its own rate. In shift, scan_en and scan_mode are 1, all
