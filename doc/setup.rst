@@ -170,6 +170,18 @@ Correlation record
      - -2.52%, -2.32%
      - 1.94%, 3.38%
      - pass, fail
+   * - compact derivative, seed 3, RC fitted on the release 1.5 layout (run 15)
+     - -2.83%
+     - 3.10%
+     - fail
+   * - compact derivative, release 1.5.1 layout, drive rule at 20 fF for size-2 drivers (run 15)
+     - -1.50%
+     - 2.90%
+     - pass
+   * - compact derivative, the same rule, placement draws seed 2 and 3 (run 15)
+     - -2.35%, -2.03%
+     - 1.39%, 2.20%
+     - pass, pass
 
 The total holds on every layout. The worst slack difference does not: run record 10 finds the per-layer
 values right over the block and the guides within a few percent of the routed length, while single nets
