@@ -184,10 +184,11 @@ SURVEY = {}
 
 def boundary_survey():
     """Worst figures of the tabulated boundary against the exact BT.709 boundary, computed once for the tables
-    in TABLES and shared by the tests that judge them."""
-    if id(TABLES) not in SURVEY:
-        SURVEY[id(TABLES)] = survey_boundary()
-    return SURVEY[id(TABLES)]
+    in TABLES and shared by the tests that judge them. The survey keeps the tables object that it was made for,
+    so that tables put in TABLES later are surveyed anew."""
+    if SURVEY.get("tables") is not TABLES:
+        SURVEY.update(tables=TABLES, worst=survey_boundary())
+    return SURVEY["worst"]
 
 
 def survey_boundary():
